@@ -1,0 +1,122 @@
+.. ==========================================================================
+.. design_review.rst
+.. Findings against the implementation plan
+.. ==========================================================================
+
+=========================
+Fermoy-MDET design review
+=========================
+
+1 Scope
+=======
+
+The implementation plan was examined before design work by engineers who
+had no part in it and who had only the requirements and the plan. Each
+finding below came with a concrete case that fails. The plan was changed for
+each, and the last column names the test or run that shows the fix.
+
+2 Findings
+==========
+
+The findings, their severity and their fixes are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A source that sends one record every 32 cycles in blocks of 300 closes
+       a half at the block's end after 44 records while the reader still
+       owns the other half. The writer then waits 84 slots and the reader
+       later idles, giving 40.9 cycles a subcarrier (54 for blocks of 150).
+     - High
+     - No end-of-block flag. A half passes to the reader when full, or at a
+       record boundary once the reader has nothing left and the half holds
+       a complete record. Ownership stays exclusive.
+     - Bench run ``test=blocks``: one record per 32 cycles in blocks of 150
+       and 300, beat spacing checked at 32 cycles.
+   * - R2
+     - With 121 cycles of latency and a start every 32 cycles, level 2
+       spans 39 cycles and the combiner with the LLR unit 43. One operand
+       copy per stage takes subcarrier n+1's fields while n still uses
+       them, so n's children, partial sums and layer order are wrong.
+     - High
+     - Record fields travel in a delay line stepped 32 cycles apart per
+       subcarrier and as deep as their last use. Stages longer than a slot
+       alternate two operand sets. Four subcarriers are in flight.
+     - Bench run ``test=workload`` (new channel and layer order for every
+       record, every LLR compared with the reference model) and
+       ``test=order`` (a back-to-back pair that differs only in layer
+       order).
+   * - R3
+     - An edge symbol pushed to the estimate (-8.5, 0.75) in level units
+       gets the window x in {-7, -5, -3, -1}, y in {-3, -1, 1, 3}, which
+       misses (-7, 5), the true eighth nearest point.
+     - Medium
+     - The specification defines the 16 children as the window of the four
+       nearest levels in each dimension. The reference model checks that
+       the window holds the eight nearest inside the outer levels and
+       reports how often the LLRs differ from the Euclidean rule.
+     - Bench run ``test=edge``, and the model's figures in section 3.6 of
+       the design specification.
+   * - R4
+     - A core reset while reg_req is high and already synchronized into
+       clk sends no acknowledge. reg_req stays high after the reset, and a
+       rule that takes a new request only when both sides are idle never
+       fires, so the port hangs until cfg_rst_n.
+     - High
+     - A request still high when the core reset ends is taken as a new
+       request. After a cfg_clk reset the port takes a new request once it
+       sees the core's acknowledge low.
+     - Bench run ``test=core_reset_reg``: a core reset in each handshake
+       phase, exactly one reg_ack per request, and an access in the first
+       cycle after the reset.
+   * - R5
+     - The register file is clock-gated by its write strobe. During a core
+       reset no write occurs, the gate passes no edge, and the registers
+       keep their old values.
+     - High
+     - Every clock gate's enable includes its domain's reset.
+     - Bench run ``test=reg_reset``, gate-level runs from all ones, and the
+       four-state reset simulation.
+   * - R6
+     - With a purely synchronous two-flop reset, in_ready and out_valid
+       stay high for two edges after rst_n falls. Two beats are taken and
+       discarded, and a QR unit that is not reset resumes mid-record, so
+       every later record is shifted.
+     - Medium
+     - Each reset synchronizer asserts at once and releases on the second
+       edge, and its output gates in_ready, out_valid and reg_ack
+       directly. in_last marks the fifth beat, and a misframed record is
+       dropped and counted.
+     - An assertion in every bench run that no transfer completes during a
+       reset, and bench run ``test=reset_traffic`` (a mid-record core
+       reset with a source that is not reset).
+   * - R7
+     - In 182 x 114 um the FIFO macros make the south strip 38 um tall, a
+       column holds three buffer macros, and six columns take 124 um. The
+       upper middle keeps about 4,400 um2 for both search units and the
+       combiner, and the placeable area runs at 65% or more.
+     - High
+     - Utilization is measured over the placeable area (the core less
+       macros, halos and blocked channels). The first floorplan is about
+       208 x 130 um, and the outline is fixed at RTL freeze from the routed
+       cell area.
+     - The floorplan check (placeable area and density per region) and the
+       first global placement judged by region.
+   * - R8
+     - Scan flops, the clock tree, repair and hold buffers grow the cell
+       area 15 to 35% past synthesis. About 1,600 SRAM inputs need 50 ps of
+       hold at every corner, which costs 2 to 5 buffers each if repaired by
+       buffering alone.
+     - Medium
+     - The floorplan budgets 25% growth. The SRAM clock pins are placed
+       about 40 ps ahead of the registers that drive them. M is chosen on
+       the first synthesized count, with the routed count beside it.
+     - The first full pass, which reports cell area, instance count and
+       hold buffers at each stage.

@@ -1,0 +1,292 @@
+.. ==========================================================================
+.. interface.rst
+.. Fermoy-MDET ports, record format and registers
+.. ==========================================================================
+
+==================================
+Fermoy-MDET interface specification
+==================================
+
+1 Overview
+==========
+
+Fermoy-MDET (``mdet``) takes one 576-bit record for each subcarrier from the
+QR unit and returns one 128-bit beat of log-likelihood ratios (LLRs) for it.
+Records arrive over a 128-bit valid/ready bus, are detected in the order in
+which they arrived, and leave in the same order over a second 128-bit
+valid/ready bus. A request/acknowledge register port on its own clock holds
+the control and status registers. This document gives everything that is
+seen at the pins. The detection arithmetic is defined in section 3 of the
+design specification (Fermoy-MDET design specification, section 3).
+
+2 Ports
+=======
+
+All ports are listed in the table below. Widths are in bits. The clock column
+gives the clock that samples an input or launches an output.
+
+=============  =====  =====  =========  ======  ===========================================
+Port           Dir    Width  Clock      Edge    Function
+=============  =====  =====  =========  ======  ===========================================
+clk            in     1                 south   Core clock, 943 ps
+rst_n          in     1      async      south   Core reset, active low
+in_data        in     128    clk        south   Record beat from the QR unit
+in_valid       in     1      clk        south   in_data holds a beat
+in_last        in     1      clk        south   The beat is the last of a record
+in_ready       out    1      clk        south   The block takes a beat at this edge
+out_data       out    128    clk        south   LLR beat
+out_valid      out    1      clk        south   out_data holds a beat
+out_ready      in     1      clk        south   The decoder takes the beat at this edge
+cfg_clk        in     1                 west    Register-port clock, 5 ns
+cfg_rst_n      in     1      async      west    Register-port reset, active low
+reg_req        in     1      cfg_clk    west    Four-phase request
+reg_we         in     1      cfg_clk    west    1 for a write, 0 for a read
+reg_addr       in     6      cfg_clk    west    Word address
+reg_wdata      in     32     cfg_clk    west    Write data
+reg_rdata      out    32     cfg_clk    west    Read data, valid while reg_ack is high
+reg_ack        out    1      cfg_clk    west    Acknowledge
+scan_en        in     1                 west    Scan shift enable, 0 in functional mode
+scan_in        in     8                 west    Scan chain inputs
+scan_out       out    8                 west    Scan chain outputs
+=============  =====  =====  =========  ======  ===========================================
+
+Chains 0 to 6 are clocked by clk and chain 7 by cfg_clk. The south pins run
+west to east in this order: in_data[0] to in_data[127], in_valid, in_last,
+in_ready, rst_n, clk, out_ready, out_valid, out_data[0] to out_data[127].
+
+3 Record
+========
+
+3.1 Fields
+----------
+
+A record is a 576-bit vector ``rec[575:0]``. Every matrix and vector value is
+an 11-bit two's complement integer. The values come from two triangular
+factors of the ordered channel: R, the factor of the ordered channel, and Rr,
+the factor of the same channel with its columns in reverse order. ``z`` and
+``zr`` are the receive vector rotated by the matching unitary factor. Indices
+run from 1 to 4, row first. The diagonal entries are real, and the entries
+above the diagonal are complex, with the real part first.
+
+The table below gives the fields in the order in which they are packed. The
+value with index i of a group occupies ``rec[B+11i+10 : B+11i]``, where B is
+the group's base bit.
+
+=====  ====  ===================================================================
+Group  Base  Values, index 0 first
+=====  ====  ===================================================================
+A      0     R44, R34.re, R34.im, R33, z4.re, z4.im, z3.re, z3.im, R24.re,
+             R24.im, R23.re, R23.im, R22, z2.re, z2.im, R14.re, R14.im, R13.re,
+             R13.im, R12.re, R12.im, R11, z1.re, z1.im (24 values, bits 0 to 263)
+B      320   Rr44, Rr34.re, Rr34.im, Rr33, zr4.re, zr4.im, zr3.re, zr3.im
+             (8 values, bits 320 to 407)
+=====  ====  ===================================================================
+
+The layer order and the noise scales occupy bits 448 to 495.
+
+===========  ==========  =====================================================
+Bits         Field       Meaning
+===========  ==========  =====================================================
+449:448      order[0]    Transmit stream of ordered column 1
+451:450      order[1]    Transmit stream of ordered column 2
+453:452      order[2]    Transmit stream of ordered column 3
+455:454      order[3]    Transmit stream of ordered column 4
+465:456      nscale[0]   Inverse noise scale of transmit stream 0, unsigned
+475:466      nscale[1]   Inverse noise scale of transmit stream 1
+485:476      nscale[2]   Inverse noise scale of transmit stream 2
+495:486      nscale[3]   Inverse noise scale of transmit stream 3
+===========  ==========  =====================================================
+
+The remaining 176 bits hold the rows of Rr and zr that the block stores but
+never reads. They form the vector ``u[175:0]`` of the 16 values Rr11,
+Rr12.re, Rr12.im, Rr13.re, Rr13.im, Rr14.re, Rr14.im, Rr22, Rr23.re, Rr23.im,
+Rr24.re, Rr24.im, zr1.re, zr1.im, zr2.re and zr2.im, value i at
+``u[11i+10:11i]``. ``u[55:0]`` is placed at ``rec[319:264]``, ``u[95:56]`` at
+``rec[447:408]`` and ``u[175:96]`` at ``rec[575:496]``. The base revision
+does not use the noise scales.
+
+3.2 Beats and framing
+---------------------
+
+A record is sent in five beats, lowest bits first. Beat k (k = 0 to 3) carries
+``rec[128k+127:128k]`` on in_data[127:0]. Beat 4 carries ``rec[575:512]`` on
+in_data[63:0], and in_data[127:64] is ignored on that beat. in_last is high on
+beat 4 and low on the others.
+
+A beat transfers at a rising edge of clk at which in_valid and in_ready are
+both high. in_valid may rise and fall in any cycle, and gaps between beats of
+one record are allowed. in_ready does not depend on in_valid in the same cycle.
+
+Every transfer with in_last high ends a record. A record is kept only if it
+ends on its fifth beat. A record that ends on another beat, or that runs past
+five beats before its in_last, is dropped whole when its in_last transfers,
+the RECORDS_DROPPED counter counts it once, and the next beat starts a new
+record. A dropped record is never detected and produces no LLR beat.
+
+4 LLR beat
+==========
+
+Each kept record produces exactly one beat on out_data, in the order in which
+the records were kept. The beat format is given in the table below.
+
+===========  ==========================================================
+Bits         Field
+===========  ==========================================================
+5p+4 : 5p    LLR of bit position p = 6t + j, for p = 0 to 23
+127:120      Sequence count
+===========  ==========================================================
+
+Here t is the transmit stream (0 to 3) and j the bit of that stream's 64-QAM
+symbol (0 to 5). Bits 5:3 of a symbol are the Gray code of its in-phase level
+and bits 2:0 that of its quadrature level, as section 3.1 of the design
+specification defines. Each LLR is a 5-bit two's complement value from -15 to
++15. A positive LLR means that the bit is more likely 0. The sequence count is
+0 for the first beat after a core reset and increments by one for each beat,
+modulo 256.
+
+A beat transfers at a rising edge of clk at which out_valid and out_ready are
+both high. While out_valid is high and out_ready is low, out_data and
+out_valid hold. out_valid does not depend on out_ready in the same cycle.
+
+5 Throughput and latency
+========================
+
+At most one subcarrier is started every 32 cycles. With records available
+and out_ready held high, LLR beats leave exactly 32 cycles apart.
+
+Cycle 0 of a subcarrier is the clk edge at which its record's read address
+is captured by the buffer macros. Its LLR beat transfers exactly 121 edges
+later when out_ready is high, and the plan allows at most 130. For a record
+whose last beat transfers at edge E while the buffer holds no unread record,
+the block is idle, the run bit is set and the output FIFO is not full, cycle
+0 is edge E + 5, so the beat transfers at edge E + 126. When out_ready is low,
+the beat waits in the output FIFO and the latency grows by the wait.
+
+6 Buffering and flow control
+============================
+
+The input buffer holds two halves of 128 records. The writer fills one half
+while the reader takes records from the other. A half passes to the reader
+when it holds 128 records, or when the reader has taken every record of its
+own half and the writer's half holds at least one complete record and no
+partly received record. The writer then continues in the half that the
+reader released. in_ready is low while the writer has no free record place,
+which is the case when its half holds 128 records and the reader still owns
+the other.
+
+A subcarrier starts only when a record is waiting, at least 32 cycles have
+passed since the last start, CTRL.run is 1, and the output FIFO has an entry
+free for it that no started subcarrier has reserved. The output FIFO holds
+128 beats. Once started, a subcarrier is never stalled. Back-pressure on
+out_data therefore stops new starts once 128 beats are held or reserved, then
+fills the input buffer, and finally lowers in_ready.
+
+7 Register port
+===============
+
+7.1 Handshake
+-------------
+
+The port uses a four-phase handshake on cfg_clk. The requester sets reg_we,
+reg_addr and reg_wdata, then raises reg_req, and holds all four until it sees
+reg_ack high. The block performs the access in the clk domain, then raises
+reg_ack, with reg_rdata valid for a read. The requester then lowers reg_req,
+after which the block lowers reg_ack. A new request may be raised once reg_ack
+is low. reg_rdata holds its value from the rise of reg_ack until the next
+read's acknowledge. For a write, reg_rdata is unspecified.
+
+The round trip spans both clocks. From a request to its acknowledge takes at
+most 4 cfg_clk cycles plus 4 clk cycles, and from the fall of reg_req to the
+fall of reg_ack the same.
+
+7.2 Registers
+-------------
+
+Registers are 32 bits wide and addressed by word. The table below lists them.
+Addresses not listed read 0 and ignore writes.
+
+=======  ================  ======  ==============  ===========================================
+Address  Name              Access  Reset           Content
+=======  ================  ======  ==============  ===========================================
+0x00     ID                RO      0x4D444554      Block identifier
+0x01     CTRL              RW      0x00000901      [0] run, [11:8] llr_shift, others read 0
+0x02     STATUS            RO      0x00000000      [0] busy, [1] buffer_full, [15:8] fifo_level
+0x03     RECORDS_IN        RC      0               Records kept since the last clear
+0x04     RECORDS_DROPPED   RC      0               Records dropped for framing, saturates at 0xFFFF
+0x05     SUBCARRIERS_OUT   RC      0               LLR beats transferred since the last clear
+=======  ================  ======  ==============  ===========================================
+
+CTRL.run allows new subcarriers to start. Clearing it lets started ones
+finish and keeps the input port running until the buffer is full. CTRL.llr_shift
+is the shift S of the LLR scaling in section 3.5 of the design specification.
+The value in CTRL when a subcarrier's LLRs are formed is the one used, so a
+change while subcarriers are in flight can apply to any of them.
+
+STATUS.busy is 1 while a record is held in the buffer, a subcarrier is in
+flight or the output FIFO holds a beat. STATUS.buffer_full is 1 while in_ready
+is low outside reset. STATUS.fifo_level counts the beats held in the output
+FIFO (0 to 128).
+
+A counter of access RC reads its value and is cleared by a write of any data.
+When an event that it counts comes in the cycle of the clearing write, the
+counter reads 1 afterwards, so no event is lost. RECORDS_IN and
+SUBCARRIERS_OUT wrap at 2^32.
+
+8 Resets
+========
+
+8.1 Core reset
+--------------
+
+rst_n is asynchronous. Its synchronizer asserts at once and releases at the
+second clk edge after rst_n rises. While the synchronized reset is asserted,
+in_ready and out_valid are held low, with no clock edge needed, so no beat
+transfers on either bus. The reset empties both buffer halves, drops a record
+that is partly received, drops every subcarrier in flight and every beat in
+the output FIFO, restarts the sequence count at 0, and returns the registers
+of section 7.2 to their reset values.
+
+If rst_n rises before edge E1 with the recovery time met, the synchronizer
+releases at edge E2, and in_ready is high in the cycle after E2. A beat can
+therefore transfer at edge E3. The writer then expects beat 0 of a new
+record. The QR unit restarts at a record boundary. A QR unit that is not reset
+and resumes mid-record sends a record of fewer than five beats, which is
+dropped and counted (section 3.2), and framing is regained at its in_last.
+
+A core reset leaves the register port's cfg_clk side running. A request whose
+reg_req is still high when the core reset ends is taken as a new request, so
+an access cut by the reset is performed after it, against registers with their
+reset values, and acknowledged exactly once.
+
+8.2 Register-port reset
+-----------------------
+
+cfg_rst_n is asynchronous, with its own synchronizer in the cfg_clk domain
+that asserts at once and releases at the second cfg_clk edge. While it is
+asserted, reg_ack is held low. It returns the port's handshake to idle and
+leaves the registers and the datapath running. After it, the port takes a new
+request once it sees the core's acknowledge low. An access in progress when
+the reset came is not acknowledged, and whether it takes effect depends on
+whether the core had already seen it. The first request after the reset is
+acknowledged exactly once.
+
+9 Requests that meet
+====================
+
+The cases in which two requests meet on one address or resource, and their
+outcome, are listed in the table below.
+
+=========================================  ===================================================
+Case                                       Outcome
+=========================================  ===================================================
+Counter cleared in the cycle of an event   The counter reads 1
+CTRL written while subcarriers are in      Each subcarrier uses the value present when its
+flight                                     LLRs are formed; the order is free
+Writer and reader on one buffer half       Cannot occur; a half has one owner at a time
+Output FIFO written and read in one cycle  Both happen; the level does not change
+Core reset during a register access        The access is performed again after the reset
+                                           and acknowledged once
+cfg_clk reset during a register access     The access is not acknowledged; whether it
+                                           takes effect in the core is free
+in_last on a beat other than the fifth     The record is dropped and counted once
+=========================================  ===================================================
