@@ -1,0 +1,315 @@
+.. ==========================================================================
+.. spec.rst
+.. Fermoy-MDET design specification
+.. ==========================================================================
+
+=================================
+Fermoy-MDET design specification
+=================================
+
+1 Design
+========
+
+Fermoy-MDET is one slice of a 4x4 soft-output MIMO detector for 64-QAM, for
+the receiver of an LTE and Wi-Fi handset modem. The modem places four copies
+of the block, and each detects every fourth subcarrier. The block is one flat
+partition named ``mdet`` in ASAP7, clocked at 1.06 GHz (943 ps) at the slow
+corner (SS, 0.63 V, 100 C).
+
+For each subcarrier the QR unit writes a 576-bit record into a ping-pong
+buffer of 18 single-port macros. Two search units run in parallel over the
+last two layers of two triangular factors of the channel, following the
+QRD-QLD candidate search (the QRD-QLD soft sphere detection paper,
+GLOBECOM 2008, section III). Each keeps the best M partial candidates of its
+two layers. A combiner forms the M x M full candidates and their complete
+distances, and a max-log unit keeps the smallest distance for each value of
+each of the 24 bits and writes 24 five-bit LLRs to an output FIFO of two
+register-file macros. The ports, record format and registers are given in
+the Fermoy-MDET interface specification.
+
+The survivor count M is set in the package ``mdet_pkg``. The planned value
+is 8, and the allowed range is 6 to 8. Section 7 records the choice.
+
+2 Units
+=======
+
+The block has the units below, one module each, instantiated once in
+``mdet`` except the search unit, which is instantiated twice.
+
+==================  ==================  ================================================
+Instance            Module              Function
+==================  ==================  ================================================
+u_input_buffer      mdet_input_buffer   Input port registers, write pipeline, half
+                                        ownership, 18 SRAM wrappers, record read
+u_sequencer         mdet_sequencer      Start of each subcarrier, slot timing, FIFO
+                                        credits, record field delay line
+u_search_a          mdet_search_unit    Search over R rows 3 and 4 (ordered columns 3, 4)
+u_search_b          mdet_search_unit    Search over Rr rows 3 and 4 (ordered columns 2, 1)
+u_combiner          mdet_combiner       M x M full candidates and complete distances
+u_llr               mdet_llr_unit       48 per-bit minima, LLR difference, shift, round,
+                                        saturate, stream order
+u_output_fifo       mdet_output_fifo    Two register-file wrappers, 128 beats, output
+                                        register
+u_reg_port          mdet_reg_port       Four-phase port on cfg_clk and its crossing
+u_regs              mdet_regs           Control and status registers on clk
+==================  ==================  ================================================
+
+3 Detection arithmetic
+======================
+
+All arithmetic in this section is on exact integers, and the RTL and the
+reference model compute the same values bit for bit.
+
+3.1 Constellation and bits
+--------------------------
+
+A 64-QAM symbol has an index k from 0 to 63. Its in-phase level index is
+``kI = k[5:3]`` and its quadrature level index ``kQ = k[2:0]``. Level index i
+stands for the PAM-8 level ``L(i) = 2i - 7``, so the symbol is
+``s(k) = L(kI) + j L(kQ)``. The six bits of a symbol are
+``b[5:3] = g(kI)`` and ``b[2:0] = g(kQ)``, where ``g(i) = i XOR (i >> 1)`` is the
+Gray code.
+
+3.2 Scaling and the distance term
+---------------------------------
+
+A record value v is used as the integer in its 11 bits. Matrix entries
+multiply symbol levels directly. Receive values are scaled by 8 into the same
+units: ``Z = 8z``. A complex residual e is reduced to a distance term as
+follows, for each of its real and imaginary parts x:
+
+- ``q(x) = clamp(x >>> 3, -255, 255)``, where ``>>>`` is the arithmetic shift
+  (division by 8 rounded toward minus infinity);
+- ``d(e) = q(e.re)^2 + q(e.im)^2``, at most 130,050.
+
+With a diagonal entry of about 256, neighbouring levels lie 64 apart after
+``q``, so the clamp only acts on residuals of about four level spacings or
+more.
+
+3.3 Search unit
+---------------
+
+The search unit runs on four factor entries and two receive values. Unit A
+uses R44, R34, R33, Z4 and Z3 and finds symbols for ordered columns 4 (level
+1) and 3 (level 2). Unit B uses Rr44, Rr34, Rr33, Zr4 and Zr3 and finds
+symbols for ordered columns 1 (level 1) and 2 (level 2), because column 4 of
+the reversed channel is ordered column 1. Below, the entries are written
+``a44, a34, a33, Y4, Y3``.
+
+Level 1. For every index k from 0 to 63 in turn:
+
+- ``P1(k) = d(Y4 - a44 s(k))``.
+
+The level-1 list keeps the M candidates that come first in the order of
+(P1, k).
+
+Level 2. For each level-1 survivor in list order (rank r from 0 to M - 1,
+symbol k1 and distance P1):
+
+- the interference-cancelled value is ``c = Y3 - a34 s(k1)``, with a complex
+  product;
+- the window start in each dimension is ``w(x) = number of t in {-3, -1, 1, 3}
+  with x >= a33 t``, giving ``wI = w(c.re)`` and ``wQ = w(c.im)``;
+- child j, from 0 to 15, has the level indices ``wI + (j >> 2)`` and
+  ``wQ + (j AND 3)``, hence the symbol index k2;
+- its distance is ``P2 = P1 + d(c - a33 s(k2))`` and its candidate number is
+  ``n = 16r + j``.
+
+The level-2 list keeps the M candidates that come first in the order of (P2,
+n). Each entry holds k1, k2 and P2, which is at most 260,100 (18 bits). The
+window is the definition of a survivor's 16 children. It is the 4 x 4 block
+of the four PAM-8 levels nearest the estimate ``c / a33`` in each dimension,
+clipped at the edge of the constellation, and it needs no divider. Section
+3.6 gives how it compares with the 16 children nearest in Euclidean distance.
+
+3.4 Combiner
+------------
+
+For every pair of an entry of unit A's list (k4, k3, P2A) and an entry of
+unit B's list (k1, k2), with ``s1 = s(k1)`` and so on, the complete distance is
+
+- ``e2 = Z2 - R22 s2 - R23 s3 - R24 s4``;
+- ``e1 = Z1 - R11 s1 - R12 s2 - R13 s3 - R14 s4``;
+- ``D = P2A + d(e2) + d(e1)``, at most 520,200 (19 bits).
+
+Unit B's distances choose its list only. The combiner computes e2 and e1 as
+the difference of a part that depends only on unit A's entry
+(``Z2 - R23 s3 - R24 s4`` and ``Z1 - R13 s3 - R14 s4``) and a part that
+depends only on unit B's entry (``R22 s2`` and ``R11 s1 + R12 s2``).
+
+3.5 LLRs
+--------
+
+Bit position (c, j) is bit j of the symbol of ordered column c. Over the M x M
+full candidates, ``min0(c, j)`` and ``min1(c, j)`` are the smallest D among
+the candidates whose bit (c, j) is 0 and 1. A set with no candidate is empty.
+With the shift S from CTRL.llr_shift, the LLR of the position is
+
+- +15 if the set for bit value 1 is empty, and -15 if the set for 0 is empty;
+- otherwise, with ``x = min1 - min0``, ``clamp((x + 2^(S-1)) >>> S, -15, 15)`` for
+  S from 1 to 15, and ``clamp(x, -15, 15)`` for S = 0.
+
+Transmit stream t takes the LLRs of the lowest ordered column c whose
+order[c] equals t. A stream that no column names gets LLRs of 0.
+
+3.6 Window and Euclidean children
+---------------------------------
+
+The reference model compares the window of section 3.3 with the children
+nearest the estimate in Euclidean distance. The figures below were made by
+``python3 model/window_study.py`` at M = 8, and its output is kept in the
+case folder as ``window_study.txt``.
+
+Over a grid of estimates with a step of 1/16 level, the window holds the
+eight nearest children at every one of the 50,625 points inside the outer
+levels (144 of them with a tie for eighth place). In the band from the outer
+level to 9 level units it misses one at 7,840 of 32,896 points (23.8%). The
+estimate (-8.5, 0.75) is one of them: its eighth nearest child (-7, 5) lies
+at 20.31 level units squared and outside the window.
+
+The table below compares the LLRs of the window with those of the 16 nearest
+children in Euclidean distance, at shift 9 and an SNR of 10 to 30 dB.
+
+=====================  =======  =========  ==========  =========  ==========
+Set                    Records  Differing  LLR values  Differing  Largest
+=====================  =======  =========  ==========  =========  ==========
+Workload case          400      0          9,600       0          0
+Further records        2,000    5          48,000      20         30
+=====================  =======  =========  ==========  =========  ==========
+
+The five records that differ have estimates far beyond the edge on channels
+with a small diagonal entry, where the clamp of section 3.2 acts. At 30 dB
+the sign of the LLR equals the transmitted bit for 99.45% of 12,000 bits,
+and at 40 dB for 99.98%.
+
+4 Micro-architecture
+====================
+
+4.1 Slots and the pipeline
+--------------------------
+
+A slot is 32 cycles. Level 1 takes 64 candidates at 2 a cycle, level 2 takes
+16M children at 4 a cycle, and the combiner and the minima take M x M pairs
+at 2 a cycle, so at M = 8 every stage fills its slot exactly. Each stage spans
+more than a slot from its first input to its last result, so it overlaps the
+same stage of the next subcarrier, and four subcarriers can be in flight.
+
+Record fields travel with their subcarrier in a delay line. Its stage k is
+loaded 3 + 32k cycles after the subcarrier's cycle 0, from stage k - 1, so a
+subcarrier's fields stay in stage k for at least the 32 cycles that follow,
+whatever the spacing of later starts. A stage that runs longer than a slot
+keeps two sets of operands (the level-1 survivors in the search unit, the
+partial sums in the combiner), used by alternate subcarriers.
+
+4.2 Latency
+-----------
+
+The latency budget at M = 8 is given in the table below. Cycle 0 is the
+edge at which the read address is captured at the buffer macros. The table
+is kept current with the RTL.
+
+==============================================  ======  =======
+Step                                            Cycles  Ends at
+==============================================  ======  =======
+SRAM read and record register                   2       2
+Distribution register at each unit              1       3
+Level 1 issue, 64 at 2 a cycle                  32      35
+Level 1 distance pipeline and list update       4       39
+Level 2 interference cancellation and slicing   2       41
+Level 2 issue, 128 at 4 a cycle                 32      73
+Level 2 distance pipeline and list update       5       78
+Combiner partial sums for both lists            3       81
+Combiner issue, 64 at 2 a cycle                 32      113
+Complete distance pipeline and minima update    3       116
+LLR difference, shift, round, saturate          2       118
+FIFO write, FIFO read, output register          3       121
+==============================================  ======  =======
+
+The plan allows 130, so 9 cycles are held in reserve, of which the final
+drop may spend up to 4.
+
+5 Memories
+==========
+
+The block holds 20 macros of the kit, each behind a wrapper with the
+project's own simulation model. Both macro types have only a typical
+Liberty view, so their timing arcs take a 10% derate, and every figure that
+rests on them is an estimate.
+
+==================  ==================  =====  ==============================================
+Use                 Macro               Count  Organization
+==================  ==================  =====  ==============================================
+Input buffer        fakeram7_128x64     18     Two halves of 9. A record is 9 words at one
+                                               address, word w in macro w of the half.
+Output FIFO         fakeregfile_128x64  2      128 beats of 128 bits, 64 bits in each macro
+==================  ==================  =====  ==============================================
+
+The record's field groups follow their consumers, so each macro feeds one
+region of the floorplan. The use of each buffer word is given below.
+
+=====  ==========================================  ===============================
+Word   Content                                     Read by
+=====  ==========================================  ===============================
+0-3    Group A values 0 to 22 (part)               Unit A (values 0-7), combiner
+4      Group A values 23, unread bits 264-319      Combiner
+5-6    Group B, unread bits 408-447                Unit B
+7      Layer order, noise scales, unread bits      LLR unit
+8      Unread bits 512-575                         Nothing
+=====  ==========================================  ===============================
+
+The writer fills one half while the reader owns the other, so a single-port
+macro is never read and written in one cycle. Half ownership and flow
+control are given in section 6 of the interface specification.
+
+6 Clocks, resets and modes
+==========================
+
+The two clocks are asynchronous to each other in the functional mode.
+
+=========  =========  ==========  ========  ===============================
+Clock      Port       func        shift     Setup / hold uncertainty
+=========  =========  ==========  ========  ===============================
+clk        clk        0.943 ns    10 ns     28 ps / 8 ps
+cfg_clk    cfg_clk    5.0 ns      10 ns     28 ps / 8 ps
+=========  =========  ==========  ========  ===============================
+
+The port budgets are the specification's and apply in the functional mode.
+They count from the mean clock arrival at the port registers, and the
+minimum outside delays are 0.
+
+==========  ======  =====================================
+Ports       Clock   Outside delay, input and output
+==========  ======  =====================================
+in\_        clk     380 ps
+out\_       clk     420 ps
+reg\_       cfg_clk 2.0 ns
+scan\_      both    3.0 ns against 10 ns, shift mode only
+==========  ======  =====================================
+
+The modes are func, with scan_en held at 0, and shift, with scan_en held at
+1 and both clocks at 10 ns. There is no separate capture mode. Each scan
+chain stays in one clock domain, so no lock-up latches are needed. Chains 0
+to 6 are on clk and chain 7 on cfg_clk. The flip-flops of the synchronizers
+stay off the chains.
+
+Clock gates are the kit's integrated clock gate behind the clock_gate
+wrapper, with the test enable tied to scan_en. The gated groups are the input
+port registers, the record delay line, the survivor lists, the minima and
+the register file. Every gate's enable includes its domain's reset, so gated
+registers take their reset values.
+
+Each reset input has a synchronizer in its own domain, which asserts at once
+and releases on the second clock edge. Its two flip-flops are of the kit's
+asynchronous-reset type. The rest of the domain uses the synchronized reset
+as a synchronous reset, because the kit has no scan flip-flop with an
+asynchronous reset. The synchronized reset also gates in_ready, out_valid
+and reg_ack directly. What each reset does at the ports is given in section
+8 of the interface specification.
+
+The register port crosses into clk by a four-phase handshake. The request is
+registered on cfg_clk and passes a two-stage synchronizer into clk, and the
+acknowledge passes one back. Address, write data and read data are held
+stable while the handshake that qualifies them is high.
+
+The block has a single level, so timing across a hierarchy of hardened
+partitions does not apply.

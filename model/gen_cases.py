@@ -1,0 +1,468 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py
+# Test case generator for the testbench
+# ============================================================================
+
+import argparse
+import math
+import random
+import re
+import sys
+import tempfile
+from dataclasses import dataclass
+from decimal import Decimal, localcontext
+from pathlib import Path
+
+import mdet_model as model
+
+ROOT    = Path(__file__).resolve().parent.parent
+PACKAGE = ROOT / "rtl" / "mdet_pkg.sv"
+CASES   = ROOT / "tests" / "cases"
+
+SYMBOL_ENERGY = 42
+DIAGONAL_MEAN = 256
+NSCALE_UNIT   = 64
+
+# ----------------------------------------------------------------------------
+# Survivor count
+# ----------------------------------------------------------------------------
+
+
+def read_survivor_count(path=PACKAGE):
+    matches = re.findall(r"^\s*localparam\s+int\s+M\s*=\s*(\d+)\s*;", path.read_text(),
+                         re.MULTILINE)
+    if len(matches) != 1:
+        raise SystemExit(f"error: expected one 'localparam int M' in {path}, "
+                         f"found {len(matches)}")
+    return int(matches[0])
+
+# ----------------------------------------------------------------------------
+# Floating-point arithmetic
+# ----------------------------------------------------------------------------
+
+# Complex products and sums are spelled out in separate float operations, and
+# Gaussian samples are sums of uniforms. This keeps the cases free of libm and
+# of fused multiply-add, so they come out the same on every machine.
+
+
+def cmul(a, b):
+    return complex(a.real * b.real - a.imag * b.imag, a.real * b.imag + a.imag * b.real)
+
+
+def conj_dot(u, v):
+    total = 0j
+    for a, b in zip(u, v):
+        total = total + cmul(a.conjugate(), b)
+    return total
+
+
+def squared_norm(vector):
+    total = 0.0
+    for x in vector:
+        total = total + x.real * x.real + x.imag * x.imag
+    return total
+
+
+def norm(vector):
+    return math.sqrt(squared_norm(vector))
+
+
+def cscale(x, real):
+    return complex(x.real * real, x.imag * real)
+
+
+def gaussian(rng):
+    total = 0.0
+    for _ in range(12):
+        total = total + rng.random()
+    return total - 6.0
+
+
+def complex_gaussian(rng):
+    half = math.sqrt(0.5)
+    return complex(gaussian(rng) * half, gaussian(rng) * half)
+
+
+def noise_sigma(snr_quarter_db, streams=4):
+    # Noise standard deviation per real dimension for an SNR given in 0.25 dB
+    # steps, as the mean receive power per antenna over the noise variance
+    with localcontext() as context:
+        context.prec = 30
+        attenuation = Decimal(10) ** (Decimal(-snr_quarter_db) / Decimal(40))
+        return float((Decimal(streams * SYMBOL_ENERGY) * attenuation / Decimal(2)).sqrt())
+
+
+def qr(columns):
+    size = len(columns)
+    work = [list(c) for c in columns]
+    basis = []
+    factor = [[0j] * size for _ in range(size)]
+    for i in range(size):
+        length = norm(work[i])
+        factor[i][i] = complex(length, 0.0)
+        unit = [complex(x.real / length, x.imag / length) for x in work[i]]
+        basis.append(unit)
+        for j in range(i + 1, size):
+            projection = conj_dot(unit, work[j])
+            factor[i][j] = projection
+            work[j] = [x - cmul(projection, u) for x, u in zip(work[j], unit)]
+    return basis, factor
+
+# ----------------------------------------------------------------------------
+# Channel and record
+# ----------------------------------------------------------------------------
+
+
+@dataclass
+class Channel:
+    record: model.Record
+    symbols: tuple
+    snr_quarter_db: int
+
+
+def to_value(x):
+    return model.saturate(round(x))
+
+
+def complex_fields(values, name, x):
+    values[name + ".re"] = to_value(x.real)
+    values[name + ".im"] = to_value(x.imag)
+
+
+def random_matrix(rng):
+    size = model.NUM_COLUMNS
+    return [[complex_gaussian(rng) for _ in range(size)] for _ in range(size)]
+
+
+def column_order(matrix):
+    # Increasing column norm, so ordered column 4 is the strongest
+    size = len(matrix)
+    columns = [[matrix[row][t] for row in range(size)] for t in range(size)]
+    return tuple(sorted(range(size), key=lambda t: (norm(columns[t]), t)))
+
+
+def make_channel(rng, snr_quarter_db, symbols=None, matrix=None, order=None):
+    streams = model.NUM_COLUMNS
+    if matrix is None:
+        matrix = random_matrix(rng)
+    columns = [[matrix[row][t] for row in range(streams)] for t in range(streams)]
+    if symbols is None:
+        symbols = tuple(rng.randrange(64) for _ in range(streams))
+
+    # Receive vector
+    sigma = noise_sigma(snr_quarter_db)
+    received = []
+    for row in range(streams):
+        total = 0j
+        for t in range(streams):
+            level_i, level_q = model.symbol(symbols[t])
+            total = total + cmul(matrix[row][t], complex(level_i, level_q))
+        noise = complex(gaussian(rng) * sigma, gaussian(rng) * sigma)
+        received.append(total + noise)
+
+    # Triangular factors
+    if order is None:
+        order = column_order(matrix)
+    ordered = [columns[t] for t in order]
+    basis, factor = qr(ordered)
+    basis_rev, factor_rev = qr(ordered[::-1])
+    rotated = [conj_dot(q, received) for q in basis]
+    rotated_rev = [conj_dot(q, received) for q in basis_rev]
+
+    # Integer scale so that the diagonal of R averages DIAGONAL_MEAN
+    diagonal = 0.0
+    for i in range(streams):
+        diagonal = diagonal + factor[i][i].real
+    gain = DIAGONAL_MEAN * streams / diagonal
+
+    values = {}
+    for prefix, upper, vector in (("R", factor, rotated), ("Rr", factor_rev, rotated_rev)):
+        zname = "z" if prefix == "R" else "zr"
+        for i in range(streams):
+            values[f"{prefix}{i + 1}{i + 1}"] = to_value(upper[i][i].real * gain)
+            for j in range(i + 1, streams):
+                complex_fields(values, f"{prefix}{i + 1}{j + 1}", cscale(upper[i][j], gain))
+            complex_fields(values, f"{zname}{i + 1}", cscale(vector[i], gain / 8))
+
+    # Inverse zero-forcing noise deviation per stream
+    nscale = []
+    for t in range(streams):
+        column = order.index(t)
+        enhancement = zf_enhancement(factor, column)
+        deviation = sigma * math.sqrt(enhancement)
+        nscale.append(max(1, min((1 << model.NSCALE_WIDTH) - 1,
+                                 round(NSCALE_UNIT / deviation))))
+
+    record = model.Record(values, order, tuple(nscale))
+    return Channel(record, symbols, snr_quarter_db)
+
+
+def zf_enhancement(factor, column):
+    # Squared norm of row `column` of R^-1, by back substitution
+    size = len(factor)
+    inverse_row = [0j] * size
+    for j in range(size):
+        total = complex(1.0, 0.0) if j == column else 0j
+        for k in range(j):
+            total = total - cmul(inverse_row[k], factor[k][j])
+        inverse_row[j] = complex(total.real / factor[j][j].real, total.imag / factor[j][j].real)
+    return squared_norm(inverse_row)
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+
+@dataclass
+class Case:
+    name: str
+    shift: int
+    records: list
+
+
+def random_snr(rng, low_db=10, high_db=30):
+    return rng.randrange(4 * low_db, 4 * high_db + 1)
+
+
+def workload_draw(rng, count=400):
+    return [make_channel(rng, random_snr(rng)) for _ in range(count)]
+
+
+def workload_case(rng, m):
+    return Case("workload", model.DEFAULT_SHIFT, [c.record for c in workload_draw(rng)])
+
+
+def order_pair_case(rng, m):
+    records = []
+    for _ in range(2):
+        record = make_channel(rng, random_snr(rng, 20, 30)).record
+        other = list(record.order)
+        while tuple(other) == record.order:
+            rng.shuffle(other)
+        records.append(record)
+        records.append(model.Record(dict(record.values), tuple(other), record.nscale))
+    return Case("order_pair", model.DEFAULT_SHIFT, records)
+
+
+# Estimates beyond the outer level, in quarter levels (I, Q), each on unit A
+# and on unit B. A part of +-4 or +-12 lies exactly on a window threshold.
+EDGE_TARGETS = (
+    (-34, 3), (34, -4), (4, -34), (-12, 34),
+    (-36, -36), (36, 12), (-33, 26), (29, -31),
+)
+THRESHOLDS = (-12, -4, 4, 12)
+EDGE_BOOST = 4.0
+
+
+def beyond_edge(result, a33):
+    limit = 7 * a33
+    return any(abs(c[0]) > limit or abs(c[1]) > limit for c in result.estimates)
+
+
+def on_threshold(result, a33, target):
+    for part, value in enumerate(target):
+        if value in THRESHOLDS and not any(4 * c[part] == a33 * value for c in result.estimates):
+            return False
+    return True
+
+
+def strict_window_children(estimate, a33):
+    # The window with > in place of >=, to select threshold records
+    starts = [sum(1 for t in (-3, -1, 1, 3) if x > a33 * t) for x in estimate]
+    return [(starts[0] + (j >> 2)) << 3 | (starts[1] + (j & 3)) for j in range(model.CHILDREN)]
+
+
+def edge_case(rng, m):
+    records = []
+    for index in range(2 * len(EDGE_TARGETS)):
+        target = EDGE_TARGETS[index // 2]
+        unit = "A" if index % 2 == 0 else "B"
+        threshold = any(value in THRESHOLDS for value in target)
+        while True:
+            record = edge_record(rng, target, unit, EDGE_BOOST if threshold else 1.0)
+            detection = model.detect(record, m)
+            result = detection.unit_a if unit == "A" else detection.unit_b
+            a33 = record.values["R33" if unit == "A" else "Rr33"]
+            if not beyond_edge(result, a33):
+                continue
+            if not threshold:
+                break
+            if on_threshold(result, a33, target):
+                strict = model.detect(record, m, children=strict_window_children)
+                if strict.stream_llrs != detection.stream_llrs:
+                    break
+        records.append(record)
+    return Case("edge", model.DEFAULT_SHIFT, records)
+
+
+def nearest_index(quarter_levels):
+    # Level index nearest an estimate, clipped to the constellation
+    return max(0, min(7, (quarter_levels + 28 + 4) // 8))
+
+
+def edge_record(rng, target, unit, boost):
+    # Send the edge symbol nearest the target, then move z3 (or zr3) alone so
+    # that the estimate of the true level-1 symbol lands on the target. The
+    # level-1 stream is received `boost` times stronger and keeps its place.
+    level2_column, level1_column = (2, 3) if unit == "A" else (1, 0)
+    matrix = random_matrix(rng)
+    order = column_order(matrix)
+    strong = order[level1_column]
+    matrix = [[x * boost if t == strong else x for t, x in enumerate(row)] for row in matrix]
+    symbols = [rng.randrange(64) for _ in range(4)]
+    symbols[order[level2_column]] = nearest_index(target[0]) << 3 | nearest_index(target[1])
+    channel = make_channel(rng, 120, tuple(symbols), matrix, order)
+
+    values = dict(channel.record.values)
+    prefix, zname = ("R", "z3") if unit == "A" else ("Rr", "zr3")
+    a33 = values[prefix + "33"]
+    a34 = (values[prefix + "34.re"], values[prefix + "34.im"])
+    cancelled = model.multiply(a34, model.symbol(symbols[strong]))
+    for part, name in ((0, ".re"), (1, ".im")):
+        wanted = 4 * cancelled[part] + a33 * target[part]
+        values[zname + name] = model.saturate((wanted + 16) // 32)
+    return model.Record(values, order, channel.record.nscale)
+
+
+def saturation_flags(detection, shift):
+    # Empty set seen, and a clamp with both sets present seen
+    empty = clamped = False
+    for row in detection.minima:
+        for low, high in row:
+            if low is None or high is None:
+                empty = True
+            elif abs(model.llr_value(low, high, shift)) == model.LLR_LIMIT:
+                clamped = True
+    return empty, clamped
+
+
+def saturate_case(rng, m):
+    shift = model.DEFAULT_SHIFT
+    records = []
+    while len(records) < 16:
+        record = make_channel(rng, random_snr(rng, 35, 40)).record
+        if all(saturation_flags(model.detect(record, m, shift), shift)):
+            records.append(record)
+    return Case("saturate", shift, records)
+
+
+def shift_case(shift):
+    # Keep a record only if one of its LLRs is inside the limits. At shifts 0
+    # and 1 most records saturate every LLR and would leave the rounding idle.
+    def build(rng, m):
+        records = []
+        while len(records) < 16:
+            record = make_channel(rng, random_snr(rng)).record
+            detection = model.detect(record, m, shift)
+            if any(abs(v) < model.LLR_LIMIT for row in detection.column_llrs for v in row):
+                records.append(record)
+        return Case(f"shift{shift}", shift, records)
+    return build
+
+
+BAD_ORDERS = (
+    (0, 0, 2, 2), (3, 3, 3, 3), (1, 0, 1, 0), (2, 3, 3, 2),
+    (0, 0, 0, 1), (3, 2, 1, 1), (1, 1, 1, 1), (2, 0, 2, 0),
+)
+
+
+def badorder_case(rng, m):
+    records = []
+    for order in BAD_ORDERS:
+        record = make_channel(rng, random_snr(rng, 20, 30)).record
+        records.append(model.Record(record.values, order, record.nscale))
+    return Case("badorder", model.DEFAULT_SHIFT, records)
+
+
+# Builder and seed of each case
+CASE_BUILDERS = (
+    (workload_case, 0x4D01),
+    (order_pair_case, 0x4D02),
+    (edge_case, 0x4D03),
+    (saturate_case, 0x4D04),
+    (shift_case(0), 0x4D05),
+    (shift_case(1), 0x4D06),
+    (shift_case(15), 0x4D07),
+    (badorder_case, 0x4D08),
+)
+
+
+def workload_channels():
+    return workload_draw(random.Random(dict(CASE_BUILDERS)[workload_case]))
+
+
+def build_cases(m):
+    return [builder(random.Random(seed), m) for builder, seed in CASE_BUILDERS]
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+
+def write_case(case, m, folder):
+    words = [model.pack_record(r) for r in case.records]
+    beats = []
+    for word in words:
+        detection = model.detect(model.unpack_record(word), m, case.shift)
+        beats.append(model.pack_llrs(detection.stream_llrs))
+
+    names = []
+    for suffix, lines in ((".rec.hex", [model.record_hex(w) for w in words]),
+                          (".llr.hex", [model.llr_hex(b) for b in beats]),
+                          (".len.hex", [f"{len(words):08x}"])):
+        path = folder / (case.name + suffix)
+        path.write_text("".join(line + "\n" for line in lines))
+        names.append(path.name)
+    return names
+
+
+def generate(folder, m):
+    import window_study
+
+    folder.mkdir(parents=True, exist_ok=True)
+    names = []
+    for case in build_cases(m):
+        names += write_case(case, m, folder)
+    (folder / "window_study.txt").write_text(window_study.report(m))
+    names.append("window_study.txt")
+    return names
+
+
+def check(m):
+    with tempfile.TemporaryDirectory() as temporary:
+        fresh = Path(temporary)
+        names = generate(fresh, m)
+        problems = []
+        for name in names:
+            committed = CASES / name
+            if not committed.is_file():
+                problems.append(f"missing: {name}")
+            elif committed.read_bytes() != (fresh / name).read_bytes():
+                problems.append(f"differs: {name}")
+        known = set(names) | {"README.rst"}
+        existing = sorted(CASES.iterdir()) if CASES.is_dir() else []
+        for path in existing:
+            if path.name not in known:
+                problems.append(f"not generated: {path.name}")
+    for line in problems:
+        print(line)
+    print(f"{len(names)} files compared, {len(problems)} problems")
+    return not problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases in tests/cases.")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare")
+    arguments = parser.parse_args()
+
+    m = read_survivor_count()
+    if arguments.check:
+        sys.exit(0 if check(m) else 1)
+    names = generate(CASES, m)
+    print(f"M = {m}: wrote {len(names)} files to {CASES.relative_to(ROOT)}")
+
+
+if __name__ == "__main__":
+    main()

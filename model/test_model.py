@@ -1,0 +1,386 @@
+# ============================================================================
+# test_model.py
+# Hand-worked checks of the reference model
+# ============================================================================
+
+import random
+import re
+import sys
+import traceback
+
+import gen_cases
+import mdet_model as model
+
+# ----------------------------------------------------------------------------
+# Constellation and distance term
+# ----------------------------------------------------------------------------
+
+
+def test_gray_bits():
+    assert [model.gray(i) for i in range(8)] == [0, 1, 3, 2, 6, 7, 5, 4]
+    assert model.symbol(0) == (-7, -7)
+    assert model.symbol(63) == (7, 7)
+    assert model.symbol(42) == (3, -3)
+    assert model.symbol_bits(0) == 0b000000
+    assert model.symbol_bits(63) == 0b100100
+    assert model.symbol_bits(42) == 0b111011
+    for i in range(7):
+        assert bin(model.gray(i) ^ model.gray(i + 1)).count("1") == 1
+
+
+def test_quantize_and_distance():
+    assert model.quantize(7) == 0
+    assert model.quantize(-1) == -1
+    assert model.quantize(-8) == -1
+    assert model.quantize(-9) == -2
+    assert model.quantize(2047) == 255
+    assert model.quantize(2048) == 255
+    assert model.quantize(-2040) == -255
+    assert model.quantize(-2041) == -255
+    assert model.distance((512, -512)) == 8192
+    assert model.distance((100000, -100000)) == 130050
+
+# ----------------------------------------------------------------------------
+# Window rule
+# ----------------------------------------------------------------------------
+
+
+def test_window_thresholds():
+    a33 = 256
+    expected = {
+        -100000: 0, -769: 0, -768: 1, -257: 1, -256: 2, 0: 2, 255: 2,
+        256: 3, 767: 3, 768: 4, 100000: 4,
+    }
+    for x, start in expected.items():
+        assert model.window_start(x, a33) == start, x
+
+
+def test_window_children():
+    children = model.window_children((0, -256), 256)
+    assert children[0] == (2 << 3) | 2
+    assert children[5] == (3 << 3) | 3
+    assert children[15] == (5 << 3) | 5
+    assert model.window_children((-100000, 100000), 256) == [
+        i << 3 | q for i in range(4) for q in range(4, 8)]
+
+# ----------------------------------------------------------------------------
+# Record and beat packing
+# ----------------------------------------------------------------------------
+
+
+def blank_record():
+    return model.Record({name: 0 for name in model.FIELD_NAMES}, (0, 0, 0, 0), (0, 0, 0, 0))
+
+
+def test_pack_field_positions():
+    record = blank_record()
+    record.values["R44"] = -1
+    assert model.pack_record(record) == 0x7FF
+
+    record = blank_record()
+    record.values["z1.im"] = -1024
+    assert model.pack_record(record) == 1 << 263
+
+    record = blank_record()
+    record.values["Rr44"] = 1
+    assert model.pack_record(record) == 1 << 320
+
+    # Rr14.re straddles rec[319] and rec[417:408]
+    record = blank_record()
+    record.values["Rr14.re"] = -1
+    assert model.pack_record(record) == (1 << 319) | (0x3FF << 408)
+
+    record = blank_record()
+    record.values["zr2.im"] = -1
+    assert model.pack_record(record) == 0x7FF << 565
+
+    record = model.Record(blank_record().values, (3, 2, 1, 0), (0, 0, 0, 0x3FF))
+    assert model.pack_record(record) == (0x1B << 448) | (0x3FF << 486)
+
+
+def test_pack_round_trip():
+    rng = random.Random(1)
+    for _ in range(200):
+        values = {name: rng.randrange(model.VALUE_MIN, model.VALUE_MAX + 1)
+                  for name in model.FIELD_NAMES}
+        order = tuple(rng.randrange(4) for _ in range(4))
+        nscale = tuple(rng.randrange(1024) for _ in range(4))
+        record = model.Record(values, order, nscale)
+        word = model.pack_record(record)
+        assert word < 1 << model.RECORD_WIDTH
+        assert model.unpack_record(word) == record
+        assert model.parse_record_hex(model.record_hex(word)) == word
+    for word in (0, (1 << model.RECORD_WIDTH) - 1, rng.getrandbits(model.RECORD_WIDTH)):
+        assert model.pack_record(model.unpack_record(word)) == word
+
+
+def test_pack_rejects_out_of_range():
+    record = blank_record()
+    record.values["R33"] = 1024
+    try:
+        model.pack_record(record)
+    except ValueError:
+        return
+    raise AssertionError("a value of 1024 was packed")
+
+
+def test_beat_packing():
+    llrs = [0] * 24
+    llrs[0] = -1
+    llrs[1] = 15
+    llrs[23] = -15
+    word = model.pack_llrs(llrs)
+    assert word == 0x1F | (0xF << 5) | (0x11 << 115)
+    assert model.llr_hex(word) == "88" + "0" * 25 + "1ff"
+    assert model.unpack_llrs(word) == llrs
+    assert model.pack_beat(llrs, 0x1A5) >> 120 == 0xA5
+
+# ----------------------------------------------------------------------------
+# LLR rule and stream order
+# ----------------------------------------------------------------------------
+
+
+def test_llr_rounding():
+    assert model.llr_value(0, 4352, 9) == 9
+    assert model.llr_value(4352, 0, 9) == -8
+    assert model.llr_value(0, 256, 9) == 1
+    assert model.llr_value(0, 255, 9) == 0
+    assert model.llr_value(256, 0, 9) == 0
+    assert model.llr_value(257, 0, 9) == -1
+    assert model.llr_value(0, 7, 0) == 7
+    assert model.llr_value(0, 16, 0) == 15
+    assert model.llr_value(16, 0, 0) == -15
+    assert model.llr_value(0, 3, 1) == 2
+    assert model.llr_value(3, 0, 1) == -1
+    assert model.llr_value(0, 520200, 15) == 15
+    assert model.llr_value(0, 16383, 15) == 0
+    assert model.llr_value(0, 16384, 15) == 1
+    assert model.llr_value(None, 5, 9) == -15
+    assert model.llr_value(5, None, 9) == 15
+
+
+def test_stream_order():
+    columns = [[10 * c + j for j in range(6)] for c in range(4)]
+    assert model.stream_order(columns, (2, 0, 3, 1)) == (
+        columns[1] + columns[3] + columns[0] + columns[2])
+    assert model.stream_order(columns, (0, 0, 2, 2)) == (
+        columns[0] + [0] * 6 + columns[2] + [0] * 6)
+    assert model.stream_order(columns, (3, 3, 3, 3)) == [0] * 18 + columns[0]
+
+# ----------------------------------------------------------------------------
+# Noiseless record
+# ----------------------------------------------------------------------------
+
+# Every factor entry is a multiple of 8, so Z = R s holds exactly. The symbols
+# by ordered column are s1 = s(45) = 3+3j, s2 = s(9) = -5-5j, s3 = s(50) = 5-3j
+# and s4 = s(28) = -1+1j. With a44 = a33 = 256 one level step is 512, or 64 after
+# the shift, so a neighbour of s4 costs 4096 and a diagonal one 8192.
+
+SENT = (45, 9, 50, 28)
+
+
+def noiseless_record(order=(2, 0, 3, 1)):
+    entries = {
+        "R11": (256, 0), "R12": (-40, 32), "R13": (8, 24), "R14": (16, -8),
+        "R22": (256, 0), "R23": (-48, 8), "R24": (32, 16),
+        "R33": (256, 0), "R34": (64, -32), "R44": (256, 0),
+        "Rr11": (304, 0), "Rr12": (8, -8), "Rr13": (16, 0), "Rr14": (0, 24),
+        "Rr22": (272, 0), "Rr23": (-16, 8), "Rr24": (24, 32),
+        "Rr33": (200, 0), "Rr34": (-24, 40), "Rr44": (240, 0),
+    }
+    s1, s2, s3, s4 = (model.symbol(k) for k in SENT)
+    product = lambda name, s: model.multiply(entries[name], s)
+
+    def receive(*terms):
+        total = (0, 0)
+        for name, s in terms:
+            total = model.add(total, product(name, s))
+        assert total[0] % 8 == 0 and total[1] % 8 == 0
+        return (total[0] // 8, total[1] // 8)
+
+    z = {
+        "z4": receive(("R44", s4)),
+        "z3": receive(("R33", s3), ("R34", s4)),
+        "z2": receive(("R22", s2), ("R23", s3), ("R24", s4)),
+        "z1": receive(("R11", s1), ("R12", s2), ("R13", s3), ("R14", s4)),
+        "zr4": receive(("Rr44", s1)),
+        "zr3": receive(("Rr33", s2), ("Rr34", s1)),
+        "zr2": receive(("Rr22", s3), ("Rr23", s2), ("Rr24", s1)),
+        "zr1": receive(("Rr11", s4), ("Rr12", s3), ("Rr13", s2), ("Rr14", s1)),
+    }
+    values = {}
+    for name, value in list(entries.items()) + list(z.items()):
+        if name + ".re" in model.FIELD_NAMES:
+            values[name + ".re"], values[name + ".im"] = value
+        else:
+            values[name] = value[0]
+    return model.Record(values, order, (100, 200, 300, 400))
+
+
+def test_noiseless_receive_values():
+    record = noiseless_record()
+    assert record.entry("z4") == (-32, 32)
+    assert record.entry("z3") == (156, -84)
+
+
+def test_noiseless_unit_a():
+    detection = model.detect(noiseless_record(), 8)
+    unit = detection.unit_a
+    assert unit.level1 == [(0, 28), (4096, 20), (4096, 27), (4096, 29), (4096, 36),
+                           (8192, 19), (8192, 21), (8192, 35)]
+    assert unit.estimates[0] == (1280, -768)
+    first = unit.survivors[:6]
+    assert [p.distance for p in first] == [0, 4096, 4096, 4096, 4096, 4416]
+    assert [p.number for p in first] == [9, 5, 8, 10, 13, 26]
+    assert [p.first for p in first] == [28, 28, 28, 28, 28, 20]
+    assert [p.second for p in first] == [50, 42, 49, 51, 58, 50]
+
+
+def test_noiseless_unit_b():
+    detection = model.detect(noiseless_record(), 8)
+    unit = detection.unit_b
+    assert unit.level1[0] == (0, SENT[0])
+    assert unit.level1[1][0] > 0
+    best = unit.survivors[0]
+    assert (best.distance, best.first, best.second) == (0, SENT[0], SENT[1])
+    assert unit.survivors[1].distance > 0
+
+
+def test_noiseless_llrs():
+    order = (2, 0, 3, 1)
+    detection = model.detect(noiseless_record(order), 8)
+    assert detection.candidates[0] == (SENT, 0)
+    assert min(total for _, total in detection.candidates[1:]) > 0
+    for column, k in enumerate(SENT):
+        for j in range(6):
+            value = detection.column_llrs[column][j]
+            assert value != 0
+            assert (value < 0) == bool((model.symbol_bits(k) >> j) & 1)
+    for stream in range(4):
+        column = order.index(stream)
+        assert detection.stream_llrs[6 * stream:6 * stream + 6] == detection.column_llrs[column]
+
+# ----------------------------------------------------------------------------
+# Distances from the full rows
+# ----------------------------------------------------------------------------
+
+# Recompute every distance from whole rows of R and Rr and the symbols by
+# ordered column, without the split into partial sums that the model uses
+
+
+def row_residual(record, receive, columns):
+    residual = record.receive(receive)
+    for name, s in columns:
+        residual = model.subtract(residual, model.multiply(record.entry(name), s))
+    return residual
+
+
+def test_distances_from_rows():
+    m = 8
+    for channel in gen_cases.workload_channels()[:20]:
+        record = channel.record
+        detection = model.detect(record, m)
+        for a in detection.unit_a.survivors:
+            s4, s3 = model.symbol(a.first), model.symbol(a.second)
+            p2 = (model.distance(row_residual(record, "z4", [("R44", s4)]))
+                  + model.distance(row_residual(record, "z3", [("R33", s3), ("R34", s4)])))
+            assert p2 == a.distance
+        for b in detection.unit_b.survivors:
+            s1, s2 = model.symbol(b.first), model.symbol(b.second)
+            p2 = (model.distance(row_residual(record, "zr4", [("Rr44", s1)]))
+                  + model.distance(row_residual(record, "zr3", [("Rr33", s2), ("Rr34", s1)])))
+            assert p2 == b.distance
+        assert len(detection.candidates) == m * m
+        partial = {(a.first, a.second): a.distance for a in detection.unit_a.survivors}
+        for symbols, total in detection.candidates:
+            s1, s2, s3, s4 = (model.symbol(k) for k in symbols)
+            e2 = row_residual(record, "z2", [("R22", s2), ("R23", s3), ("R24", s4)])
+            e1 = row_residual(record, "z1",
+                              [("R11", s1), ("R12", s2), ("R13", s3), ("R14", s4)])
+            expected = partial[(symbols[3], symbols[2])] + model.distance(e2) + model.distance(e1)
+            assert total == expected
+
+
+def window_index(ratio):
+    # Lowest level index of the window, from the estimate in level units
+    return sum(1 for t in (-3, -1, 1, 3) if ratio >= t)
+
+
+def test_lists_against_full_sort():
+    m = 8
+    for channel in gen_cases.workload_channels()[:20]:
+        record = channel.record
+        unit = model.detect(record, m).unit_a
+        y4, y3 = record.receive("z4"), record.receive("z3")
+        a44, a34, a33 = record.entry("R44")[0], record.entry("R34"), record.entry("R33")[0]
+
+        # Level 1
+        costs = [model.distance(model.subtract(y4, model.scale(a44, model.symbol(k))))
+                 for k in range(64)]
+        assert [k for _, k in unit.level1] == sorted(range(64), key=lambda k: (costs[k], k))[:m]
+
+        # Level 2 over all 64 symbols, kept when inside the window
+        children = []
+        for rank, (p1, k1) in enumerate(unit.level1):
+            estimate = model.subtract(y3, model.multiply(a34, model.symbol(k1)))
+            start_i = window_index(estimate[0] / a33)
+            start_q = window_index(estimate[1] / a33)
+            for k2 in range(64):
+                offset_i, offset_q = (k2 >> 3) - start_i, (k2 & 7) - start_q
+                if not (0 <= offset_i < 4 and 0 <= offset_q < 4):
+                    continue
+                residual = model.subtract(estimate, model.scale(a33, model.symbol(k2)))
+                children.append((p1 + model.distance(residual),
+                                 16 * rank + 4 * offset_i + offset_q, k1, k2))
+        assert len(children) == 16 * m
+        assert [(p.distance, p.number, p.first, p.second)
+                for p in unit.survivors] == sorted(children)[:m]
+
+
+# ----------------------------------------------------------------------------
+# Committed cases
+# ----------------------------------------------------------------------------
+
+
+def case_shift(name):
+    match = re.fullmatch(r"shift(\d+)", name)
+    return int(match.group(1)) if match else model.DEFAULT_SHIFT
+
+
+def test_committed_cases():
+    m = gen_cases.read_survivor_count()
+    names = sorted(p.name[:-len(".rec.hex")] for p in gen_cases.CASES.glob("*.rec.hex"))
+    assert names, "no case files"
+    for name in names:
+        lines = {suffix: (gen_cases.CASES / f"{name}.{suffix}.hex").read_text().split()
+                 for suffix in ("rec", "llr", "len")}
+        assert lines["len"] == [f"{len(lines['rec']):08x}"], name
+        assert len(lines["llr"]) == len(lines["rec"]), name
+        for index, (rec, llr) in enumerate(zip(lines["rec"], lines["llr"])):
+            record = model.unpack_record(model.parse_record_hex(rec))
+            beat = model.pack_llrs(model.detect(record, m, case_shift(name)).stream_llrs)
+            assert model.llr_hex(beat) == llr, f"{name} record {index}"
+
+# ----------------------------------------------------------------------------
+# Plain runner
+# ----------------------------------------------------------------------------
+
+
+def run_all():
+    tests = [(name, item) for name, item in globals().items()
+             if name.startswith("test_") and callable(item)]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+            print(f"PASS {name}")
+        except Exception:
+            failed += 1
+            print(f"FAIL {name}")
+            traceback.print_exc()
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return failed == 0
+
+
+if __name__ == "__main__":
+    sys.exit(0 if run_all() else 1)
