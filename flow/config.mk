@@ -1,0 +1,81 @@
+# ============================================================================
+# config.mk
+# Flow settings for mdet, ASAP7
+# ============================================================================
+
+export DESIGN_NAME     = mdet
+export DESIGN_NICKNAME = mdet
+export PLATFORM        = asap7
+
+FLOW_SETTINGS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+MDET_ROOT         := $(abspath $(FLOW_SETTINGS_DIR)/..)
+
+# ============================================================================
+# Netlist, constraints and libraries
+# ============================================================================
+# SYNTH_NETLIST_FILES is given by the caller.
+export SDC_FILE         = $(MDET_ROOT)/constraints/func.sdc
+export ASAP7_USE_VT     = LVT SLVT
+
+MACRO_DIR               = $(PLATFORM_DIR)
+export ADDITIONAL_LEFS  = $(MACRO_DIR)/lef/fakeram7_128x64.lef \
+                          $(MACRO_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS  = $(MACRO_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                          $(MACRO_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Both corners are loaded. The memories have a typical view only.
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets its own list after this file is read, hence override.
+# DFFHQx4 has no scan twin, and sequential cells stay LVT.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
+                          DFFHQx4_ASAP7_75t_* \
+                          DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL \
+                          ICG*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
+
+export GDS_ALLOW_EMPTY  = fake.*
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Core 208.008 x 130.14 um (3852 sites by 482 rows), 2.16 um inside the die.
+export DIE_AREA         = 0 0 212.328 134.46
+export CORE_AREA        = 2.16 2.16 210.168 132.3
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_SETTINGS_DIR)/floorplan_settings.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS_DIR)/floorplan.tcl
+# The pins are placed by script in the floorplan step. Given as the
+# footprint, that script also keeps the stock pin placer from moving them.
+export FOOTPRINT_TCL       = $(FLOW_SETTINGS_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SETTINGS_DIR)/scan_swap.tcl
+export TAPCELL_TCL         = $(FLOW_SETTINGS_DIR)/taps.tcl
+export PDN_TCL             = $(FLOW_SETTINGS_DIR)/pdn.tcl
+
+export MACRO_PLACE_HALO    = 2.16 2.16
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# ============================================================================
+# Placement
+# ============================================================================
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_SETTINGS_DIR)/place_settings.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_SETTINGS_DIR)/regions.tcl
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SETUP_SLACK_MARGIN     = 0
+export TNS_END_PERCENT        = 100

@@ -1,0 +1,251 @@
+# ============================================================================
+# floorplan.tcl
+# Macro placement, keep-outs and placement regions
+# ============================================================================
+# Sourced inside a procedure of the flow, so names that procedures use are
+# global.
+
+set ::fp_block [ord::get_db_block]
+set ::fp_dbu   [$::fp_block getDbUnitsPerMicron]
+
+proc um {value} { expr {double($value) / $::fp_dbu} }
+proc dbu {value} { expr {round($value * $::fp_dbu)} }
+proc snap_down {value pitch} { expr {floor($value / $pitch + 1e-6) * $pitch} }
+
+set core    [$::fp_block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set ::fp_core [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+# ============================================================================
+# Plan
+# ============================================================================
+set ram_width      16.72
+set ram_height     21.6
+set regfile_width  8.36
+set regfile_height 33.6
+set halo           2.16
+# Pins on M4 need room to drop to M5 before the next column.
+set channel        4.32
+set stack_gap      1.44
+# Macro pins sit on M4 tracks when the origin is on this pitch.
+set m4_pitch       0.048
+
+# Words 0..4 take three west columns with their pins facing east, and words
+# 5..8 two east columns with their pins facing west. Column 0 lies on the
+# core edge.
+set west_columns {{3 4} {1 2} {0}}
+set east_columns {{7 8} {5 6}}
+
+# ============================================================================
+# Find the macros
+# ============================================================================
+set rams     [dict create]
+set regfiles [dict create]
+foreach inst [$::fp_block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name   [$inst getName]
+  if {$master eq "fakeram7_128x64"} {
+    if {![regexp {g_half\D*(\d+)\D*g_word\D*(\d+)} $name -> half word]} {
+      utl::error FLW 901 "Memory $name does not follow the g_half/g_word naming."
+    }
+    dict set rams $word $half $inst
+  } elseif {$master eq "fakeregfile_128x64"} {
+    if {![regexp {g_bank\D*(\d+)} $name -> bank]} {
+      utl::error FLW 902 "Register file $name does not follow the g_bank naming."
+    }
+    dict set regfiles $bank $inst
+  }
+}
+if {[dict size $rams] != 9 || [dict size $regfiles] != 2} {
+  utl::error FLW 903 "Expected 18 memories and 2 register files."
+}
+
+# ============================================================================
+# Place
+# ============================================================================
+proc place_fixed {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] \
+    -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# A hard placement blockage, clipped to the core.
+proc add_blockage {x0 y0 x1 y1} {
+  lassign $::fp_core core_x0 core_y0 core_x1 core_y1
+  create_blockage -region [list [expr {max($x0, $core_x0)}] [expr {max($y0, $core_y0)}] \
+    [expr {min($x1, $core_x1)}] [expr {min($y1, $core_y1)}]]
+}
+
+set top_slot [snap_down [expr {$core_y1 - $ram_height}] $m4_pitch]
+set slot_pitch [expr {$ram_height + $stack_gap}]
+
+proc place_column {rams words x orientation top_slot slot_pitch} {
+  set slot 0
+  set lowest $top_slot
+  foreach word $words {
+    foreach half {0 1} {
+      set y [expr {$top_slot - $slot * $slot_pitch}]
+      place_fixed [dict get $rams $word $half] $x $y $orientation
+      set lowest $y
+      incr slot
+    }
+  }
+  return $lowest
+}
+
+# Columns and their keep-outs, which close the channels between columns.
+set strip_top $core_y1
+set column 0
+foreach words $west_columns {
+  set x [expr {$core_x0 + $column * ($ram_width + $channel)}]
+  set lowest [place_column $rams $words $x MY $top_slot $slot_pitch]
+  add_blockage [expr {$x - $halo}] [expr {$lowest - $halo}] \
+    [expr {$x + $ram_width + $halo}] $core_y1
+  set strip_top [expr {min($strip_top, $lowest - $halo)}]
+  set west_edge [expr {$x + $ram_width + $halo}]
+  incr column
+}
+
+set column 0
+foreach words $east_columns {
+  set x [expr {$core_x1 - $ram_width - $column * ($ram_width + $channel)}]
+  set lowest [place_column $rams $words $x R0 $top_slot $slot_pitch]
+  add_blockage [expr {$x - $halo}] [expr {$lowest - $halo}] \
+    [expr {$x + $ram_width + $halo}] $core_y1
+  set strip_top [expr {min($strip_top, $lowest - $halo)}]
+  set east_edge [expr {$x - $halo}]
+  incr column
+}
+
+# Output FIFO register files at the east end of the south strip, pins west.
+set fifo_y [expr {ceil($core_y0 / $m4_pitch - 1e-6) * $m4_pitch}]
+set fifo_x [expr {$core_x1 - $regfile_width}]
+foreach bank {1 0} {
+  place_fixed [dict get $regfiles $bank] $fifo_x $fifo_y R0
+  set fifo_west [expr {$fifo_x - $halo}]
+  set fifo_x [expr {$fifo_x - $regfile_width - $channel}]
+}
+set fifo_top [expr {$fifo_y + $regfile_height + $halo}]
+add_blockage $fifo_west $core_y0 $core_x1 $fifo_top
+
+utl::info FLW 910 [format "South strip %.3f um high, middle %.3f to %.3f um." \
+  [expr {$strip_top - $core_y0}] $west_edge $east_edge]
+
+# ============================================================================
+# Regions
+# ============================================================================
+# Fences, west to east. In the south strip: register port and registers,
+# a free stretch for the input buffer's port registers and write pipeline,
+# the sequencer, and u_llr beside the FIFO. Above it, between the memory
+# columns: u_search_a, u_combiner and u_search_b, with free stretches
+# between them for the record read, top-level cells and buffers. Free
+# stretches get a set width, and the fences share the rest in proportion
+# to their cell area, except u_llr, which is sized for 4,000 more cells of its
+# mean size at the fill that counts as full, after the growth that timing
+# repair brings. Rows along the south and west edges stay free for port
+# buffers and the input port registers.
+set edge_band      5.4
+set west_band      3.24
+set region_gap     1.08
+set strip_free     24.0
+set middle_free    3.0
+set most_fill      0.70
+set llr_full_fill  0.70
+set llr_more_cells 4000
+set repair_growth  1.10
+
+proc unit_cells {block units} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[lindex [split [$inst getName] .] 0] in $units} { lappend found $inst }
+  }
+  return $found
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc make_fence {block name x0 y0 x1 y1 insts} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts { $group addInst $inst }
+  utl::info FLW 911 [format "Region %s: (%.2f %.2f) (%.2f %.2f), %d cells, fill %.0f%%." \
+    $name $x0 $y0 $x1 $y1 [llength $insts] \
+    [expr {100 * [cell_area $insts] / ($x1 - $x0) / ($y1 - $y0)}]]
+}
+
+# A row of fences from x0 to x1. Each entry is {name units width}, with
+# width "share" for a fence that takes its part of the rest, or the name
+# "free" and a width for a free stretch.
+proc lay_row {block x0 x1 y0 y1 gap most_fill entries} {
+  set height [expr {$y1 - $y0}]
+  set rest [expr {$x1 - $x0}]
+  set pooled_area 0.0
+  foreach entry $entries {
+    lassign $entry name units width
+    if {$name ne "free"} { set rest [expr {$rest - $gap}] }
+    if {$width eq "share"} {
+      set pooled_area [expr {$pooled_area + [cell_area [unit_cells $block $units]]}]
+    } else {
+      set rest [expr {$rest - $width}]
+    }
+  }
+  if {$rest <= 0 || $pooled_area / $rest / $height > $most_fill} {
+    utl::error FLW 904 [format "Row at y %.2f: %.0f um2 of cells for %.1f um of width." \
+      $y0 $pooled_area $rest]
+  }
+  set x $x0
+  foreach entry $entries {
+    lassign $entry name units width
+    if {$name eq "free"} {
+      set x [expr {$x + $width}]
+      continue
+    }
+    set cells [unit_cells $block $units]
+    if {$width eq "share"} {
+      set width [expr {$rest * [cell_area $cells] / $pooled_area}]
+    }
+    make_fence $block $name $x $y0 [expr {$x + $width}] $y1 $cells
+    set x [expr {$x + $width + $gap}]
+  }
+}
+
+# South strip
+set strip_y0 [expr {$core_y0 + $edge_band}]
+set strip_h  [expr {$strip_top - $strip_y0}]
+
+set llr_cells [unit_cells $::fp_block u_llr]
+set llr_area  [expr {$repair_growth * [cell_area $llr_cells]}]
+set llr_room  [expr {$llr_more_cells * $llr_area / max(1, [llength $llr_cells])}]
+set llr_width [expr {($llr_area + $llr_room) / $llr_full_fill / $strip_h}]
+
+lay_row $::fp_block [expr {$core_x0 + $west_band}] $fifo_west $strip_y0 $strip_top \
+  $region_gap $most_fill [list \
+  [list reg       {u_reg_port u_regs} share] \
+  [list free      {}                  $strip_free] \
+  [list sequencer {u_sequencer}       share] \
+  [list llr       {u_llr}             $llr_width]]
+
+# Middle, between the memory columns
+set middle_y0 [expr {$strip_top + $region_gap}]
+
+lay_row $::fp_block $west_edge $east_edge $middle_y0 $core_y1 $region_gap $most_fill [list \
+  [list free     {}           $middle_free] \
+  [list search_a {u_search_a} share] \
+  [list free     {}           $middle_free] \
+  [list combiner {u_combiner} share] \
+  [list free     {}           $middle_free] \
+  [list search_b {u_search_b} share] \
+  [list free     {}           $middle_free]]
