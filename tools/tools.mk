@@ -1,0 +1,162 @@
+# ============================================================================
+# tools.mk
+# Tool calls for synthesis, layout, checks and equivalence
+# ============================================================================
+# Included by the top Makefile, which decides when each stage runs. Every
+# tool is named here and nowhere else.
+
+GATESYN ?= gatesyn
+LAYPNR  ?= $(shell command -v laypnr)
+EQCHECK ?= eqcheck
+
+# Tool versions and tool files count as inputs of the stages that use them.
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version 2>&1 | head -1; \
+                   $(EQCHECK) --version 2>&1 | head -1)
+SYNTH_TOOL_FILES = tools/synth.tcl
+PLACE_TOOL_FILES = tools/placed_views.tcl
+EQUIV_TOOL_FILES = tools/eqcheck.yaml
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS    = $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+                 $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
+               $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
+LAYOUT_HOME    = $(abspath $(BUILD_DIR)/layout)
+LAYOUT_RESULTS = $(LAYOUT_HOME)/results/asap7/mdet/base
+PLACED         = $(LAYOUT_RESULTS)/3_place.odb
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath flow/config.mk) \
+       OPENROAD_EXE=$(LAYPNR) \
+       WORK_HOME=$(LAYOUT_HOME) \
+       SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+       NUM_CORES=$(THREADS)
+
+# Runs a command with its output in a log, and prints the log's end if it fails.
+logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+define run_synthesis
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(call logged,PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$(abspath $(RTL_FILES))" \
+	  SDC_FILE=$(abspath constraints/func.sdc) SYNTH_DIR=$(abspath $(SYNTH_DIR)) \
+	  THREADS=$(THREADS) $(GATESYN) tools/synth.tcl,$(SYNTH_DIR)/synth.log)
+endef
+
+# ============================================================================
+# Layout
+# ============================================================================
+# The netlist enters the stock flow as its synthesis result, so the stock
+# synthesis step only reads it. The do- targets run each step whatever the
+# file dates say, as the Makefile's content stamps decide when to run.
+define run_floorplan
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(call logged,$(ORFS) do-1_synth do-floorplan,$(BUILD_DIR)/floorplan.log)
+endef
+
+define run_place
+	$(call logged,$(ORFS) do-place,$(BUILD_DIR)/place.log)
+	$(call logged,PLACED=$(PLACED) DEF=$(abspath $(BUILD_DIR))/placed.def \
+	  NETLIST=$(abspath $(BUILD_DIR))/placed.v \
+	  $(LAYPNR) -exit -threads $(THREADS) tools/placed_views.tcl,$(BUILD_DIR)/placed_views.log)
+endef
+
+# ============================================================================
+# Checks
+# ============================================================================
+# Both checks run, and the target fails if either finds a fault.
+define run_flow_check
+	mkdir -p $(BUILD_DIR)/checks
+	@status=0; \
+	LIB_FILES="$(SLOW_LIBS)" DESIGN=$(CHECK_DESIGN) SDC_FILE=constraints/func.sdc \
+	  RC_FILE=$(PLATFORM_DIR)/setRC.tcl REPORT=$(BUILD_DIR)/checks/flow.txt \
+	  $(LAYPNR) -exit -threads $(THREADS) scripts/check_flow.tcl \
+	  > $(BUILD_DIR)/checks/flow.log 2>&1 || status=1; \
+	grep -E '^(FAULT|check_flow)' $(BUILD_DIR)/checks/flow.log; \
+	DESIGN=$(CHECK_DESIGN) FLOW_CONFIG=flow/config.mk REPORT=$(BUILD_DIR)/checks/floorplan.txt \
+	  $(LAYPNR) -exit -threads $(THREADS) scripts/check_floorplan.tcl \
+	  > $(BUILD_DIR)/checks/floorplan.log 2>&1 || status=1; \
+	grep -v -E '^(read|generated|\[INFO)' $(BUILD_DIR)/checks/floorplan.log; \
+	exit $$status
+endef
+
+# ============================================================================
+# Timing
+# ============================================================================
+define run_timing
+	$(call logged,LIB_FILES="$(SLOW_LIBS)" DESIGN=$(PLACED) SDC_FILE=constraints/func.sdc \
+	  RC_FILE=$(PLATFORM_DIR)/setRC.tcl REPORT=$(BUILD_DIR)/timing.txt \
+	  $(LAYPNR) -exit -threads $(THREADS) scripts/report_timing.tcl,$(BUILD_DIR)/timing.log)
+	sed -n '1,/^worst paths/p' $(BUILD_DIR)/timing.txt
+endef
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real build folder with its inputs one folder below.
+EQ_DIR = $(realpath $(BUILD_DIR))/eqcheck
+
+define run_equivalence
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp $(BUILD_DIR)/placed.v $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	$(call logged,$(GATESYN) ref --top mdet --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings \
+	  -o $(EQ_DIR)/in/ref.v $(abspath $(RTL_FILES)),$(EQ_DIR)/ref.log)
+	sed -e "s|LIBERTY_FILES|$(shell echo $(SLOW_LIBS) | sed 's/ /, /g')|" \
+	    -e "s|THREADS|$(THREADS)|" -e '/^#/d' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	status=$$?; tail -3 run.log; exit $$status
+endef
+
+# ============================================================================
+# Checks on faulty layouts
+# ============================================================================
+# Each fault breaks one rule, and the check named with it must reject it.
+FLOORPLAN_FAULTS = pin_north pin_order macro_flipped halo_open utilization region_order scan_domain
+FLOW_FAULTS      = macro_orient macro_overlap macro_offgrid macro_outside supply_open
+SC_LEFS          = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+FAULT_DIR        = $(BUILD_DIR)/faults
+
+# $(1) check, $(2) case, $(3) design, then environment for the check.
+define expect_fault
+	if LIB_FILES="$(SLOW_LIBS)" LEF_FILES="$(SC_LEFS)" DESIGN=$(3) \
+	  RC_FILE=$(PLATFORM_DIR)/setRC.tcl REPORT=$(FAULT_DIR)/$(2).txt $(4) \
+	  $(LAYPNR) -exit -threads $(THREADS) scripts/$(1).tcl > $(FAULT_DIR)/$(2).log 2>&1; then \
+	  echo "$(1) passed $(2): MISSED" | tee -a $(FAULT_DIR)/summary.txt; status=1; \
+	else \
+	  echo "$(1) rejected $(2): $$(grep -m1 '^FAULT' $(FAULT_DIR)/$(2).log)" | tee -a $(FAULT_DIR)/summary.txt; \
+	fi;
+endef
+
+define run_fault_checks
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)
+	@for fault in $(FLOORPLAN_FAULTS) $(FLOW_FAULTS); do \
+	  DESIGN=$(PLACED) FAULT=$$fault OUT=$(FAULT_DIR)/$$fault.def \
+	    $(LAYPNR) -exit -threads $(THREADS) scripts/make_faults.tcl > $(FAULT_DIR)/$$fault.make.log 2>&1 \
+	    || { tail -5 $(FAULT_DIR)/$$fault.make.log; exit 1; }; \
+	done
+	sed -e 's/^\(export MAX_ROUTING_LAYER *= *\).*/\1M8/' flow/config.mk > $(FAULT_DIR)/layers.mk
+	echo 'set_false_path -to [get_ports no_such_port]' | cat constraints/func.sdc - > $(FAULT_DIR)/nothing.sdc
+	grep -v 'llr_out$$' constraints/func.sdc > $(FAULT_DIR)/unconstrained.sdc
+	@status=0; \
+	$(foreach fault,$(FLOORPLAN_FAULTS),$(call expect_fault,check_floorplan,$(fault),$(FAULT_DIR)/$(fault).def,FLOW_CONFIG=flow/config.mk)) \
+	$(call expect_fault,check_floorplan,layers,$(BUILD_DIR)/placed.def,FLOW_CONFIG=$(FAULT_DIR)/layers.mk) \
+	$(foreach fault,$(FLOW_FAULTS),$(call expect_fault,check_flow,$(fault),$(FAULT_DIR)/$(fault).def,SDC_FILE=constraints/func.sdc)) \
+	$(call expect_fault,check_flow,sdc_nothing,$(BUILD_DIR)/placed.def,SDC_FILE=$(FAULT_DIR)/nothing.sdc) \
+	$(call expect_fault,check_flow,sdc_unconstrained,$(BUILD_DIR)/placed.def,SDC_FILE=$(FAULT_DIR)/unconstrained.sdc) \
+	exit $$status
+endef
