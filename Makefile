@@ -23,7 +23,7 @@ CHECK_DESIGN ?= $(PLACED)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place equivalence flow-check flow-check-faults timing FORCE
+.PHONY: all synth floorplan place equivalence flow-check flow-check-faults timing ci FORCE
 all: place
 
 # ============================================================================
@@ -93,3 +93,20 @@ timing: place
 # Each check must reject a layout or setting broken on purpose.
 flow-check-faults: place
 	$(run_fault_checks)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Model and cases, the sign-off command's source checks with mutants, the
+# flow through placement with its checks and equivalence proof, and the
+# sign-off command's early run on the placed layout.
+SIGNOFF_OUT = build/signoff
+
+ci:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+	signoff run signoff/mdet.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/ci
+	$(MAKE) place
+	$(MAKE) flow-check
+	$(MAKE) equivalence
+	signoff run signoff/mdet.toml --early $(BUILD_DIR)/placed.def --out $(SIGNOFF_OUT)/ci_early
