@@ -1,0 +1,67 @@
+# Fermoy-MDET: limits of the specification
+kind = "block"
+kit  = "asap7"
+cells = 100000                      # ceiling: twice the 50,000-instance estimate
+
+[limits]
+ir_drop_pct = 3                     # static drop per rail
+
+[routing]
+top_layer        = "M7"             # signals on M1 to M7
+top_supply_layer = "M9"             # M8 and M9 carry power
+
+[power]
+macro_mw.fakeram7_128x64    = 1.5   # every SRAM taken as active
+macro_mw.fakeregfile_128x64 = 1.5
+
+# Clocks: shift mode first, so that the functional entries tighten it
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name           = "cfg_clk"
+modes          = ["func"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.028]
+
+# Ports: drivers and loads everywhere, budgets in the functional mode
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name      = "in_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Targets the sign-off run measures
+[[goal]]
+figure = "bench_cycles_per_subcarrier"   # FIGURE cycles_per_subcarrier, sustained workload
+max    = 32
+
+[[goal]]
+figure = "bench_latency_cycles"          # FIGURE latency_cycles, first buffer read to LLR beat
+max    = 130
