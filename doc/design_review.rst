@@ -38,7 +38,7 @@ The findings, their severity and their fixes are listed in the table below.
      - No end-of-block flag. A half passes to the reader when full, or at a
        record boundary once the reader has nothing left and the half holds
        a complete record. Ownership stays exclusive.
-     - Bench run ``test=blocks``: one record per 32 cycles in blocks of 150
+     - Bench run ``test=rate``: one record per 32 cycles in blocks of 150
        and 300, beat spacing checked at 32 cycles.
    * - R2
      - With 121 cycles of latency and a start every 32 cycles, level 2
@@ -51,7 +51,7 @@ The findings, their severity and their fixes are listed in the table below.
        alternate two operand sets. Four subcarriers are in flight.
      - Bench run ``test=workload`` (new channel and layer order for every
        record, every LLR compared with the reference model) and
-       ``test=order`` (a back-to-back pair that differs only in layer
+       ``test=order_pair`` (a back-to-back pair that differs only in layer
        order).
    * - R3
      - An edge symbol pushed to the estimate (-8.5, 0.75) in level units
@@ -73,7 +73,7 @@ The findings, their severity and their fixes are listed in the table below.
      - A request still high when the core reset ends is taken as a new
        request. After a cfg_clk reset the port takes a new request once it
        sees the core's acknowledge low.
-     - Bench run ``test=core_reset_reg``: a core reset in each handshake
+     - Bench run ``test=reset_access``: a core reset in each handshake
        phase, exactly one reg_ack per request, and an access in the first
        cycle after the reset.
    * - R5
@@ -82,7 +82,7 @@ The findings, their severity and their fixes are listed in the table below.
        keep their old values.
      - High
      - Every clock gate's enable includes its domain's reset.
-     - Bench run ``test=reg_reset``, gate-level runs from all ones, and the
+     - Bench run ``test=reset_regs``, gate-level runs from all ones, and the
        four-state reset simulation.
    * - R6
      - With a purely synchronous two-flop reset, in_ready and out_valid

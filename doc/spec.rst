@@ -190,43 +190,60 @@ and at 40 dB for 99.98%.
 
 A slot is 32 cycles. Level 1 takes 64 candidates at 2 a cycle, level 2 takes
 16M children at 4 a cycle, and the combiner and the minima take M x M pairs
-at 2 a cycle, so at M = 8 every stage fills its slot exactly. Each stage spans
-more than a slot from its first input to its last result, so it overlaps the
-same stage of the next subcarrier, and four subcarriers can be in flight.
+at 2 a cycle, so at M = 8 every stage fills its slot exactly. Each stage
+spans more than a slot from its first input to its last result, so it
+overlaps the same stage of the next subcarrier, and four subcarriers can be
+in flight.
 
-Record fields travel with their subcarrier in a delay line. Its stage k is
-loaded 3 + 32k cycles after the subcarrier's cycle 0, from stage k - 1, so a
-subcarrier's fields stay in stage k for at least the 32 cycles that follow,
-whatever the spacing of later starts. A stage that runs longer than a slot
-keeps two sets of operands (the level-1 survivors in the search unit, the
-partial sums in the combiner), used by alternate subcarriers.
+Record fields travel with their subcarrier in a delay line in the sequencer.
+Its stage k is loaded 3 + 32k cycles after the subcarrier's cycle 0, from
+stage k - 1, so a subcarrier's fields stay in stage k for at least the 32
+cycles that follow, whatever the spacing of later starts. Stage 2 feeds the
+combiner and stage 3 the layer order of the LLR unit.
+
+The level-1 survivor list of a search unit is read by level 2 for 36 cycles
+after it is complete, while the level-1 sorter already takes the next
+subcarrier's candidates. The unit therefore keeps two survivor banks, used by
+alternate subcarriers. The combiner captures both lists in cycle 79 and forms
+the partial sums of each row of pairs one cycle before the row. With starts
+at least 32 cycles apart, the next capture comes after the last row has been
+formed, so one set of lists and partial sums is enough. The margin is zero
+at a spacing of exactly 32 cycles, which the workload run exercises.
+
+The sorter list updates and the per-bit minima are one-cycle loops. Their
+candidates are pre-sorted in the pipeline ahead of the loop, so the loop
+holds one compare per list entry and candidate, a rank and a select.
 
 4.2 Latency
 -----------
 
-The latency budget at M = 8 is given in the table below. Cycle 0 is the
-edge at which the read address is captured at the buffer macros. The table
-is kept current with the RTL.
+The latency at M = 8 is given in the table below. Cycle 0 is the edge at
+which the read address is captured at the buffer macros, and each step ends
+at the edge that loads its last register. The table follows the RTL.
 
-==============================================  ======  =======
-Step                                            Cycles  Ends at
-==============================================  ======  =======
-SRAM read and record register                   2       2
-Distribution register at each unit              1       3
-Level 1 issue, 64 at 2 a cycle                  32      35
-Level 1 distance pipeline and list update       4       39
-Level 2 interference cancellation and slicing   2       41
-Level 2 issue, 128 at 4 a cycle                 32      73
-Level 2 distance pipeline and list update       5       78
-Combiner partial sums for both lists            3       81
-Combiner issue, 64 at 2 a cycle                 32      113
-Complete distance pipeline and minima update    3       116
-LLR difference, shift, round, saturate          2       118
-FIFO write, FIFO read, output register          3       121
-==============================================  ======  =======
+==================================================  ======  =======
+Step                                                Cycles  Ends at
+==================================================  ======  =======
+SRAM read and record register                       2       2
+Distribution register at each unit                  1       3
+Operand capture and level-1 multiples               1       4
+Level 1 issue, 64 at 2 a cycle                      32      36
+Level 1 distance pipeline and last list update      3       39
+Level 2 cancellation and window, first survivor     3       42
+Level 2 issue, 128 at 4 a cycle                     32      74
+Level 2 distance pipeline and last list update      4       78
+Combiner capture and first partial sums             1       79
+Combiner issue, 64 pairs at 2 a cycle               32      111
+Complete distance pipeline                          3       114
+Lane compare and last minima update                 2       116
+LLR difference, shift, round, saturate              2       118
+FIFO write, FIFO read, output register              3       121
+Beat transfer at out_data                           1       122
+==================================================  ======  =======
 
-The plan allows 130, so 9 cycles are held in reserve, of which the final
-drop may spend up to 4.
+The plan allows 130, so 8 cycles are held in reserve, of which the final
+drop may spend up to 4. At M = 6 and 7 the search unit and the combiner wait
+for the cycles they do not need, so the latency stays 122.
 
 5 Memories
 ==========
@@ -313,3 +330,138 @@ stable while the handshake that qualifies them is high.
 
 The block has a single level, so timing across a hierarchy of hardened
 partitions does not apply.
+
+7 Sizing
+========
+
+The survivor count M sets the size of both search units and of the combiner.
+It was chosen on the first synthesis of the full RTL, to bring the netlist
+nearest 50,000 instances within the allowed 6 to 8. The figures are given
+in the table below. The count at M = 8 comes from the block's synthesis
+(``make synth``). The counts at M = 6 and 7 are estimates, formed from the
+M = 8 count and the differences seen in trial syntheses of the search unit
+and the combiner alone at each M.
+
+=====  ====================  ==========================================
+M      Synthesized cells     Source
+=====  ====================  ==========================================
+8      41,306 and 20 macros  Block synthesis, ``make synth``
+7      about 40,000          Estimate from unit trial syntheses
+6      about 38,600          Estimate from unit trial syntheses
+=====  ====================  ==========================================
+
+M = 8 is the value nearest 50,000 and is the one in ``mdet_pkg``. The
+instance count after scan insertion, taps and placement repair is 46,062,
+from ``make place``. The routed count is recorded beside these figures once
+the layout is routed.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The first floorplan was sized from the plan's estimate before synthesis.
+Synthesis area grows by 15 to 35% up to routing, through scan flops, the
+clock tree, repair and hold buffers, so the estimate takes 50,000 instances
+at 0.14 um2 and adds 25%, which gives 8,750 um2 of cells. At 51% this needs
+17,200 um2 of placeable area. The macros take 7,063 um2 and their halos and
+channels about 2,900 um2, so the core is about 27,100 um2.
+
+The outline that results is given below. Utilization is the cell area
+(logic, buffers, clock tree and taps, without fill or decap) over the
+placeable area, which is the core less the macros, their halos and the
+channels blocked to placement. The floorplan check measures it, because the
+sign-off command's utilisation figure counts the macros.
+
+=============================  ===========================
+Figure                         Value
+=============================  ===========================
+Die                            212.328 x 134.460 um
+Core                           208.008 x 130.140 um
+Aspect ratio of the die        1.58
+Macro area                     7,063 um2
+Placeable area                 17,805 um2
+Placed cell area               7,257 um2 (``make place``)
+Placeable utilization          40.8% (``make place``)
+=============================  ===========================
+
+The outline is fixed at RTL freeze from the cell area of the first routed
+database, at 51% placeable utilization and an aspect ratio of 1.6.
+
+8.2 Regions
+-----------
+
+The floorplan follows the data flow. The 128-bit write bus runs from the
+south pins to the macros through one pipeline stage, and the 576-bit read is
+kept beside its readers. The macros stand in columns of four at the west and
+east edges of the core, above a south strip of 39.4 um that holds the FIFO
+macros. The plan's columns of three were widened to four because the core is
+130 um tall, which leaves five columns in place of six and a wider middle for
+the search units. The columns are listed below, west to east.
+
+========  ======================  =============  ==========================
+Column    Words, both halves      Orientation    Pins face
+========  ======================  =============  ==========================
+West 0    0                       MY             East
+West 1    1, 2                    MY             East
+West 2    3, 4                    MY             East
+East 1    5, 6                    R0             West
+East 0    7, 8                    R0             West
+========  ======================  =============  ==========================
+
+Words 0 to 4 feed unit A and the combiner and sit at the west edge, and words
+5 to 8 feed unit B and the LLR unit at the east. Only R0 and MY are used, so
+the macros' M4 pins stay on horizontal tracks. Halos are 2.16 um, and the
+channel between columns is 4.32 um, enough for each pin to drop to M5. The
+channels are blocked to placement.
+
+The logic is fenced by unit. In the south strip, from west to east, stand
+u_reg_port with u_regs, a free stretch for the input port registers and the
+write pipeline, u_sequencer and u_llr, then the two FIFO macros at the east
+end, their pins facing west towards u_llr. Above the strip, between the
+columns, stand u_search_a, u_combiner and u_search_b. The fence of u_llr is
+sized for 4,000 more cells at 70% fill, which leaves room for the final
+drop's multipliers, and global placement caps its density at 50%. The
+density of each fence after placement is reported by the floorplan check.
+
+8.3 Pins
+--------
+
+The south edge carries 263 pins and the west edge 92. North and east carry
+none. The south order runs west to east along the baseband spine: in_data[0]
+to in_data[127], in_valid, in_last, in_ready, rst_n, clk, out_ready,
+out_valid, out_data[0] to out_data[127], so clk enters near the middle of the
+edge. The west pins lie low on the edge, beside the register port.
+
+9 Power grid
+============
+
+The grid uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M8
+and M9 straps at a 21.6 um pitch, which are the block's supply pins. Each M8
+strap lies over an M6 strap of its net. Signals route on M1 to M7 only. The
+M5 straps cross the macros and join their M4 supply bars. The IR budget is
+3% of the supply on each rail, with 1.5 mW taken for every macro, all
+active.
+
+10 Verification and sign-off
+============================
+
+The sign-off command is configured in ``signoff/mdet.toml``, which includes
+the specification's limits. Its testbench runs, coverage and mutants run on
+the RTL, and the whole run also on the netlists and the layout. The project's
+own scripts cover what the command does not measure: the flow check
+(unconstrained endpoints, constraints that match nothing, illegal macros,
+unconnected supplies), the floorplan check (utilization, keep-outs, pin sides
+and order, macro orientation, scan chains, routing layers), and the
+equivalence proof of the placed netlist against the RTL with scan_en held
+at 0.
+
+11 Final drop
+=============
+
+The final drop scales each stream's LLRs by its inverse noise scale, with
+rounding and saturation, in u_llr. It is budgeted at about 4,000 cells and
+4 cycles, kept as a patch to the frozen RTL and testbench, laid out again in
+the frozen outline with the same pins and macro placement, and signed off as
+the drop variant.
