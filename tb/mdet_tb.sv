@@ -15,7 +15,7 @@ module mdet_tb;
   localparam int          RECORD_BEATS   = 5;
   localparam int          SLOT           = 32;
   localparam int          START_DELAY    = 5;
-  localparam int          LATENCY_PLAN   = 121;
+  localparam int          LATENCY_IDLE   = 122;
   localparam int          LATENCY_LIMIT  = 130;
   localparam int          FIFO_BEATS     = 128;
   localparam real         CFG_PERIOD     = 5.0;
@@ -227,7 +227,7 @@ module mdet_tb;
     bad_line = -1;
     fd = $fopen(path, "r");
     if (fd == 0) return -1;
-    while ($fgets(line, fd)) begin
+    while ($fgets(line, fd) != 0) begin
       int length = line.len();
       while (length > 0 && (line[length-1] == "\n" || line[length-1] == "\r" || line[length-1] == " "))
         length--;
@@ -449,14 +449,11 @@ module mdet_tb;
                        out_data[127:120], seq_expected));
       if (probe && ready_low_edge < kept) begin
         latency = int'(edge_count - (kept + START_DELAY));
-        if (latencies.size() == 0) begin
+        if (latencies.size() == 0)
           note($sformatf("latency of %s at an idle buffer: %0d cycles", record_name(index), latency));
-          if (latency != LATENCY_PLAN)
-            note($sformatf("the interface specification gives %0d cycles at an idle buffer", LATENCY_PLAN));
-        end else if (latency != latencies[0]) begin
-          fail($sformatf("latency of %s at an idle buffer is %0d cycles, earlier %0d",
-                         record_name(index), latency, latencies[0]));
-        end
+        if (latency != LATENCY_IDLE)
+          fail($sformatf("latency of %s at an idle buffer is %0d cycles, the interface specification gives %0d",
+                         record_name(index), latency, LATENCY_IDLE));
         if (latency > LATENCY_LIMIT)
           fail($sformatf("latency %0d cycles exceeds the specification's %0d", latency, LATENCY_LIMIT));
         latencies.push_back(latency);
