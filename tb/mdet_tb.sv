@@ -22,6 +22,7 @@ module mdet_tb;
   localparam int          BUDGET_CFG     = 4;
   localparam int          BUDGET_CLK     = 4;
   localparam int          ACK_LIMIT      = 64;
+  localparam int          HELD_CFG       = 10;
   localparam int          PRINT_LIMIT    = 40;
   localparam real         WATCHDOG_NS    = 100000.0;
 
@@ -612,7 +613,9 @@ module mdet_tb;
     t_req_rise    = $realtime;
   endtask
 
-  task automatic reg_complete(output logic [31:0] data, input bit timed);
+  // keep, where not negative, is the number of cfg_clk cycles for which the
+  // request stays high after the acknowledge
+  task automatic reg_complete(output logic [31:0] data, input bit timed, input int keep = -1);
     int waited = 0;
     int linger;
     do begin
@@ -633,7 +636,9 @@ module mdet_tb;
 
     // The requester may keep reg_req high for a while after the acknowledge
     linger = ($urandom_range(3) == 0) ? $urandom_range(8, 3) : $urandom_range(1);
-    if (timed) repeat (linger) @(negedge cfg_clk);
+    if (keep >= 0)   linger = keep;
+    else if (!timed) linger = 0;
+    repeat (linger) @(negedge cfg_clk);
     reg_req    = 1'b0;
     t_req_fall = $realtime;
     waited     = 0;
@@ -889,8 +894,9 @@ module mdet_tb;
   // Classes of the handshake at the reset: request open, acknowledged with the
   // request high, request low with the acknowledge high, access complete
   int phase_count [4];
+  int redo_count;
 
-  task automatic access_reset_trial(input bit we, input int offset, input int hold);
+  task automatic access_reset_trial(input bit we, input int offset, input int hold, input int keep = -1);
     logic [31:0] value;
     logic [31:0] data;
     logic [31:0] ctrl;
@@ -919,7 +925,7 @@ module mdet_tb;
         rst_n     = 1'b1;
         t_release = $realtime;
       end
-      reg_complete(data, 1'b0);
+      reg_complete(data, 1'b0, keep);
     join
     repeat (6) @(negedge cfg_clk);
     if (ack_count != acks + 1)
@@ -945,6 +951,7 @@ module mdet_tb;
           fail($sformatf("write cut at +%0d clk (phase %0d), request low at the reset's end: CTRL 0x%08h, expected 0x%08h",
                          offset, phase, ctrl, CTRL_RESET));
       end else if (req_fall > t_release + 6.0 * clk_period) begin
+        if (phase == 1) redo_count++;
         if (ctrl !== value)
           fail($sformatf("write cut at +%0d clk (phase %0d), request high at the reset's end: CTRL 0x%08h, expected 0x%08h",
                          offset, phase, ctrl, value));
@@ -965,15 +972,17 @@ module mdet_tb;
   task automatic run_reset_access();
     realtime span;
     int      offsets;
+    int      ack_offset;
     int      hold;
     src_mode  = SRC_FULL;
     sink_mode = SINK_READY;
 
     // Round trip of an undisturbed write
     reg_write(ADDR_CTRL, 32'h0000_0501);
-    span    = t_ack_fall - t_req_rise + CFG_PERIOD;
-    offsets = int'(span / clk_period) + 4;
-    hold    = int'(5.0 * CFG_PERIOD / clk_period) + 1;
+    span       = t_ack_fall - t_req_rise + CFG_PERIOD;
+    offsets    = int'(span / clk_period) + 4;
+    ack_offset = int'((t_ack_rise - t_req_rise) / clk_period);
+    hold       = int'(5.0 * CFG_PERIOD / clk_period) + 1;
     note($sformatf("undisturbed access: acknowledge after %0.3f ns, %0d reset offsets", t_ack_rise - t_req_rise, offsets));
     reg_write(ADDR_CTRL, CTRL_RESET);
 
@@ -986,6 +995,17 @@ module mdet_tb;
                    phase_count[0], phase_count[1], phase_count[2], phase_count[3]));
     if (phase_count[0] < 2 || phase_count[1] == 0 || phase_count[2] == 0)
       fail("the reset offsets did not reach every phase of the handshake");
+
+    // Writes whose request stays high after the acknowledge. A reset after
+    // the acknowledge then ends with the request still high, and the write
+    // must be performed again against the reset values.
+    redo_count = 0;
+    for (int offset = ack_offset - 4; offset < ack_offset + 24; offset += 2)
+      access_reset_trial(1'b1, offset, hold, HELD_CFG);
+    note($sformatf("core resets after the acknowledge that ended with the write still requested: %0d",
+                   redo_count));
+    if (redo_count == 0)
+      fail("no core reset after the acknowledge ended with the write still requested");
 
     // An access raised in the first cfg_clk cycle after the reset ends
     for (int trial = 0; trial < 3; trial++) begin
