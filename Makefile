@@ -20,6 +20,7 @@ SYNTH_DIR     = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/mdet.v
 STAMPS        = $(BUILD_DIR)/stamps
 CHECK_DESIGN ?= $(PLACED)
+PICTURE      ?= $(BUILD_DIR)/final/mdet_layout.png
 
 include tools/tools.mk
 
@@ -46,6 +47,15 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk \
 PLACE_INPUTS     = $(LAYOUT_RESULTS)/2_floorplan.odb flow/scan_common.tcl \
                    flow/scan_stitch.tcl flow/place_settings.tcl flow/regions.tcl \
                    $(PLACE_TOOL_FILES)
+CTS_INPUTS       = $(PLACED) constraints/func.sdc flow/config.mk flow/parasitics.tcl \
+                   flow/cts_prepare.tcl flow/cts_finish.tcl scripts/clock_report.tcl
+GRT_INPUTS       = $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc flow/config.mk \
+                   flow/parasitics.tcl flow/grt_prepare.tcl
+ROUTE_INPUTS     = $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_RESULTS)/5_1_grt.sdc flow/config.mk
+FINAL_INPUTS     = $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/config.mk \
+                   flow/parasitics.tcl
+PICTURE_INPUTS   = $(FINAL_DIR)/mdet.def scripts/layout_picture.tcl
+HOLD_INPUTS      = $(LAYOUT_RESULTS)/6_final.odb scripts/hold_report.tcl
 EQUIV_INPUTS     = $(RTL_FILES) $(BUILD_DIR)/placed.v $(EQUIV_TOOL_FILES)
 
 SETTINGS = $(THREADS) $(TOOL_VERSIONS) $(FLOW_HOME)
@@ -53,15 +63,28 @@ SETTINGS = $(THREADS) $(TOOL_VERSIONS) $(FLOW_HOME)
 $(eval $(call content_hash,synth,,$(SYNTH_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,floorplan,$(STAMPS)/synth.done,$(FLOORPLAN_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,place,$(STAMPS)/floorplan.done,$(PLACE_INPUTS),$(SETTINGS)))
+$(eval $(call content_hash,cts,$(STAMPS)/place.done,$(CTS_INPUTS),$(SETTINGS)))
+$(eval $(call content_hash,global_route,$(STAMPS)/cts.done,$(GRT_INPUTS),$(SETTINGS)))
+$(eval $(call content_hash,route,$(STAMPS)/global_route.done,$(ROUTE_INPUTS),$(SETTINGS)))
+$(eval $(call content_hash,final,$(STAMPS)/route.done,$(FINAL_INPUTS),$(SETTINGS)))
+$(eval $(call content_hash,picture,$(STAMPS)/final.done,$(PICTURE_INPUTS),$(SETTINGS) $(PICTURE)))
+$(eval $(call content_hash,hold_report,$(STAMPS)/final.done,$(HOLD_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,equivalence,$(STAMPS)/place.done,$(EQUIV_INPUTS),$(SETTINGS)))
 
 # ============================================================================
 # Stages
 # ============================================================================
-synth:     $(STAMPS)/synth.done
-floorplan: $(STAMPS)/floorplan.done
-place:     $(STAMPS)/place.done
-equivalence:   $(STAMPS)/equivalence.done
+.PHONY: cts global-route route final picture hold-report
+synth:        $(STAMPS)/synth.done
+floorplan:    $(STAMPS)/floorplan.done
+place:        $(STAMPS)/place.done
+cts:          $(STAMPS)/cts.done
+global-route: $(STAMPS)/global_route.done
+route:        $(STAMPS)/route.done
+final:        $(STAMPS)/final.done
+picture:      $(STAMPS)/picture.done
+hold-report:  $(STAMPS)/hold_report.done
+equivalence:  $(STAMPS)/equivalence.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	$(run_synthesis)
@@ -73,6 +96,31 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
 
 $(STAMPS)/place.done: $(STAMPS)/place.sum
 	$(run_place)
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum
+	$(run_cts)
+	touch $@
+
+$(STAMPS)/global_route.done: $(STAMPS)/global_route.sum
+	$(run_global_route)
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.sum
+	$(run_route)
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.sum
+	$(run_final)
+	touch $@
+
+# The picture goes to the build folder unless PICTURE names another file.
+$(STAMPS)/picture.done: $(STAMPS)/picture.sum
+	$(run_picture)
+	touch $@
+
+$(STAMPS)/hold_report.done: $(STAMPS)/hold_report.sum
+	$(run_hold_report)
 	touch $@
 
 $(STAMPS)/equivalence.done: $(STAMPS)/equivalence.sum
@@ -93,6 +141,24 @@ timing: place
 # Each check must reject a layout or setting broken on purpose.
 flow-check-faults: place
 	$(run_fault_checks)
+
+# ============================================================================
+# Simulation
+# ============================================================================
+# The scan run shifts every chain of SCAN_NETLIST in shift mode. The reset
+# run takes the RTL, or the netlist that RESET_NETLIST names.
+SCAN_NETLIST  ?= $(BUILD_DIR)/placed.v
+RESET_NETLIST ?=
+SCAN_SIM_DIR  ?= $(BUILD_DIR)/scan_sim
+RESET_SIM_DIR ?= $(BUILD_DIR)/reset_sim
+
+.PHONY: scan-sim reset-sim
+
+scan-sim: $(if $(filter $(BUILD_DIR)/placed.v,$(SCAN_NETLIST)),place)
+	$(run_scan_sim)
+
+reset-sim: $(if $(filter $(BUILD_DIR)/placed.v,$(RESET_NETLIST)),place)
+	$(run_reset_sim)
 
 # ============================================================================
 # Continuous integration

@@ -79,3 +79,32 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
+
+# ============================================================================
+# Wire values
+# ============================================================================
+# The platform's values, with clock wires taken as M5 and resistance on the
+# M8 and M9 supply straps.
+export LAYER_PARASITICS_FILE = $(FLOW_SETTINGS_DIR)/parasitics.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The stock repair after the tree is skipped. The post-tree hook reads the
+# constraints again, so that port budgets follow the built tree, and then
+# repairs. The flow has unset SDC_FILE by then, hence a name of its own.
+export PRE_CTS_TCL            = $(FLOW_SETTINGS_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_SETTINGS_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MDET_SDC               = $(MDET_ROOT)/constraints/func.sdc
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                                BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Hold is repaired at both corners to 10 ps past the 8 ps of uncertainty,
+# for the difference between estimated and extracted wires.
+export HOLD_SLACK_MARGIN      = 10
+
+# ============================================================================
+# Routing
+# ============================================================================
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SETTINGS_DIR)/grt_prepare.tcl

@@ -11,6 +11,9 @@ Each run that decided something is listed below, with the stage it reached
 and its figures at that stage. Slacks are at the slow corner (setup) and
 the fast corner (hold) in the functional mode. Area is the standard-cell
 area without the macros. A record of each run stands beside this file.
+From run 2 on, the flow's slacks are taken with both corners loaded, hold
+as the worst of the two, and the DRC column gives the router's markers
+after detailed routing, or the sign-off deck's where a run says so.
 
 .. list-table::
    :header-rows: 1
@@ -35,3 +38,94 @@ area without the macros. A record of each run stands beside this file.
      - not routed
      - 7,257
      - first_placement.rst
+   * - 2
+     - Tree built without the memories, which hang on it through buffers;
+       targets taken after joining them to the root
+     - Clock tree
+     - +18.5
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - n/a
+     - cts_memory_advance.rst
+   * - 3
+     - Targets taken before joining; buffers placed by the repair command
+     - Clock tree
+     - +17.1
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - n/a
+     - cts_memory_advance.rst
+   * - 4
+     - Buffers beside the tree driver, two passes within 20 um (kept)
+     - Clock tree
+     - +16.7
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - n/a
+     - cts_memory_advance.rst
+   * - 5
+     - BUFx12 and a 120 um reach for the memory buffers (dropped)
+     - Clock tree
+     - +17.8
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - n/a
+     - cts_memory_advance.rst
+   * - 6
+     - Run 4 taken through global and detailed routing
+     - Detailed route
+     - +61.5 (global route)
+     - 0
+     - +10.1
+     - 0
+     - 318
+     - 7,719
+     - route_fifo_pins.rst
+   * - 7
+     - FIFO bank 0 moved 8 nm onto the track phase of bank 1
+     - Final
+     - +62.2
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 7,719
+     - route_fifo_pins.rst
+   * - 8
+     - Run 7 at sign-off: slack, electrical, clocks (quick_1)
+     - Sign-off
+     - +67.3
+     - 0
+     - -28.8 (shift)
+     - 0
+     - not run
+     - 7,719
+     - scan_ports.rst
+   * - 9
+     - Chain inputs timed for hold, buffers on the scan ports
+     - Final
+     - +22.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 7,698
+     - scan_ports.rst
+   * - 10
+     - Run 9 at sign-off, quick groups (quick_2), then the whole run (full)
+     - Sign-off
+     - +28.7
+     - 0
+     - +7.2
+     - 0
+     - 5,100 deck markers in two rules of the supply grid
+     - 7,698
+     - signoff_full.rst
