@@ -21,10 +21,14 @@ LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 SLOW_LIBS    = $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
                  $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
                $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+FAST_LIBS    = $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+                 $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*)))) \
+               $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
 
 LAYOUT_HOME    = $(abspath $(BUILD_DIR)/layout)
 LAYOUT_RESULTS = $(LAYOUT_HOME)/results/asap7/mdet/base
 PLACED         = $(LAYOUT_RESULTS)/3_place.odb
+LAYOUT_LOGS    = $(LAYOUT_HOME)/logs/asap7/mdet/base
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -65,6 +69,63 @@ define run_place
 	$(call logged,PLACED=$(PLACED) DEF=$(abspath $(BUILD_DIR))/placed.def \
 	  NETLIST=$(abspath $(BUILD_DIR))/placed.v \
 	  $(LAYPNR) -exit -threads $(THREADS) tools/placed_views.tcl,$(BUILD_DIR)/placed_views.log)
+endef
+
+# Clock tree, with the memories hung on it and timing repaired in the
+# hook after it, then the tree's figures at both corners.
+define run_cts
+	$(call logged,$(ORFS) do-cts,$(BUILD_DIR)/cts.log)
+	$(call run_clock_report,$(LAYOUT_RESULTS)/4_cts.odb,cts)
+endef
+
+# $(1) design and $(2) stage name, with estimated wires
+define run_clock_report
+	$(call logged,LIB_FILES="$(SLOW_LIBS)" DESIGN=$(1) SDC_FILE=constraints/func.sdc \
+	  RC_FILE=flow/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(BUILD_DIR)/clock_$(2)_slow.txt \
+	  $(LAYPNR) -exit -threads $(THREADS) scripts/clock_report.tcl,$(BUILD_DIR)/clock_$(2)_slow.log)
+	$(call logged,LIB_FILES="$(FAST_LIBS)" DESIGN=$(1) SDC_FILE=constraints/func.sdc \
+	  RC_FILE=flow/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(BUILD_DIR)/clock_$(2)_fast.txt \
+	  $(LAYPNR) -exit -threads $(THREADS) scripts/clock_report.tcl,$(BUILD_DIR)/clock_$(2)_fast.log)
+	head -4 $(BUILD_DIR)/clock_$(2)_slow.txt
+endef
+
+# Global route, with repair on its estimates
+define run_global_route
+	$(call logged,$(ORFS) do-grt,$(BUILD_DIR)/global_route.log)
+	grep -E 'GRT-0096|overflow|^(tns|wns|worst slack)' $(LAYOUT_LOGS)/5_1_grt.log | tail -8
+endef
+
+# Detailed route and filler cells
+define run_route
+	$(call logged,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(BUILD_DIR)/route.log)
+endef
+
+# Final report, extraction, GDS stream, and the DEF and GDS for sign-off
+FINAL_DIR = $(BUILD_DIR)/final
+
+define run_final
+	$(call logged,$(ORFS) do-finish,$(BUILD_DIR)/final.log)
+	$(call logged,$(ORFS) do-gds,$(BUILD_DIR)/gds.log)
+	mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DIR)/mdet.def
+	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DIR)/mdet.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/mdet.v
+endef
+
+# Hold buffers of the final layout, by the pins behind them
+define run_hold_report
+	$(call logged,DESIGN=$(LAYOUT_RESULTS)/6_final.odb REPORT=$(FINAL_DIR)/hold_buffers.txt \
+	  $(LAYPNR) -exit -threads $(THREADS) scripts/hold_report.tcl,$(BUILD_DIR)/hold_report.log)
+	cat $(FINAL_DIR)/hold_buffers.txt
+endef
+
+# Picture of the final layout, drawn by OpenROAD from the DEF
+OPENROAD ?= openroad
+
+define run_picture
+	mkdir -p $(dir $(PICTURE))
+	$(call logged,QT_QPA_PLATFORM=offscreen LEF_FILES="$(SC_LEFS)" DEF=$(FINAL_DIR)/mdet.def \
+	  IMAGE=$(abspath $(PICTURE)) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/layout_picture.tcl,$(BUILD_DIR)/picture.log)
 endef
 
 # ============================================================================
@@ -159,4 +220,57 @@ define run_fault_checks
 	$(call expect_fault,check_flow,sdc_nothing,$(BUILD_DIR)/placed.def,SDC_FILE=$(FAULT_DIR)/nothing.sdc) \
 	$(call expect_fault,check_flow,sdc_unconstrained,$(BUILD_DIR)/placed.def,SDC_FILE=$(FAULT_DIR)/unconstrained.sdc) \
 	exit $$status
+endef
+
+# ============================================================================
+# Simulation
+# ============================================================================
+# Every bench runs in four states. A netlist runs on the kit's RVT cell
+# models, renamed for its LVT and SLVT cells, with the project's models of
+# the clock gate and the macros, and without specify blocks.
+POPPY       ?= poppy
+SIM_THREADS ?= 4
+SIM_SEED    ?= 1
+SIM_TIMEOUT ?= 900
+SIM_OPTIONS  = --threads $(SIM_THREADS) --seed $(SIM_SEED) --timescale 1ns/1ps
+CELL_MODELS  = $(PLATFORM_DIR)/verilog/stdcell
+OWN_MODELS   = $(wildcard tb/models/*.sv)
+
+# $(1) folder of the renamed models
+define gate_models
+	python3 scripts/gate_models.py --kit $(CELL_MODELS) --flavour L --flavour SL \
+	  --skip tb/models --out $(1)/cells.v
+endef
+
+# $(1) log, $(2) name on the bench's closing line, $(3) simulator arguments.
+# A run passes only if it exits 0 in time and its closing line counts no
+# failure, so a crash, a time-out or a bench cut short fails.
+define simulate
+	@status=0; \
+	timeout -k 10 $(SIM_TIMEOUT) $(POPPY) sim $(SIM_OPTIONS) $(3) > $(1) 2>&1 || status=$$?; \
+	grep -v -E ': warning: |^ +Time: ' $(1) | tail -40; \
+	if [ $$status -eq 124 ]; then echo "time-out after $(SIM_TIMEOUT) s"; fi; \
+	grep -q -E '^$(2): [0-9]+ passed, 0 failed$$' $(1) || status=1; \
+	echo "$(2) run exit $$status, log $(1)"; \
+	exit $$status
+endef
+
+# Chains are traced from scan_in to scan_out in the netlist itself
+define run_scan_sim
+	rm -rf $(SCAN_SIM_DIR)
+	mkdir -p $(SCAN_SIM_DIR)
+	@timeout $(SIM_TIMEOUT) python3 scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SCAN_SIM_DIR)/chains.f \
+	  > $(SCAN_SIM_DIR)/chains.txt; status=$$?; cat $(SCAN_SIM_DIR)/chains.txt; exit $$status
+	$(call gate_models,$(SCAN_SIM_DIR))
+	$(call simulate,$(SCAN_SIM_DIR)/scan.log,scan_shift,$(SCAN_SIM_DIR)/cells.v $(OWN_MODELS) \
+	  $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv -f $(SCAN_SIM_DIR)/chains.f --top scan_shift_tb -nospecify)
+endef
+
+define run_reset_sim
+	rm -rf $(RESET_SIM_DIR)
+	mkdir -p $(RESET_SIM_DIR)
+	$(if $(RESET_NETLIST),$(call gate_models,$(RESET_SIM_DIR)))
+	$(call simulate,$(RESET_SIM_DIR)/reset.log,reset,$(if $(RESET_NETLIST), \
+	  $(RESET_SIM_DIR)/cells.v $(OWN_MODELS) $(RESET_NETLIST) -nospecify,$(RTL_FILES) $(OWN_MODELS)) \
+	  tests/reset/reset_tb.sv --top reset_tb)
 endef
