@@ -12,6 +12,9 @@ module sram_128x64 (
   output logic [63:0] read_data
 );
 
+  // Word 8 of a record is stored and never read, so its macro has no load
+  // on its read port. The attribute keeps the instance in every tool's view.
+  (* keep *)
   fakeram7_128x64 u_macro (
     .clk     (clk),
     .ce_in   (enable),
