@@ -197,7 +197,7 @@ after which the block lowers reg_ack. A new request may be raised once reg_ack
 is low. reg_rdata holds its value from the rise of reg_ack until the next
 read's acknowledge. For a write, reg_rdata is unspecified.
 
-The round trip spans both clocks. From a request to its acknowledge takes at
+The round trip spans both clocks, and clk must run at its stated period while the port is used. From a request to its acknowledge takes at
 most 4 cfg_clk cycles plus 4 clk cycles, and from the fall of reg_req to the
 fall of reg_ack the same.
 

@@ -56,3 +56,31 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
 reason = "asynchronous resets, each through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.cross_req", "u_reg_port.core_ack"]
+reason = "four-phase request into clk and acknowledge back into cfg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.cross_addr", "u_reg_port.cross_we", "u_reg_port.cross_wdata"]
+reason = "held stable while the crossing request is high, and used in clk only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.rdata_held"]
+reason = "held while the core acknowledge is high, and captured in cfg_clk only once the synchronized acknowledge is seen"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = [
+          "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]",
+          "reg_wdata[7]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]",
+          "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]",
+          "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
+          "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "register write data bits that no register field holds; a write to a counter clears it whatever the data"
