@@ -171,8 +171,29 @@ SIGNOFF_OUT = build/signoff
 ci:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
-	signoff run signoff/mdet.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/ci
+	signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci
+	$(MAKE) reset-sim
 	$(MAKE) place
 	$(MAKE) flow-check
+	$(MAKE) scan-sim
 	$(MAKE) equivalence
 	signoff run signoff/mdet.toml --early $(BUILD_DIR)/placed.def --out $(SIGNOFF_OUT)/ci_early
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# The layout to GDS, the project's own checks on the routed layout and its
+# netlist, then the whole sign-off run. Outside CI, as it takes about an
+# hour; RECORD=--record renews runs/signoff.csv.
+FINAL_DIR   = $(BUILD_DIR)/final
+FINAL_ODB   = $(LAYOUT_RESULTS)/6_final.odb
+RECORD     ?=
+
+.PHONY: signoff
+signoff: final
+	$(MAKE) flow-check CHECK_DESIGN=$(FINAL_ODB)
+	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/mdet.v SCAN_SIM_DIR=$(BUILD_DIR)/scan_sim_final
+	$(MAKE) reset-sim
+	$(MAKE) reset-sim RESET_NETLIST=$(FINAL_DIR)/mdet.v RESET_SIM_DIR=$(BUILD_DIR)/reset_sim_final
+	$(MAKE) hold-report
+	signoff run signoff/mdet.toml -j 4 $(RECORD) --out $(SIGNOFF_OUT)/mdet-base
