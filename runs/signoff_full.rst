@@ -85,3 +85,32 @@ synthesized netlist, not in the layout.
 No layout fix was made after this run, and no change to the grid was
 tried. The deck ran on a fifth of the die, so the counts of the two rules
 are those of the windows checked.
+
+4 Fixes that followed
+=====================
+
+The three items that the layout stages do not change were fixed and
+judged again on the same layout, with ``--only rtl,structure,crossings``
+into build/signoff/fix1. All three passed.
+
+==========  ==================================================  ============
+Check       Fix                                                 After
+==========  ==================================================  ============
+rtl         A keep attribute on the memory wrapper's macro, so  7 of 7
+            that the never-read word 8 memories stay in the
+            RTL's view; the two word 7 registers then match
+structure   The 27 write-data bits that no register field       7 of 7
+            holds are listed under [[allow]], with the reason
+crossings   The request and acknowledge synchronizers, and      6 of 6
+            the held address, write data and read data, are
+            listed under [[crossing]]
+==========  ==================================================  ============
+
+::
+
+  PASS  structure    7 of 7 items passed, 39 s
+  PASS  crossings    6 of 6 items passed, 93 s
+  PASS  rtl          7 of 7 items passed, 306 s
+
+The drc and ir items are left to the next layout, and the record item to
+the next whole run.
