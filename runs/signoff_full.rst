@@ -86,7 +86,7 @@ No layout fix was made after this run, and no change to the grid was
 tried. The deck ran on a fifth of the die, so the counts of the two rules
 are those of the windows checked.
 
-4 Fixes that followed
+5 Fixes that followed
 =====================
 
 The three items that the layout stages do not change were fixed and
