@@ -450,12 +450,48 @@ active.
 The sign-off command is configured in ``signoff/mdet.toml``, which includes
 the specification's limits. Its testbench runs, coverage and mutants run on
 the RTL, and the whole run also on the netlists and the layout. The project's
-own scripts cover what the command does not measure: the flow check
-(unconstrained endpoints, constraints that match nothing, illegal macros,
-unconnected supplies), the floorplan check (utilization, keep-outs, pin sides
-and order, macro orientation, scan chains, routing layers), and the
-equivalence proof of the placed netlist against the RTL with scan_en held
-at 0.
+own scripts cover what the command does not measure:
+
+- the flow check: unconstrained endpoints, constraints that match nothing,
+  illegal macros and unconnected supplies;
+- the floorplan check: placeable utilization and the density of each fence,
+  keep-outs, pin sides and order, macro orientation, the SLVT share, scan
+  chains and routing layers;
+- the equivalence proof of the placed netlist against the RTL, with scan_en
+  held at 0;
+- the scan shift simulation, which shifts a pattern through each of the
+  eight chains of a netlist and checks it at scan_out after exactly the
+  chain's length;
+- the four-state reset simulation, in which no control output is unknown
+  after both resets, on the RTL and on a netlist;
+- the clock report, which gives insertion delay, skew and the advance of
+  each memory clock at the slow and fast corners.
+
+The block is flat, so timing across a hierarchy of partitions does not
+apply. The mutants that survive the testbench, and what was found about
+each, are listed below. None of them can be seen at the ports within the
+specification's clocks and a run of the bench's length.
+
+=================================================  =============================================
+Mutant                                             Why no run of the bench fails
+=================================================  =============================================
+Upper half of SUBCARRIERS_OUT not counting         Shows only after 65,536 beats, about 2.1
+                                                   million cycles, far beyond the runs' length
+FIFO register-file write clock inverted            All write inputs come from rising-edge
+                                                   registers and no read meets a write address,
+                                                   so a zero-delay simulation cannot tell it
+Unit B's level-2 operand captured off the start    The operand register that feeds it holds for
+cycle                                              32 cycles, so the value is the same
+Register port accepting a request while the        The synchronized acknowledge is low whenever
+synchronized acknowledge is high                   a request can arrive with clk running
+=================================================  =============================================
+
+Two weaknesses were found by reasoning and probes. The read data of an
+access that a core reset cuts while its acknowledge is crossing into cfg_clk
+can mix the old value and the reset value. With clk stopped, a request in
+the first cfg_clk cycle after a register-port reset is acknowledged with
+the previous read's data. The interface requires clk to run while the port
+is used.
 
 11 Final drop
 =============
@@ -465,3 +501,13 @@ rounding and saturation, in u_llr. It is budgeted at about 4,000 cells and
 4 cycles, kept as a patch to the frozen RTL and testbench, laid out again in
 the frozen outline with the same pins and macro placement, and signed off as
 the drop variant.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at the commit that keeps the never-read word 8 memories in
+every view, after the first full pass. That pass called for no other RTL
+change: timing was met at sign-off, and the register-port, crossing and
+structure items were settled in the sign-off configuration. From the freeze
+on, an RTL change needs a reason from a report, a review finding or a
+failing test, and the run record names it.
