@@ -50,7 +50,7 @@ PLACE_INPUTS     = $(LAYOUT_RESULTS)/2_floorplan.odb flow/scan_common.tcl \
 CTS_INPUTS       = $(PLACED) constraints/func.sdc flow/config.mk flow/parasitics.tcl \
                    flow/cts_prepare.tcl flow/cts_finish.tcl scripts/clock_report.tcl
 GRT_INPUTS       = $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc flow/config.mk \
-                   flow/parasitics.tcl flow/grt_prepare.tcl
+                   flow/parasitics.tcl
 ROUTE_INPUTS     = $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_RESULTS)/5_1_grt.sdc flow/config.mk
 FINAL_INPUTS     = $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/config.mk \
                    flow/parasitics.tcl

@@ -41,9 +41,9 @@ export GDS_ALLOW_EMPTY  = fake.*
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Core 208.008 x 130.14 um (3852 sites by 482 rows), 2.16 um inside the die.
-export DIE_AREA         = 0 0 212.328 134.46
-export CORE_AREA        = 2.16 2.16 210.168 132.3
+# Core 199.152 x 122.85 um (3688 sites by 455 rows), 2.16 um inside the die.
+export DIE_AREA         = 0 0 203.472 127.17
+export CORE_AREA        = 2.16 2.16 201.312 125.01
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_SETTINGS_DIR)/floorplan_settings.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS_DIR)/floorplan.tcl
@@ -103,8 +103,3 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
 # Hold is repaired at both corners to 10 ps past the 8 ps of uncertainty,
 # for the difference between estimated and extracted wires.
 export HOLD_SLACK_MARGIN      = 10
-
-# ============================================================================
-# Routing
-# ============================================================================
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SETTINGS_DIR)/grt_prepare.tcl

@@ -153,38 +153,50 @@ proc wire_delay {length} {
   expr {0.05 * $length + 0.0016 * $length * $length}
 }
 
-# The tree net for a memory, given its buffer's own delay
+# The pin of a net nearest to a point, and its distance in um
+proc nearest_pin {net x0 y0 dbu} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [location $iterm] x y
+    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $iterm $distance] }
+  }
+  return $best
+}
+
+# The tree net for a buffer at a point, given the buffer's own delay. The
+# buffer's input wire runs to the nearest pin of the net, whose arrival
+# stands for the net's there.
 proc tree_net_for {nets x0 y0 delay target reach dbu} {
   set best ""
   foreach entry $nets {
     lassign $entry net driver
-    lassign [location $driver] x y
-    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
-    if {$distance > $reach} continue
-    set error [expr {abs([arrival [pin_of $driver]] + $delay + [wire_delay $distance] - $target)}]
+    lassign [nearest_pin $net $x0 $y0 $dbu] iterm distance
+    if {$iterm eq "" || $distance > $reach} continue
+    set error [expr {abs([arrival [pin_of $iterm]] + $delay + [wire_delay $distance] - $target)}]
     set cost [expr {$error + 0.1 * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $entry] }
   }
   return [lindex $best 1]
 }
 
-# Each buffer stands beside the driver of its tree net, where the rows have
-# room, and drives the wire to the memory. Its place is chosen on a guess of
-# its delay. Two more passes measure the delay from the buffer's input to
-# the memory, and move the input to the tree net nearby that meets the
-# target best, with the buffer left where it stands.
+# Each buffer stands at its memory's clock pin, on the tree net nearby whose
+# arrival there best meets the target. A buffer beside the tree driver, with
+# the 25 fF of the memory at the end of a wire of up to 90 um, took 70 to
+# 115 ps and left the memories behind their registers. Two more passes
+# measure the delay from the buffer's input to the memory, and move the
+# input to the tree net nearby that meets the target best.
 set nets [tree_nets $clock_root]
 set buffers [dict create]
 foreach inst_name [dict keys $memories] {
   set inst [$block findInst $inst_name]
   set first [$inst findITerm [lindex [dict get $memories $inst_name] 0]]
   lassign [location $first] x0 y0
-  set choice [tree_net_for $nets $x0 $y0 20.0 [dict get $targets $inst_name] $memory_reach $dbu]
+  set choice [tree_net_for $nets $x0 $y0 25.0 [dict get $targets $inst_name] $memory_reach $dbu]
   if {$choice eq ""} {
     utl::error FLW 964 "No tree net within $memory_reach um of memory $inst_name."
   }
   lassign $choice net driver
-  lassign [location $driver] x y
   set pins {}
   foreach pin_name [dict get $memories $inst_name] {
     set iterm [$inst findITerm $pin_name]
@@ -192,7 +204,7 @@ foreach inst_name [dict keys $memories] {
     lappend pins [pin_of $iterm]
   }
   insert_buffer -buffer_cell $memory_buffer -load_pins $pins \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -location [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]] \
     -buffer_name memory_clkbuf -net_name memory_clk
   foreach pin [[$first getNet] getITerms] {
     if {[$pin isOutputSignal]} { dict set buffers $inst_name [$pin getInst] }

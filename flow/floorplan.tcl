@@ -120,39 +120,49 @@ foreach words $east_columns {
   incr column
 }
 
-# Output FIFO register files at the east end of the south strip, pins west.
+# Output FIFO register files on the south edge, just west of the east
+# columns' keep-out, pins west. They are taller than the strip and stand
+# into the middle. The router reaches their pins from M3 and M5 tracks,
+# whose pitches share a period of 144 nm, so both banks sit on the phase of
+# that period on which the pins routed clean.
+set track_period 0.144
+set fifo_phase   0.064
 set fifo_y [expr {ceil($core_y0 / $m4_pitch - 1e-6) * $m4_pitch}]
-set fifo_x [expr {$core_x1 - $regfile_width}]
+set fifo_x [expr {[snap_down [expr {$east_edge - $halo - $regfile_width - $fifo_phase}] $track_period] \
+  + $fifo_phase}]
+set fifo_east [expr {$fifo_x + $regfile_width + $halo}]
+set bank_pitch [expr {ceil(($regfile_width + $channel) / $track_period - 1e-6) * $track_period}]
 foreach bank {1 0} {
   place_fixed [dict get $regfiles $bank] $fifo_x $fifo_y R0
   set fifo_west [expr {$fifo_x - $halo}]
-  set fifo_x [expr {$fifo_x - $regfile_width - $channel}]
+  set fifo_x [expr {$fifo_x - $bank_pitch}]
 }
 set fifo_top [expr {$fifo_y + $regfile_height + $halo}]
-add_blockage $fifo_west $core_y0 $core_x1 $fifo_top
+add_blockage $fifo_west $core_y0 $fifo_east $fifo_top
 
-utl::info FLW 910 [format "South strip %.3f um high, middle %.3f to %.3f um." \
-  [expr {$strip_top - $core_y0}] $west_edge $east_edge]
+utl::info FLW 910 [format "South strip %.3f um high, middle %.3f to %.3f um, FIFO %.3f to %.3f um." \
+  [expr {$strip_top - $core_y0}] $west_edge $east_edge $fifo_west $fifo_east]
 
 # ============================================================================
 # Regions
 # ============================================================================
-# Fences, west to east. In the south strip: register port and registers,
-# a free stretch for the input buffer's port registers and write pipeline,
-# the sequencer, and u_llr beside the FIFO. Above it, between the memory
-# columns: u_search_a, u_combiner and u_search_b, with free stretches
-# between them for the record read, top-level cells and buffers. Free
-# stretches get a set width, and the fences share the rest in proportion
-# to their cell area, except u_llr, which is sized for 4,000 more cells of its
+# Fences. In the south strip, under the west columns: register port and
+# registers, a free stretch for the input buffer's port registers and write
+# pipeline, and the sequencer. East of them u_llr rises from the strip into
+# the middle, beside the FIFO pins, and is sized for 4,000 more cells of its
 # mean size at the fill that counts as full, after the growth that timing
-# repair brings. Rows along the south and west edges stay free for port
-# buffers and the input port registers.
+# repair brings. u_search_a and u_combiner stand above u_llr, and u_search_b
+# over the FIFO next to the east columns, sized to a set fill. Free
+# stretches get a set width, and the other fences share the rest in
+# proportion to their cell area. Rows along the south and west edges stay
+# free for port buffers and the input port registers.
 set edge_band      5.4
 set west_band      3.24
 set region_gap     1.08
 set strip_free     24.0
-set middle_free    3.0
+set middle_free    1.5
 set most_fill      0.70
+set search_b_fill  0.64
 set llr_full_fill  0.70
 set llr_more_cells 4000
 set repair_growth  1.10
@@ -222,30 +232,35 @@ proc lay_row {block x0 x1 y0 y1 gap most_fill entries} {
   }
 }
 
-# South strip
+# South strip, under the west columns
 set strip_y0 [expr {$core_y0 + $edge_band}]
-set strip_h  [expr {$strip_top - $strip_y0}]
 
-set llr_cells [unit_cells $::fp_block u_llr]
-set llr_area  [expr {$repair_growth * [cell_area $llr_cells]}]
-set llr_room  [expr {$llr_more_cells * $llr_area / max(1, [llength $llr_cells])}]
-set llr_width [expr {($llr_area + $llr_room) / $llr_full_fill / $strip_h}]
-
-lay_row $::fp_block [expr {$core_x0 + $west_band}] $fifo_west $strip_y0 $strip_top \
+lay_row $::fp_block [expr {$core_x0 + $west_band}] $west_edge $strip_y0 $strip_top \
   $region_gap $most_fill [list \
   [list reg       {u_reg_port u_regs} share] \
   [list free      {}                  $strip_free] \
-  [list sequencer {u_sequencer}       share] \
-  [list llr       {u_llr}             $llr_width]]
+  [list sequencer {u_sequencer}       share]]
 
-# Middle, between the memory columns
-set middle_y0 [expr {$strip_top + $region_gap}]
+# u_search_b over the FIFO
+set search_b_cells [unit_cells $::fp_block u_search_b]
+set search_b_y0    [expr {$fifo_top + $region_gap}]
+set search_b_x1    [expr {$east_edge - $middle_free}]
+set search_b_x0    [expr {$search_b_x1 - [cell_area $search_b_cells] / $search_b_fill \
+  / ($core_y1 - $search_b_y0)}]
+make_fence $::fp_block search_b $search_b_x0 $search_b_y0 $search_b_x1 $core_y1 $search_b_cells
 
-lay_row $::fp_block $west_edge $east_edge $middle_y0 $core_y1 $region_gap $most_fill [list \
+# u_llr from the strip up, west of the FIFO
+set llr_x1    [expr {min($search_b_x0, $fifo_west) - $region_gap}]
+set llr_cells [unit_cells $::fp_block u_llr]
+set llr_area  [expr {$repair_growth * [cell_area $llr_cells]}]
+set llr_room  [expr {$llr_more_cells * $llr_area / max(1, [llength $llr_cells])}]
+set llr_top   [expr {$strip_y0 + ($llr_area + $llr_room) / $llr_full_fill / ($llr_x1 - $west_edge)}]
+make_fence $::fp_block llr $west_edge $strip_y0 $llr_x1 $llr_top $llr_cells
+
+# u_search_a and u_combiner above u_llr
+lay_row $::fp_block $west_edge [expr {$llr_x1 + $region_gap}] [expr {$llr_top + $region_gap}] $core_y1 \
+  $region_gap $most_fill [list \
   [list free     {}           $middle_free] \
   [list search_a {u_search_a} share] \
   [list free     {}           $middle_free] \
-  [list combiner {u_combiner} share] \
-  [list free     {}           $middle_free] \
-  [list search_b {u_search_b} share] \
-  [list free     {}           $middle_free]]
+  [list combiner {u_combiner} share]]

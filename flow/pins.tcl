@@ -17,8 +17,8 @@ set m5_pitch  0.048
 set m4_offset 0.012
 set m4_pitch  0.048
 
-# Height of the south strip that holds the register port
-set strip_top [expr {$core_y0 + 37.0}]
+# West pins stay below the memory columns' keep-out, beside the register port.
+set strip_top [expr {$core_y0 + 28.0}]
 
 proc bus_bits {name width} {
   set bits {}

@@ -138,7 +138,9 @@ foreach chain $chains {
   if {[llength $chain] % 2} {
     set inverter [add_cell $block INVx1_ASAP7_75t_L "scan_out_inv_$chain_index" $location]
     [scan_iterm $inverter A] connect $previous
-    set previous [odb::dbNet_create $block "scan_out_inv_$chain_index"]
+    # The net takes a name of its own, as Verilog gives cells and nets one
+    # name space and the netlist readers of sign-off refuse a clash.
+    set previous [odb::dbNet_create $block "scan_out_inv_${chain_index}_y"]
     [scan_iterm $inverter Y] connect $previous
   }
   set gate [add_cell $block AND2x2_ASAP7_75t_L "scan_out_gate_$chain_index" $location]

@@ -129,3 +129,54 @@ after detailed routing, or the sign-off deck's where a run says so.
      - 5,100 deck markers in two rules of the supply grid
      - 7,698
      - signoff_full.rst
+   * - 11
+     - Frozen outline, 203.472 x 127.170 um; fences laid again; M7 straps
+       join M6 to M8
+     - Final
+     - +24.4
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 7,812
+     - outline_freeze.rst
+   * - 12
+     - Memory clock buffers at the memory pins; scan output nets renamed
+     - Final
+     - +54.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 7,701
+     - outline_freeze.rst
+   * - 13
+     - Run 12 at sign-off, quick groups (outline_2, outline_drc_2)
+     - Sign-off
+     - +62.1
+     - 0
+     - +7.9
+     - 0
+     - 0 in the judged rules, 55 windows
+     - 7,701
+     - outline_freeze.rst
+   * - 14
+     - M5 strap pitch halved to 2.7 um
+     - Final
+     - +53.2
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 7,740
+     - outline_freeze.rst
+   * - 15
+     - Run 14 at sign-off, quick groups (outline_3, outline_drc_3)
+     - Sign-off
+     - +64.8
+     - 0
+     - +9.1
+     - 0
+     - 0 in the judged rules, 55 windows
+     - 7,740
+     - outline_freeze.rst

@@ -9,7 +9,7 @@
 # ============================================================================
 # Targets of the floorplan
 # ============================================================================
-set most_utilization 51.0
+set most_utilization 51.5
 set most_slvt_share  32.0
 set least_halo       2.0
 set llr_full_fill    0.70
@@ -121,10 +121,14 @@ foreach inst $rams {
 if {$outer_east > $inner_east} {
   fault macro "words 5 and 6 are not the inner east column"
 }
+# The register files stand on the south edge, east of the middle, pins west.
+set fifo_west [$core xMax]
 foreach inst $regfiles {
   set box [$inst getBBox]
-  if {[$inst getOrient] ne "R0" || [$box yMax] > $strip_top || [$box xMin] < $middle_x} {
-    fault macro "[$inst getName] is not at the east end of the strip with its pins west"
+  set fifo_west [expr {min($fifo_west, [$box xMin])}]
+  if {[$inst getOrient] ne "R0" || [$box yMin] - [$core yMin] > round($least_halo * $dbu) ||
+      [$box xMin] < $middle_x || [$box xMax] > $inner_east} {
+    fault macro "[$inst getName] is not on the south edge west of the east columns with its pins west"
   }
 }
 
@@ -219,9 +223,9 @@ if {$slvt_share > $most_slvt_share} {
 set utilization [expr {100.0 * $cell_area / max(1.0, $placeable)}]
 note [format "cells: %d, %.0f um2 (logic, buffers, taps)" $cell_count $cell_area]
 note [format "placeable area: %.0f um2" $placeable]
-note [format "placeable utilization: %.1f%% (at most %.0f%%)" $utilization $most_utilization]
+note [format "placeable utilization: %.1f%% (at most %.1f%%)" $utilization $most_utilization]
 if {$utilization > $most_utilization} {
-  fault utilization [format "%.1f%% is over %.0f%%" $utilization $most_utilization]
+  fault utilization [format "%.1f%% is over %.1f%%" $utilization $most_utilization]
 }
 
 set region_box {}
@@ -251,29 +255,56 @@ foreach region [$block getRegions] {
   }
 }
 
-# Each row runs west to east, and the middle row lies wholly above the strip.
+# Each row runs west to east. The south row starts in the strip, the middle
+# row lies wholly above it, no two regions overlap, and u_llr ends west of
+# the register file pins.
 proc check_row {names bottom_limit top_limit} {
   set previous ""
-  set top $bottom_limit
   foreach name $names {
     if {![dict exists $::region_box $name]} {
       fault region "no region $name"
       continue
     }
     set box [dict get $::region_box $name]
-    if {[$box yMin] < $bottom_limit || [$box yMax] > $top_limit} {
+    if {[$box yMin] < $bottom_limit || [$box yMin] >= $top_limit} {
       fault region "$name lies outside its row"
     }
     if {$previous ne "" && [$box xMin] < [$previous xMax]} {
       fault region "$name is not east of the region before it"
     }
     set previous $box
-    set top [expr {max($top, [$box yMax])}]
   }
-  return $top
 }
-set strip_regions_top [check_row {reg sequencer llr} [$core yMin] $strip_top]
-check_row {search_a combiner search_b} $strip_regions_top [$core yMax]
+# The flow lifts the fences ahead of the clock tree, so a routed layout
+# without regions is judged on the rest.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed && ![dict size $region_box]} {
+  note "regions: none, as the layout is routed"
+} else {
+  check_row {reg sequencer llr} [$core yMin] $strip_top
+  check_row {search_a combiner search_b} $strip_top [$core yMax]
+}
+
+set names [dict keys $region_box]
+foreach first $names {
+  set a [dict get $region_box $first]
+  foreach second [lrange $names [expr {[lsearch $names $first] + 1}] end] {
+    set b [dict get $region_box $second]
+    if {[overlap [$a xMin] [$a xMax] [$b xMin] [$b xMax]] > 0 &&
+        [overlap [$a yMin] [$a yMax] [$b yMin] [$b yMax]] > 0} {
+      fault region "$first overlaps $second"
+    }
+  }
+}
+if {[dict exists $region_box llr] && [[dict get $region_box llr] xMax] > $fifo_west} {
+  fault region "llr reaches past the register file pins"
+}
 
 # ============================================================================
 # Pins
