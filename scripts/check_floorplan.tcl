@@ -10,6 +10,8 @@
 # Targets of the floorplan
 # ============================================================================
 set most_utilization 51.5
+set aspect_ratio     1.6
+set aspect_tolerance 0.05
 set most_slvt_share  32.0
 set least_halo       2.0
 set llr_full_fill    0.70
@@ -69,6 +71,20 @@ set core  [$block getCoreArea]
 proc um {value} { expr {double($value) / $::dbu} }
 proc area_um2 {master} { expr {[um [$master getWidth]] * [um [$master getHeight]]} }
 proc overlap {a0 a1 b0 b1} { expr {max(0, min($a1, $b1) - max($a0, $b0))} }
+
+# ============================================================================
+# Outline
+# ============================================================================
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+set aspect     [expr {$die_width / $die_height}]
+note [format "die: %.3f x %.3f um, %.0f um2, aspect %.3f (%.2f +- %.2f)" \
+  $die_width $die_height [expr {$die_width * $die_height}] $aspect \
+  $aspect_ratio $aspect_tolerance]
+if {abs($aspect - $aspect_ratio) > $aspect_tolerance} {
+  fault outline [format "aspect ratio %.3f, south not the long edge at %.2f" \
+    $aspect $aspect_ratio]
+}
 
 # ============================================================================
 # Macros and the south strip

@@ -97,6 +97,11 @@ switch $::env(FAULT) {
       }
     }
   }
+  outline {
+    # The die made square, so that south is no longer the long edge.
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] \
+      [expr {[$die yMin] + [$die dx]}]]
+  }
   utilization {
     # A hard blockage over all but the lowest 18 um of the core.
     create_blockage -region [list [expr {[$core xMin] / double($dbu)}] \
