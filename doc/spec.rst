@@ -351,9 +351,10 @@ M      Synthesized cells     Source
 =====  ====================  ==========================================
 
 M = 8 is the value nearest 50,000 and is the one in ``mdet_pkg``. The
-instance count after scan insertion, taps and placement repair is 46,062,
-from ``make place``. The routed count is recorded beside these figures once
-the layout is routed.
+instance count after scan insertion, taps and placement repair was 46,062
+on the first floorplan (``make place``, run 1), and the routed count on the
+frozen outline is 50,667, of which 20 macros and 2,063 taps, without fill
+(``make final``, run 14).
 
 8 Floorplan
 ===========
@@ -363,42 +364,55 @@ the layout is routed.
 
 The first floorplan was sized from the plan's estimate before synthesis.
 Synthesis area grows by 15 to 35% up to routing, through scan flops, the
-clock tree, repair and hold buffers, so the estimate takes 50,000 instances
-at 0.14 um2 and adds 25%, which gives 8,750 um2 of cells. At 51% this needs
-17,200 um2 of placeable area. The macros take 7,063 um2 and their halos and
-channels about 2,900 um2, so the core is about 27,100 um2.
+clock tree, repair and hold buffers, so the estimate took 50,000 instances
+at 0.14 um2 and added 25%, which gave 8,750 um2 of cells. At 51% this needed
+17,200 um2 of placeable area, and with the macros, halos and channels a die
+of 212.328 x 134.460 um.
 
-The outline that results is given below. Utilization is the cell area
-(logic, buffers, clock tree and taps, without fill or decap) over the
-placeable area, which is the core less the macros, their halos and the
-channels blocked to placement. The floorplan check measures it, because the
-sign-off command's utilisation figure counts the macros.
+The outline was fixed at RTL freeze from the cell area of the first routed
+database (run 9 in the run table), which was 7,698 um2 of logic, buffers and
+taps, without fill or decap. Utilization is this area over the placeable
+area, which is the core less the macros, their halos and the channels
+blocked to placement. The floorplan check measures it, because the sign-off
+command's utilisation figure counts the macros. The derivation is given
+below.
 
-=============================  ===========================
-Figure                         Value
-=============================  ===========================
-Die                            212.328 x 134.460 um
-Core                           208.008 x 130.140 um
-Aspect ratio of the die        1.58
-Macro area                     7,063 um2
-Placeable area                 17,805 um2
-Placed cell area               7,257 um2 (``make place``)
-Placeable utilization          40.8% (``make place``)
-=============================  ===========================
+===============================================  ==============
+Step                                             Value
+===============================================  ==============
+Placeable area at 51%, 7,698 / 0.51              15,094 um2
+Blocked by memory columns, FIFO and keep-outs    9,412 um2
+Core area needed                                 24,506 um2
+Die at 1.6:1, core 2.16 um inside on each side   (W + 4.32) = 1.6 (H + 4.32)
+Core height, rounded to 455 rows of 0.27 um      122.850 um
+Core width, 3,688 sites of 0.054 um              199.152 um
+===============================================  ==============
 
-The outline is fixed at RTL freeze from the cell area of the first routed
-database, at 51% placeable utilization and an aspect ratio of 1.6.
+The frozen outline and the first floorplan are compared below.
+
+=============================  ======================  ======================
+Figure                         First floorplan         Frozen outline
+=============================  ======================  ======================
+Die                            212.328 x 134.460 um    203.472 x 127.170 um
+Die area                       28,550 um2              25,876 um2
+Core                           208.008 x 130.140 um    199.152 x 122.850 um
+Aspect ratio of the die        1.58                    1.600
+Macro area                     7,063 um2               7,063 um2
+Placeable area                 17,805 um2              15,117 um2
+=============================  ======================  ======================
+
+The final drop is laid out in the same outline, at about 55%.
 
 8.2 Regions
 -----------
 
 The floorplan follows the data flow. The 128-bit write bus runs from the
 south pins to the macros through one pipeline stage, and the 576-bit read is
-kept beside its readers. The macros stand in columns of four at the west and
-east edges of the core, above a south strip of 39.4 um that holds the FIFO
-macros. The plan's columns of three were widened to four because the core is
-130 um tall, which leaves five columns in place of six and a wider middle for
-the search units. The columns are listed below, west to east.
+kept beside its readers. The buffer macros stand in columns of four at the
+west and east edges of the core, from its top edge down to a south strip of
+30 um. The plan's columns of three were made four high, which leaves five
+columns in place of six and a wider middle for the search units. The
+columns are listed below, west to east.
 
 ========  ======================  =============  ==========================
 Column    Words, both halves      Orientation    Pins face
@@ -416,14 +430,20 @@ the macros' M4 pins stay on horizontal tracks. Halos are 2.16 um, and the
 channel between columns is 4.32 um, enough for each pin to drop to M5. The
 channels are blocked to placement.
 
-The logic is fenced by unit. In the south strip, from west to east, stand
-u_reg_port with u_regs, a free stretch for the input port registers and the
-write pipeline, u_sequencer and u_llr, then the two FIFO macros at the east
-end, their pins facing west towards u_llr. Above the strip, between the
-columns, stand u_search_a, u_combiner and u_search_b. The fence of u_llr is
-sized for 4,000 more cells at 70% fill, which leaves room for the final
-drop's multipliers, and global placement caps its density at 50%. The
-density of each fence after placement is reported by the floorplan check.
+A column of four takes 92.88 um of the core's height with its keep-out, so
+the 33.6 um FIFO macros do not fit under a column. They stand on the south
+edge just west of the east columns' keep-out, with their pins facing west,
+and rise 5.8 um above the strip. Both lie on the 144 nm period of the M3 and
+M5 tracks, so that their pins route clean.
+
+The logic is fenced by unit during placement. The strip under the west
+columns holds u_reg_port with u_regs, a free stretch for the input port
+registers and the write pipeline, and u_sequencer. u_llr rises from the
+strip into the middle, west of the FIFO pins, and its fence is sized for
+4,000 more cells at 70% fill, which leaves room for the final drop's
+multipliers. u_search_a and u_combiner stand above u_llr, and u_search_b
+above the FIFO, beside the east columns. The fences are lifted before the
+clock tree, so that clock and repair buffers can stand anywhere.
 
 8.3 Pins
 --------
@@ -432,17 +452,31 @@ The south edge carries 263 pins and the west edge 92. North and east carry
 none. The south order runs west to east along the baseband spine: in_data[0]
 to in_data[127], in_valid, in_last, in_ready, rst_n, clk, out_ready,
 out_valid, out_data[0] to out_data[127], so clk enters near the middle of the
-edge. The west pins lie low on the edge, beside the register port.
+edge. The west pins lie in the lowest 28 um of the west edge, beside the
+register port and below the columns' keep-outs.
+
+8.4 Clock tree
+--------------
+
+The tree is built from the clk pin with the memory clock pins taken off.
+Each memory then gets a clock buffer at its clock pin, fed from the tree net
+whose arrival best meets a target of 40 ps ahead of the registers that drive
+the memory, so that the 50 ps input hold of the memories is met partly by
+skew. Port registers stay near the mean arrival. The cfg_clk domain in the
+south-west corner has a tree of its own.
 
 9 Power grid
 ============
 
-The grid uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M8
-and M9 straps at a 21.6 um pitch, which are the block's supply pins. Each M8
-strap lies over an M6 strap of its net. Signals route on M1 to M7 only. The
-M5 straps cross the macros and join their M4 supply bars. The IR budget is
-3% of the supply on each rail, with 1.5 mW taken for every macro, all
-active.
+The grid uses M1 and M2 rails, M5 straps at a 2.7 um pitch, M6 straps at
+5.4 um, vertical M7 straps in pairs every 10.8 um, and M8 and M9 straps at
+21.6 um, which are the block's supply pins. M6 joins M8 through the M7
+straps, with the V6 cuts 78 nm apart. Signals route on M1 to M7 only. The M5
+straps cross the macros and join their M4 supply bars. The IR budget is 3%
+of the supply on each rail, with 1.5 mW taken for every macro, all active.
+The M5 pitch was halved, and the M7 straps added, after the first full pass
+showed 3.49% on VDD at the east FIFO bank, where current between M8 rows ran
+on the thin M5 straps.
 
 10 Verification and sign-off
 ============================
