@@ -14,6 +14,8 @@ area without the macros. A record of each run stands beside this file.
 From run 2 on, the flow's slacks are taken with both corners loaded, hold
 as the worst of the two, and the DRC column gives the router's markers
 after detailed routing, or the sign-off deck's where a run says so.
+runs/signoff.csv is written by the sign-off command (``make signoff
+RECORD=--record``) and holds the figures of run 16.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +182,13 @@ after detailed routing, or the sign-off deck's where a run says so.
      - 0 in the judged rules, 55 windows
      - 7,740
      - outline_freeze.rst
+   * - 16
+     - Run 14 through make signoff, whole sign-off run with --record
+     - Sign-off
+     - +64.8
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,679
+     - signoff_frozen.rst
