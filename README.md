@@ -1,0 +1,97 @@
+# Fermoy-MDET
+
+Fermoy-MDET (`mdet`) is one slice of a 4x4 soft-output MIMO detector for
+64-QAM, for the receiver of an LTE and Wi-Fi handset modem. It takes one
+576-bit record a subcarrier from the QR unit, holds it in a ping-pong buffer
+of 18 SRAM macros, runs two QRD-QLD search units in parallel with M = 8
+survivors each, combines them into 64 full candidates and writes 24 five-bit
+max-log LLRs a subcarrier through an output FIFO of two register-file
+macros. It is one flat block in ASAP7, clocked at 1.06 GHz (943 ps) at the
+slow corner, at one subcarrier every 32 cycles.
+
+![Routed layout of mdet on the frozen outline, 203.5 x 127.2 um](doc/mdet_layout.png)
+
+## Targets and results
+
+The table gives each target of the specification beside the figure measured
+so far and the run that gave it. Figures from a placed layout have ideal
+clocks and estimated wires. Figures that rest on the macros' typical-only
+Liberty views are estimates.
+
+| Target (the specification's) | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup slack >= 0 | +64.8 ps at SS, +271.3 ps at FF (func) | whole sign-off, run 16 |
+| Hold at SS and FF, both modes | slack >= 0 | +21.8 ps at SS, +9.1 ps at FF (func and shift) | whole sign-off, run 16 |
+| Throughput | at most 32 cycles a subcarrier | 32 | bench `test=workload`, run 16 |
+| Latency, first buffer read to LLR beat | at most 130 cycles | 122 | bench `test=workload`, run 16 |
+| Instances | about 50,000 | 41,306 synthesized, 50,667 routed | `make synth`; `make final`, run 14 |
+| Placeable utilization, base | 51% | 51.2% routed | floorplan check, run 14 |
+| Outline | about 1.6:1, south the long edge | 203.472 x 127.170 um, 1.600 | floorplan check, run 14 |
+| Static IR drop per rail | at most 3% | 1.69% on VDD, 1.38% on VSS | whole sign-off, run 16 |
+| SLVT share | at most 32% of cells | 6.8% | floorplan check, run 14 |
+| Signal layers | M1 to M7, supply on M8 and M9 | held | floorplan check and sign-off routing, run 16 |
+| Pins | south and west only, spine order | 263 south, 92 west, order held | floorplan check, run 14 |
+| DRC and LVS | no marker beyond a stock block's | 0 markers; LVS clean | whole sign-off, run 16 |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% and 99.5%; 28 of 30 and 18 of 20 | whole sign-off, run 16 |
+| Shift-mode port budgets | not given by the limits | open | sign-off sdc check |
+
+Power on the workload run is 112.6 mW at 943 ps, of which most is the
+macros' internal power from their typical views (an estimate).
+
+## Status
+
+The RTL is frozen (design specification, section 12), and the outline is
+fixed at 203.472 x 127.170 um from the first routed cell area at 51%. The
+base revision went through the whole sign-off once, as run 16 on the layout
+of commit 57cad6e. The verdict was SIGNOFF OPEN: 27 checks passed and one
+is open. **The block is not signed off.**
+
+| Open item | Reason |
+|---|---|
+| `mdet:sdc:input_delay/shift`, `output_delay/shift` | The specification's limits give no port budget in the shift mode. The SDC holds every port to 3 ns of 10 ns there, as the plan states. The item stays open until the limits carry a shift entry (signoff/pending) |
+| Memory clock advance | The plan's 40 ps lead of the memory clocks over their registers was not reached (runs/outline_freeze.rst). Hold is met with 4,400 buffers |
+| Surviving mutants | Four mutants survive that cannot be seen at the ports within the specification's clocks (design specification, section 10) |
+| Final drop | Not started |
+| Hand-off views | GDS, DEF, netlist and SPEF are built by `make final`; the block's LEF and Liberty views are not built yet |
+
+The sign-off command checks the testbench, coverage, mutants, gate-level
+runs, equivalence, crossings, timing in both modes at three corners,
+layout, IR drop, DRC and LVS. The project's own scripts cover the rest: the
+flow and floorplan checks, the scan shift simulation through all eight
+chains, the four-state reset simulation, the equivalence proof of the
+placed netlist, and the clock and hold reports. ASAP7 has no LVS deck: the
+sign-off command traces metal and vias to every pin and extracts no device,
+and its DRC deck runs on a sample of windows of a die of this size.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `doc/` | Design specification, interface specification, review findings |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `model/` | Bit-exact reference model and the case generator |
+| `tests/cases/` | Records and expected LLR beats written by the model |
+| `tb/` | Self-checking testbench and the macros' simulation models |
+| `constraints/` | SDC of the functional and shift modes |
+| `flow/` | Flow settings and the floorplan, grid, scan and placement scripts |
+| `scripts/` | Flow, floorplan, timing and clock checks |
+| `tools/` | Calls of the synthesis, layout and equivalence tools, and their versions |
+| `signoff/` | Sign-off configuration, the specification's limits, open items |
+| `runs/` | Table of runs and a record of each run that decided something |
+
+## Building
+
+The flow needs the `signoff` command, the OpenROAD flow scripts with the
+ASAP7 platform in `$FLOW_HOME`, Verilator, Yosys and Python 3.11. The
+synthesis, layout, equivalence and simulation tools, their versions and the
+step each runs are listed in [tools/README.rst](tools/README.rst).
+
+| Command | Result |
+|---|---|
+| `make ci` | The test command, run by `.ci/run`: model test, case check, the sign-off command's source checks with coverage and mutants, the reset simulation, the flow through placement with its checks, the scan shift simulation and the equivalence proof, and the early sign-off run |
+| `make signoff` | The layout to GDS, the own checks on it, and the whole sign-off run, in about an hour; `RECORD=--record` renews runs/signoff.csv |
+| `make place`, `make final` | Synthesis and placement, or the whole layout to DEF, netlist and GDS, under `build/mdet/base` |
+| `make flow-check` | Flow and floorplan checks of the placed layout |
+| `make equivalence` | Equivalence proof of the placed netlist against the RTL |
+
+Every stage runs again only when the content of its inputs changes.
