@@ -49,7 +49,7 @@ is open. **The block is not signed off.**
 | Open item | Reason |
 |---|---|
 | `mdet:sdc:input_delay/shift`, `output_delay/shift` | The specification's limits give no port budget in the shift mode. The SDC holds every port to 3 ns of 10 ns there, as the plan states. The item stays open until the limits carry a shift entry (signoff/pending) |
-| Memory clock advance | The plan's 40 ps lead of the memory clocks over their registers was not reached (runs/outline_freeze.rst). Hold is met with 4,400 buffers |
+| Memory clock advance | The plan's 40 ps advance of the memory clocks over their registers was not reached (runs/outline_freeze.rst). Hold is met with 4,400 buffers |
 | Surviving mutants | Four mutants survive that cannot be seen at the ports within the specification's clocks (design specification, section 10) |
 | Final drop | Not started |
 | Hand-off views | GDS, DEF, netlist and SPEF are built by `make final`; the block's LEF and Liberty views are not built yet |
