@@ -267,8 +267,8 @@ region of the floorplan. The use of each buffer word is given below.
 =====  ==========================================  ===============================
 Word   Content                                     Read by
 =====  ==========================================  ===============================
-0-3    Group A values 0 to 22 (part)               Unit A (values 0-7), combiner
-4      Group A values 23, unread bits 264-319      Combiner
+0-3    Group A bits 0-255 (values 0 to 23)         Unit A (values 0-7), combiner
+4      Group A bits 256-263, unread bits 264-319   Combiner
 5-6    Group B, unread bits 408-447                Unit B
 7      Layer order, noise scales, unread bits      LLR unit
 8      Unread bits 512-575                         Nothing
