@@ -66,7 +66,9 @@ factors of the ordered channel: R, the factor of the ordered channel, and Rr,
 the factor of the same channel with its columns in reverse order. ``z`` and
 ``zr`` are the receive vector rotated by the matching unitary factor. Indices
 run from 1 to 4, row first. The diagonal entries are real, and the entries
-above the diagonal are complex, with the real part first.
+above the diagonal are complex, with the real part first. A diagonal entry
+may take any value of its range, negative and zero included, because a QR
+unit that does not normalize the sign of its diagonal delivers such values.
 
 The table below gives the fields in the order in which they are packed. The
 value with index i of a group occupies ``rec[B+11i+10 : B+11i]``, where B is
@@ -132,17 +134,38 @@ the records were kept. The beat format is given in the table below.
 ===========  ==========================================================
 Bits         Field
 ===========  ==========================================================
-5p+4 : 5p    LLR of bit position p = 6t + j, for p = 0 to 23
+5p+4 : 5p    LLR of bit b(i) of transmit stream t, where p = 6t + i,
+             for t = 0 to 3 and i = 0 to 5
 127:120      Sequence count
 ===========  ==========================================================
 
-Here t is the transmit stream (0 to 3) and j the bit of that stream's 64-QAM
-symbol (0 to 5). Bits 5:3 of a symbol are the Gray code of its in-phase level
-and bits 2:0 that of its quadrature level, as section 3.1 of the design
-specification defines. Each LLR is a 5-bit two's complement value from -15 to
-+15. A positive LLR means that the bit is more likely 0. The sequence count is
-0 for the first beat after a core reset and increments by one for each beat,
-modulo 256.
+Bit b(0) is the first of the six bits that the transmitter's mapper takes for
+a 64-QAM symbol. CTRL.labels selects the labelling of the two standards,
+which differ in the order of the bits and in their values. With the 802.11
+labelling (CTRL.labels = 0), bits b(0) b(1) b(2) select the in-phase level
+and b(3) b(4) b(5) the quadrature level. With the 36.211 labelling
+(CTRL.labels = 1), bits b(0) b(2) b(4) select the in-phase level and b(1)
+b(3) b(5) the quadrature level. Each group of three bits, first bit on the
+left, selects a level as the table below gives, for the in-phase and the
+quadrature level alike.
+
+=====================  ====  ====  ====  ====  ====  ====  ====  ====
+Level                  -7    -5    -3    -1    +1    +3    +5    +7
+=====================  ====  ====  ====  ====  ====  ====  ====  ====
+IEEE 802.11, 64-QAM    000   001   011   010   110   111   101   100
+3GPP TS 36.211, 64QAM  111   110   100   101   001   000   010   011
+=====================  ====  ====  ====  ====  ====  ====  ====  ====
+
+The two labellings are complements of each other. The block forms every LLR
+for the 802.11 labelling, as section 3.5 of the design specification defines,
+and for the 36.211 labelling it places the negated value of the matching
+802.11 bit. The 802.11 bits b(0) to b(5) of a stream are the design's symbol
+bits 5 down to 0. The 36.211 bits b(0) to b(5) are the negated LLRs of the
+design's symbol bits 5, 2, 4, 1, 3 and 0.
+
+Each LLR is a 5-bit two's complement value from -15 to +15. A positive LLR
+means that the bit is more likely 0. The sequence count is 0 for the first
+beat after a core reset and increments by one for each beat, modulo 256.
 
 A beat transfers at a rising edge of clk at which out_valid and out_ready are
 both high. While out_valid is high and out_ready is low, out_data and
@@ -211,7 +234,7 @@ Addresses not listed read 0 and ignore writes.
 Address  Name              Access  Reset           Content
 =======  ================  ======  ==============  ===========================================
 0x00     ID                RO      0x4D444554      Block identifier
-0x01     CTRL              RW      0x00000901      [0] run, [11:8] llr_shift, others read 0
+0x01     CTRL              RW      0x00000901      [0] run, [4] labels, [11:8] llr_shift, others read 0
 0x02     STATUS            RO      0x00000000      [0] busy, [1] buffer_full, [15:8] fifo_level
 0x03     RECORDS_IN        RC      0               Records kept since the last clear
 0x04     RECORDS_DROPPED   RC      0               Records dropped for framing, saturates at 0xFFFF
@@ -221,8 +244,10 @@ Address  Name              Access  Reset           Content
 CTRL.run allows new subcarriers to start. Clearing it lets started ones
 finish and keeps the input port running until the buffer is full. CTRL.llr_shift
 is the shift S of the LLR scaling in section 3.5 of the design specification.
-The value in CTRL when a subcarrier's LLRs are formed is the one used, so a
-change while subcarriers are in flight can apply to any of them.
+CTRL.labels selects the bit labelling of the LLR beat (section 4): 0 for
+IEEE 802.11 and 1 for 3GPP TS 36.211. The values in CTRL when a subcarrier's
+LLRs are formed are the ones used, so a change while subcarriers are in
+flight can apply to any of them.
 
 STATUS.busy is 1 while a record is held in the buffer, a subcarrier is in
 flight or the output FIFO holds a beat. STATUS.buffer_full is 1 while in_ready
@@ -237,40 +262,65 @@ SUBCARRIERS_OUT wrap at 2^32.
 8 Resets
 ========
 
-8.1 Core reset
+8.1 Reset synchronization
+-------------------------
+
+rst_n and cfg_rst_n are asynchronous inputs. Each passes through two
+flip-flops clocked by its own domain's clock, without an asynchronous clear,
+so the synchronized reset both asserts and releases at a clock edge. Every
+register, clock-gate enable and port output of a domain takes its reset from
+that synchronizer, so in_ready, out_valid and reg_ack change only at a
+rising edge of their own clock.
+
+Let E1 be the first rising edge at which a reset input is sampled low. The
+synchronized reset is asserted after edge E2, and the registers of the
+domain take their reset values at edge E3. Let R1 be the first edge at which
+the input is sampled high again. The synchronized reset is released after
+edge R2, and the domain runs from the cycle after R2. When the input changes
+too close to an edge, that edge may or may not count as E1 or R1, so the
+first edge of each pair can come one cycle later. Each reset input must be
+held low for at least three rising edges of its running clock. Both resets
+must be applied after power-up, with both clocks running.
+
+8.2 Core reset
 --------------
 
-rst_n is asynchronous. Its synchronizer asserts at once and releases at the
-second clk edge after rst_n rises. While the synchronized reset is asserted,
-in_ready and out_valid are held low, with no clock edge needed, so no beat
-transfers on either bus. The reset empties both buffer halves, drops a record
-that is partly received, drops every subcarrier in flight and every beat in
-the output FIFO, restarts the sequence count at 0, and returns the registers
-of section 7.2 to their reset values.
+A core reset stops both buses before its logic is reset. in_ready and
+out_valid are low in every cycle from the cycle after E2 until edge R2, so
+no beat transfers at edges E3 to R2. A beat can still transfer at E1 and E2,
+because the logic behind the port is not yet in reset. An input beat taken
+then is lost with the record that it belongs to, and an output beat taken
+then has left the block.
 
-If rst_n rises before edge E1 with the recovery time met, the synchronizer
-releases at edge E2, and in_ready is high in the cycle after E2. A beat can
-therefore transfer at edge E3. The writer then expects beat 0 of a new
-record. The QR unit restarts at a record boundary. A QR unit that is not reset
-and resumes mid-record sends a record of fewer than five beats, which is
-dropped and counted (section 3.2), and framing is regained at its in_last.
+The reset empties both buffer halves, drops a record that is partly
+received, drops every subcarrier in flight and every beat in the output
+FIFO, restarts the sequence count at 0, and returns the registers of section
+7.2 to their reset values. in_ready is high in the cycle after R2, so a beat
+can transfer at edge R3. The writer then expects beat 0 of a new record. The
+QR unit restarts at a record boundary. A QR unit that is not reset and
+resumes mid-record sends a record of fewer than five beats, which is dropped
+and counted (section 3.2), and framing is regained at its in_last.
 
-A core reset leaves the register port's cfg_clk side running. A request whose
-reg_req is still high when the core reset ends is taken as a new request, so
-an access cut by the reset is performed after it, against registers with their
-reset values, and acknowledged exactly once.
+The register port's request synchronizer, its acknowledge and its read data
+register in the clk domain are outside the core reset. A core reset
+therefore never changes reg_ack, and it performs no access while it is
+asserted. An access that the core has performed before its synchronized
+reset asserts is not performed again, and a write that it made is then
+undone by the reset. An access that the core has not yet performed is
+performed in the first cycle after R2, against registers with their reset
+values. In both cases the request is acknowledged exactly once, and reg_ack
+stays high until reg_req falls.
 
-8.2 Register-port reset
+8.3 Register-port reset
 -----------------------
 
-cfg_rst_n is asynchronous, with its own synchronizer in the cfg_clk domain
-that asserts at once and releases at the second cfg_clk edge. While it is
-asserted, reg_ack is held low. It returns the port's handshake to idle and
-leaves the registers and the datapath running. After it, the port takes a new
-request once it sees the core's acknowledge low. An access in progress when
-the reset came is not acknowledged, and whether it takes effect depends on
-whether the core had already seen it. The first request after the reset is
-acknowledged exactly once.
+A cfg_clk reset holds reg_ack low from the cycle after its E2 until its R2.
+It returns the port's handshake to idle and leaves the registers and the
+datapath running. After it, the port takes a new request once it sees the
+core's acknowledge low. An access in progress when the reset came is not
+acknowledged, and whether it takes effect depends on whether the core had
+already seen it. The first request after the reset is acknowledged exactly
+once.
 
 9 Requests that meet
 ====================
@@ -286,8 +336,8 @@ CTRL written while subcarriers are in      Each subcarrier uses the value presen
 flight                                     LLRs are formed; the order is free
 Writer and reader on one buffer half       Cannot occur; a half has one owner at a time
 Output FIFO written and read in one cycle  Both happen; the level does not change
-Core reset during a register access        The access is performed again after the reset
-                                           and acknowledged once
+Core reset during a register access        Performed once, before the reset or in the first
+                                           cycle after it, and acknowledged once (8.2)
 cfg_clk reset during a register access     The access is not acknowledged; whether it
                                            takes effect in the core is free
 in_last on a beat other than the fifth     The record is dropped and counted once

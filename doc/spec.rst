@@ -109,7 +109,8 @@ symbol k1 and distance P1):
 - the interference-cancelled value is ``c = Y3 - a34 s(k1)``, with a complex
   product;
 - the window start in each dimension is ``w(x) = number of t in {-3, -1, 1, 3}
-  with x >= a33 t``, giving ``wI = w(c.re)`` and ``wQ = w(c.im)``;
+  with g x >= |a33| t``, where g is -1 if a33 is negative and +1 otherwise,
+  giving ``wI = w(c.re)`` and ``wQ = w(c.im)``;
 - child j, from 0 to 15, has the level indices ``wI + (j >> 2)`` and
   ``wQ + (j AND 3)``, hence the symbol index k2;
 - its distance is ``P2 = P1 + d(c - a33 s(k2))`` and its candidate number is
@@ -119,8 +120,11 @@ The level-2 list keeps the M candidates that come first in the order of (P2,
 n). Each entry holds k1, k2 and P2, which is at most 260,100 (18 bits). The
 window is the definition of a survivor's 16 children. It is the 4 x 4 block
 of the four PAM-8 levels nearest the estimate ``c / a33`` in each dimension,
-clipped at the edge of the constellation, and it needs no divider. Section
-3.6 gives how it compares with the 16 children nearest in Euclidean distance.
+clipped at the edge of the constellation, and it needs no divider. The
+factor g mirrors the slicing for a negative diagonal entry, whose products
+with the levels fall as the level rises, so the window is centred on the
+estimate whatever the sign of a33. Section 3.6 gives how the window compares
+with the 16 children nearest in Euclidean distance.
 
 3.4 Combiner
 ------------
@@ -150,7 +154,11 @@ With the shift S from CTRL.llr_shift, the LLR of the position is
   S from 1 to 15, and ``clamp(x, -15, 15)`` for S = 0.
 
 Transmit stream t takes the LLRs of the lowest ordered column c whose
-order[c] equals t. A stream that no column names gets LLRs of 0.
+order[c] equals t. A stream that no column names gets LLRs of 0. The bits
+j above are the design's symbol bits of section 3.1, which carry the IEEE
+802.11 labelling. Their places in the LLR beat, and the negation that gives
+the 3GPP TS 36.211 labelling, are given in section 4 of the interface
+specification.
 
 3.6 Window and Euclidean children
 ---------------------------------
@@ -315,18 +323,24 @@ port registers, the record delay line, the survivor lists, the minima and
 the register file. Every gate's enable includes its domain's reset, so gated
 registers take their reset values.
 
-Each reset input has a synchronizer in its own domain, which asserts at once
-and releases on the second clock edge. Its two flip-flops are of the kit's
-asynchronous-reset type. The rest of the domain uses the synchronized reset
-as a synchronous reset, because the kit has no scan flip-flop with an
-asynchronous reset. The synchronized reset also gates in_ready, out_valid
-and reg_ack directly. What each reset does at the ports is given in section
-8 of the interface specification.
+Each reset input has a synchronizer of two flip-flops in its own domain,
+without an asynchronous clear, so the synchronized reset asserts and
+releases at a clock edge. Its flip-flops stay off the scan chains. The rest
+of the domain uses the synchronized reset as a synchronous reset, and it
+also holds in_ready, out_valid and reg_ack low and enables every clock gate
+of the domain. No port output or clock-gate enable therefore changes between
+edges of its own clock when a reset input falls. What each reset does at the
+ports is given in section 8 of the interface specification.
 
 The register port crosses into clk by a four-phase handshake. The request is
 registered on cfg_clk and passes a two-stage synchronizer into clk, and the
 acknowledge passes one back. Address, write data and read data are held
-stable while the handshake that qualifies them is high.
+stable while the handshake that qualifies them is high. The clk side of the
+crossing (the request synchronizer, the acknowledge and the read data
+register) is outside the core reset. The acknowledge rises when the core
+performs the access, which it does only outside reset, and falls only once
+the synchronized request is low. A core reset therefore neither repeats a
+completed access nor lowers reg_ack while reg_req is high.
 
 The block has a single level, so timing across a hierarchy of hardened
 partitions does not apply.
