@@ -25,6 +25,8 @@ module mdet_tb;
   localparam int          HELD_CFG       = 10;
   localparam int          PRINT_LIMIT    = 40;
   localparam real         WATCHDOG_NS    = 100000.0;
+  localparam real         NEAR_EDGE_NS   = 0.010;
+  localparam int          RESET_EDGES    = 3;
 
   localparam logic [5:0]  ADDR_ID        = 6'h00;
   localparam logic [5:0]  ADDR_CTRL      = 6'h01;
@@ -35,7 +37,8 @@ module mdet_tb;
 
   localparam logic [31:0] ID_VALUE       = 32'h4D44_4554;
   localparam logic [31:0] CTRL_RESET     = 32'h0000_0901;
-  localparam logic [31:0] CTRL_MASK      = 32'h0000_0F01;
+  localparam logic [31:0] CTRL_MASK      = 32'h0000_0F11;
+  localparam logic [31:0] CTRL_LABELS    = 32'h0000_0010;
 
   localparam int          SRC_FULL       = 0;
   localparam int          SRC_RANDOM     = 1;
@@ -102,10 +105,13 @@ module mdet_tb;
   string        test_name    = "";
   real          clk_period   = 0.943;
   int           error_count  = 0;
+  int           printed_count = 0;
   bit           core_armed   = 1'b0;
   bit           cfg_armed    = 1'b0;
   longint       edge_count   = 0;
   realtime      last_clk_rise = 0.0;
+  int           clk_low_ps   = 472;
+  int           clk_high_ps  = 471;
 
   // Cases
   logic [575:0] rec_mem [CAPACITY];
@@ -155,13 +161,17 @@ module mdet_tb;
   // Core port checks
   bit           hold_pending = 1'b0;
   logic [127:0] hold_data    = '0;
-  bit           settled_taken = 1'b0;
-  logic         settled_ready = 1'b0;
-  logic         settled_valid = 1'b0;
-  bit           core_reset_event = 1'b0;
-  bit           release_watch = 1'b0;
-  int           release_edges = 0;
   int           in_ready_low_run = 0;
+
+  // Reset edges: E counts the edges that sample a reset input low, R the
+  // edges that sample it high again, up to R3
+  int           core_low_edges  = 0;
+  int           core_high_edges = 0;
+  bit           core_in_reset   = 1'b0;
+  bit           core_partial    = 1'b0;
+  int           cfg_low_edges   = 0;
+  int           cfg_high_edges  = 0;
+  bit           cfg_in_reset    = 1'b0;
 
   // Register port
   bit           access_open  = 1'b0;
@@ -183,9 +193,10 @@ module mdet_tb;
 
   function automatic void fail(input string message);
     error_count++;
-    if (error_count <= PRINT_LIMIT)
+    printed_count++;
+    if (printed_count <= PRINT_LIMIT)
       $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
-    else if (error_count == PRINT_LIMIT + 1)
+    else if (printed_count == PRINT_LIMIT + 1)
       $display("BENCH FAIL further errors are counted but not printed");
   endfunction
 
@@ -470,86 +481,103 @@ module mdet_tb;
     end
   endfunction
 
+  function automatic string reset_edge_name(input bit level, input int low_edges, input int high_edges);
+    return level ? $sformatf("R%0d", high_edges) : $sformatf("E%0d", low_edges);
+  endfunction
+
   always @(posedge clk) begin : core_monitor
+    bit quiet;
     edge_count    = edge_count + 1;
     last_clk_rise = $realtime;
-    if (core_armed && rst_n) begin
-      if ($isunknown(in_ready) || $isunknown(out_valid))
-        fail("in_ready or out_valid unknown outside reset");
 
-      // Streams
-      if (in_valid && in_ready) take_input_beat();
-      if (hold_pending && !core_reset_event) begin
-        if (!out_valid)
-          fail("out_valid fell while out_ready was low");
-        else if (out_data !== hold_data)
-          fail("out_data changed while out_ready was low");
-      end
-      if (out_valid && out_ready) take_output_beat();
-      hold_pending = out_valid && !out_ready;
-      hold_data    = out_data;
-      if (!out_ready) ready_low_edge = edge_count;
-
-      // Outputs launched by clk only
-      if (settled_taken && !core_reset_event) begin
-        if (in_ready !== settled_ready)
-          fail("in_ready changed between clock edges");
-        if (out_valid !== settled_valid)
-          fail("out_valid changed between clock edges");
-      end
-
-      // First edges after a core reset
-      if (release_watch) begin
-        release_edges++;
-        if (release_edges <= 2) begin
-          if (in_ready)
-            fail($sformatf("in_ready high at edge E%0d after the rise of rst_n", release_edges));
-        end else begin
-          if (!in_ready)
-            fail("in_ready low at edge E3 after the rise of rst_n");
-          release_watch = 1'b0;
-        end
-        if (out_valid)
-          fail($sformatf("out_valid high at edge E%0d after the rise of rst_n", release_edges));
-      end
-
-      in_ready_low_run = in_ready ? 0 : in_ready_low_run + 1;
-    end else begin
-      hold_pending = 1'b0;
+    // Reset edges
+    if (!rst_n) begin
+      if (core_low_edges < 1000000) core_low_edges++;
+      core_high_edges = 0;
+      core_in_reset   = 1'b1;
+    end else if (core_high_edges < 1000000) begin
+      core_high_edges++;
     end
-    core_reset_event = 1'b0;
-    settled_taken    = 1'b0;
-  end
+    quiet = core_in_reset && (rst_n ? core_high_edges <= 2 : core_low_edges >= RESET_EDGES);
 
-  always @(posedge clk) begin : settled_sample
-    #(clk_period / 4.0);
-    settled_ready = in_ready;
-    settled_valid = out_valid;
-    settled_taken = 1'b1;
-  end
-
-  always @(rst_n) core_reset_event = 1'b1;
-
-  always @(negedge rst_n) begin
-    if (core_armed) model_core_reset();
-    release_watch = 1'b0;
-  end
-
-  always @(posedge rst_n) begin
     if (core_armed) begin
-      release_watch = 1'b1;
-      release_edges = 0;
+      if (core_in_reset && rst_n && core_high_edges == 1 && core_low_edges < RESET_EDGES)
+        fail($sformatf("bench held rst_n low for %0d edges, under the minimum of %0d", core_low_edges, RESET_EDGES));
+
+      // The logic is reset at E3, after the transfers of E1 and E2
+      if (!rst_n && core_low_edges == RESET_EDGES) begin
+        core_partial = frame_beats != 0;
+        model_core_reset();
+      end
+
+      if (quiet) begin
+        if (in_ready !== 1'b0 || out_valid !== 1'b0)
+          fail($sformatf("in_ready %b and out_valid %b at edge %s of a core reset, both must be low from E3 to R2",
+                         in_ready, out_valid, reset_edge_name(rst_n, core_low_edges, core_high_edges)));
+        hold_pending = 1'b0;
+      end else begin
+        if ($isunknown(in_ready) || $isunknown(out_valid))
+          fail("in_ready or out_valid unknown outside reset");
+        if (core_in_reset && rst_n && core_high_edges == 3 && in_ready !== 1'b1)
+          fail("in_ready low in the cycle after R2 of a core reset");
+
+        // Streams
+        if (in_valid && in_ready) take_input_beat();
+        if (hold_pending) begin
+          if (!out_valid)
+            fail("out_valid fell while out_ready was low");
+          else if (out_data !== hold_data)
+            fail("out_data changed while out_ready was low");
+        end
+        if (out_valid && out_ready) take_output_beat();
+        hold_pending = out_valid && !out_ready;
+        hold_data    = out_data;
+        if (!out_ready) ready_low_edge = edge_count;
+        in_ready_low_run = in_ready ? 0 : in_ready_low_run + 1;
+      end
+    end
+
+    if (rst_n && core_high_edges >= 3) begin
+      core_in_reset  = 1'b0;
+      core_low_edges = 0;
     end
   end
 
-  // No transfer completes while a reset is asserted
-  assert property (@(posedge clk) disable iff (!core_armed)
-                   !rst_n |-> !(in_valid && in_ready) && !(out_valid && out_ready))
-    else fail("a stream transfer completed while rst_n was low");
+  // ==========================================================================
+  // Port outputs launched by their own clock
+  // ==========================================================================
 
-  assert property (@(posedge cfg_clk) disable iff (!cfg_armed)
-                   !cfg_rst_n |-> !reg_ack)
-    else fail("reg_ack high while cfg_rst_n was low");
+  // Edge times follow from the clock generators, so the check does not
+  // depend on the order of events within a time step
+  // The time is read in a statement of its own: Verilator drops its
+  // fraction in a declaration's initial value
+  function automatic bit rise_now(input longint first_ps, input longint period_ps);
+    realtime now;
+    longint  now_ps;
+    now    = $realtime;
+    now_ps = longint'(now * 1000.0);
+    return now_ps >= first_ps && (now_ps - first_ps) % period_ps == 0;
+  endfunction
+
+  // Only the first few are printed, so that the other checks of a run
+  // still show
+  int port_changes = 0;
+
+  function automatic void port_change(input string message);
+    port_changes++;
+    if (port_changes <= 4) fail(message);
+    else                   error_count++;
+  endfunction
+
+  always @(in_ready, out_valid)
+    if (core_armed)
+      assert (rise_now(clk_low_ps, clk_low_ps + clk_high_ps))
+      else port_change($sformatf("in_ready %b, out_valid %b changed between rising edges of clk", in_ready, out_valid));
+
+  always @(reg_ack)
+    if (cfg_armed)
+      assert (rise_now(longint'(CFG_PERIOD * 500.0), longint'(CFG_PERIOD * 1000.0)))
+      else port_change($sformatf("reg_ack %b changed between rising edges of cfg_clk", reg_ack));
 
   // ==========================================================================
   // Register port monitor
@@ -559,7 +587,28 @@ module mdet_tb;
   always @(negedge reg_ack) t_ack_fall = $realtime;
 
   always @(posedge cfg_clk) begin : cfg_monitor
-    if (cfg_armed && cfg_rst_n) begin
+    bit quiet;
+
+    // Reset edges
+    if (!cfg_rst_n) begin
+      if (cfg_low_edges < 1000000) cfg_low_edges++;
+      cfg_high_edges = 0;
+      cfg_in_reset   = 1'b1;
+    end else if (cfg_high_edges < 1000000) begin
+      cfg_high_edges++;
+    end
+    quiet = cfg_in_reset && (cfg_rst_n ? cfg_high_edges <= 2 : cfg_low_edges >= RESET_EDGES);
+    if (cfg_armed && cfg_in_reset && cfg_rst_n && cfg_high_edges == 1 && cfg_low_edges < RESET_EDGES)
+      fail($sformatf("bench held cfg_rst_n low for %0d edges, under the minimum of %0d", cfg_low_edges, RESET_EDGES));
+    if (cfg_armed && quiet && reg_ack !== 1'b0)
+      fail($sformatf("reg_ack %b at edge %s of a register-port reset, it must be low from E3 to R2",
+                     reg_ack, reset_edge_name(cfg_rst_n, cfg_low_edges, cfg_high_edges)));
+    if (cfg_rst_n && cfg_high_edges >= 3) begin
+      cfg_in_reset  = 1'b0;
+      cfg_low_edges = 0;
+    end
+
+    if (cfg_armed && cfg_rst_n && !quiet) begin
       if ($isunknown(reg_ack))
         fail("reg_ack unknown outside reset");
       if (rdata_hold_on && reg_rdata !== rdata_hold)
@@ -692,16 +741,20 @@ module mdet_tb;
     repeat (cycles) @(negedge clk);
   endtask
 
-  task automatic core_reset(input int cycles);
+  // near_edge lets the reset input fall just before a rising edge, which
+  // then is E1, in place of the falling edge
+  task automatic core_reset(input int cycles, input bit near_edge = 1'b0);
     @(negedge clk);
+    if (near_edge) #(clk_low_ps / 1000.0 - NEAR_EDGE_NS);
     rst_n = 1'b0;
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
   endtask
 
   // The requester shares the register port's reset, so its request drops too
-  task automatic cfg_reset(input int cycles);
+  task automatic cfg_reset(input int cycles, input bit near_edge = 1'b0);
     @(negedge cfg_clk);
+    if (near_edge) #(CFG_PERIOD / 2.0 - NEAR_EDGE_NS);
     cfg_rst_n     = 1'b0;
     reg_req       = 1'b0;
     access_open   = 1'b0;
@@ -854,14 +907,19 @@ module mdet_tb;
   // ==========================================================================
 
   task automatic run_case(input string name);
+    int first_beat;
     load_case(name);
     if (!case_ready(name)) return;
-    src_mode   = SRC_FULL;
-    sink_mode  = SINK_READY;
-    spacing_on = 1'b1;
+    src_mode     = SRC_FULL;
+    sink_mode    = SINK_READY;
+    spacing_on   = 1'b1;
+    spacing_prev = -1;
+    first_beat   = beats_checked;
     push_case(name, 0, case_size[name]);
     wait_drain(case_size[name] * SLOT + 2000, name);
     spacing_on = 1'b0;
+    if (beats_checked - first_beat != case_size[name])
+      fail($sformatf("%s: %0d LLR beats for %0d records", name, beats_checked - first_beat, case_size[name]));
   endtask
 
   // ==========================================================================
@@ -869,13 +927,14 @@ module mdet_tb;
   // ==========================================================================
 
   task automatic run_saturate_shift();
-    string names  [4] = '{"saturate", "shift0", "shift1", "shift15"};
-    int    shifts [4] = '{9, 0, 1, 15};
+    string names  [5] = '{"saturate", "shift0", "shift1", "shift15", "labels"};
+    int    shifts [5] = '{9, 0, 1, 15, 9};
+    bit    labels [5] = '{0, 0, 0, 0, 1};
     foreach (names[i]) load_case(names[i]);
     src_mode  = SRC_FULL;
     sink_mode = SINK_READY;
     foreach (names[i]) begin
-      logic [31:0] ctrl = 32'h1 | (32'(shifts[i]) << 8);
+      logic [31:0] ctrl = 32'h1 | (32'(labels[i]) << 4) | (32'(shifts[i]) << 8);
       if (!case_ready(names[i])) continue;
       wait_idle({"before ", names[i]});
       reg_write(ADDR_CTRL, ctrl);
@@ -894,7 +953,14 @@ module mdet_tb;
   // Classes of the handshake at the reset: request open, acknowledged with the
   // request high, request low with the acknowledge high, access complete
   int phase_count [4];
-  int redo_count;
+
+  // Access performed before the reset, after it, or either
+  localparam int DONE_BEFORE = 0;
+  localparam int DONE_AFTER  = 1;
+  localparam int DONE_EITHER = 2;
+  int done_count [3];
+  string done_name [3] = '{"performed before", "performed after", "performed before or after"};
+  int held_count;
 
   task automatic access_reset_trial(input bit we, input int offset, input int hold, input int keep = -1);
     logic [31:0] value;
@@ -907,7 +973,9 @@ module mdet_tb;
     realtime     req_fall;
     realtime     ack_fall;
     int          phase;
+    int          done;
     int          acks;
+    string       what;
 
     value = 32'h0000_0001 | (32'(1 + offset % 8) << 8);
     if (!we) reg_write(ADDR_CTRL, value);
@@ -940,32 +1008,98 @@ module mdet_tb;
     else if (t_assert < ack_fall) phase = 2;
     else                          phase = 3;
     phase_count[phase]++;
-    if ($test$plusargs("trace"))
-      note($sformatf("write %0d at +%0d clk: request %0.3f, reset %0.3f to %0.3f, ack %0.3f to %0.3f, request fall %0.3f",
-                     we, offset, t_raise, t_assert, t_release, ack_rise, ack_fall, req_fall));
+    if (ack_rise < t_assert && req_fall > t_release) held_count++;
 
+    // No access is performed in reset, so an acknowledge before the release
+    // means the access came before the reset. An access performed before the
+    // reset is acknowledged within the round-trip budget, because the
+    // acknowledge is outside the core reset, so a later one came after it.
+    if (ack_rise < t_release)                      done = DONE_BEFORE;
+    else if (ack_rise - t_raise > access_budget()) done = DONE_AFTER;
+    else                                           done = DONE_EITHER;
+    done_count[done]++;
+    what = we ? "write" : "read";
+    what = $sformatf("%s with a core reset at +%0d clk (phase %0d, %s)", what, offset, phase,
+                     done_name[done]);
+    if ($test$plusargs("trace"))
+      note($sformatf("%s: request %0.3f, reset %0.3f to %0.3f, ack %0.3f to %0.3f, request fall %0.3f",
+                     what, t_raise, t_assert, t_release, ack_rise, ack_fall, req_fall));
+
+    // A write made before the reset is undone and never repeated
     if (we) begin
       reg_read(ADDR_CTRL, ctrl);
-      if (req_fall < t_release) begin
-        if (ctrl !== CTRL_RESET)
-          fail($sformatf("write cut at +%0d clk (phase %0d), request low at the reset's end: CTRL 0x%08h, expected 0x%08h",
-                         offset, phase, ctrl, CTRL_RESET));
-      end else if (req_fall > t_release + 6.0 * clk_period) begin
-        if (phase == 1) redo_count++;
-        if (ctrl !== value)
-          fail($sformatf("write cut at +%0d clk (phase %0d), request high at the reset's end: CTRL 0x%08h, expected 0x%08h",
-                         offset, phase, ctrl, value));
-      end
+      if (done == DONE_BEFORE && ctrl !== CTRL_RESET)
+        fail($sformatf("%s: CTRL 0x%08h, expected the reset value 0x%08h%s", what, ctrl, CTRL_RESET,
+                       ctrl === value ? ", the write was repeated after the reset" : ""));
+      else if (done == DONE_AFTER && ctrl !== value)
+        fail($sformatf("%s: CTRL 0x%08h, expected 0x%08h", what, ctrl, value));
+      else if (ctrl !== CTRL_RESET && ctrl !== value)
+        fail($sformatf("%s: CTRL 0x%08h, expected 0x%08h or 0x%08h", what, ctrl, CTRL_RESET, value));
     end else begin
-      if (ack_rise < t_release) begin
-        if (data !== value)
-          fail($sformatf("read cut at +%0d clk (phase %0d), acknowledged before the reset's end: 0x%08h, expected 0x%08h",
-                         offset, phase, data, value));
-      end else begin
-        if (data !== CTRL_RESET)
-          fail($sformatf("read cut at +%0d clk (phase %0d), acknowledged after the reset: 0x%08h, expected 0x%08h",
-                         offset, phase, data, CTRL_RESET));
-      end
+      if (done == DONE_BEFORE && data !== value)
+        fail($sformatf("%s: 0x%08h, expected 0x%08h", what, data, value));
+      else if (done == DONE_AFTER && data !== CTRL_RESET)
+        fail($sformatf("%s: 0x%08h, expected the reset value 0x%08h", what, data, CTRL_RESET));
+      else if (data !== CTRL_RESET && data !== value)
+        fail($sformatf("%s: 0x%08h, expected 0x%08h or 0x%08h", what, data, CTRL_RESET, value));
+    end
+  endtask
+
+  // A write acknowledged, then a core reset of the minimum length while
+  // reg_req stays high
+  task automatic held_write_trial();
+    logic [31:0] value = 32'h0000_0A01;
+    logic [31:0] data;
+    int          acks;
+    int          waited = 0;
+    acks = ack_count;
+    reg_raise(1'b1, ADDR_CTRL, value);
+    while (!ack_seen && waited < ACK_LIMIT) begin
+      @(negedge cfg_clk);
+      waited++;
+    end
+    if (!ack_seen) fail("no acknowledge for the write before the core reset");
+    core_reset(RESET_EDGES);
+    repeat (2) @(negedge cfg_clk);
+    if (reg_ack !== 1'b1)
+      fail("reg_ack low after a core reset while reg_req is high");
+    reg_complete(data, 1'b0, HELD_CFG);
+    if (ack_count != acks + 1)
+      fail($sformatf("write held across a core reset: %0d acknowledges", ack_count - acks));
+    reg_read(ADDR_CTRL, data);
+    if (data !== CTRL_RESET)
+      fail($sformatf("CTRL 0x%08h after a core reset that followed the write's acknowledge, expected 0x%08h%s",
+                     data, CTRL_RESET, data === value ? ", the write was repeated after the reset" : ""));
+    reg_expect(ADDR_ID, ID_VALUE, "read after the write held across a core reset");
+  endtask
+
+  // A request raised while the core is in reset waits for the release and
+  // is performed against reset values
+  task automatic request_in_reset_trial(input bit we);
+    logic [31:0] value = 32'h0000_0C01;
+    logic [31:0] data;
+    realtime     t_release;
+    int          acks;
+    string       what = we ? "write raised in a core reset" : "read raised in a core reset";
+    reg_write(ADDR_CTRL, 32'h0000_0300);
+    acks = ack_count;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (RESET_EDGES + 1) @(negedge clk);
+    reg_raise(we, ADDR_CTRL, we ? value : '0);
+    repeat (BUDGET_CFG) @(negedge cfg_clk);
+    repeat (BUDGET_CLK) @(negedge clk);
+    rst_n     = 1'b1;
+    t_release = $realtime;
+    reg_complete(data, 1'b0);
+    if (ack_count != acks + 1)
+      fail($sformatf("%s: %0d acknowledges", what, ack_count - acks));
+    if (t_ack_rise < t_release)
+      fail($sformatf("%s: acknowledged at %0.3f ns, before the release at %0.3f ns", what, t_ack_rise, t_release));
+    if (we) begin
+      reg_expect(ADDR_CTRL, value, what);
+    end else if (data !== CTRL_RESET) begin
+      fail($sformatf("%s: CTRL 0x%08h, expected the reset value 0x%08h", what, data, CTRL_RESET));
     end
   endtask
 
@@ -986,7 +1120,9 @@ module mdet_tb;
     note($sformatf("undisturbed access: acknowledge after %0.3f ns, %0d reset offsets", t_ack_rise - t_req_rise, offsets));
     reg_write(ADDR_CTRL, CTRL_RESET);
 
+    // Reset offsets over the whole handshake
     foreach (phase_count[i]) phase_count[i] = 0;
+    foreach (done_count[i]) done_count[i] = 0;
     for (int offset = 0; offset < offsets; offset++)
       access_reset_trial(1'b1, offset, hold);
     for (int offset = 0; offset < offsets; offset += 3)
@@ -996,16 +1132,22 @@ module mdet_tb;
     if (phase_count[0] < 2 || phase_count[1] == 0 || phase_count[2] == 0)
       fail("the reset offsets did not reach every phase of the handshake");
 
-    // Writes whose request stays high after the acknowledge. A reset after
-    // the acknowledge then ends with the request still high, and the write
-    // must be performed again against the reset values.
-    redo_count = 0;
+    // Writes whose request stays high after the acknowledge, so that a reset
+    // after the acknowledge ends with the request still high
+    held_count = 0;
     for (int offset = ack_offset - 4; offset < ack_offset + 24; offset += 2)
       access_reset_trial(1'b1, offset, hold, HELD_CFG);
-    note($sformatf("core resets after the acknowledge that ended with the write still requested: %0d",
-                   redo_count));
-    if (redo_count == 0)
+    note($sformatf("accesses performed before the core reset %0d, after it %0d, either %0d",
+                   done_count[DONE_BEFORE], done_count[DONE_AFTER], done_count[DONE_EITHER]));
+    note($sformatf("core resets after the acknowledge that ended with the write still requested: %0d", held_count));
+    if (held_count == 0)
       fail("no core reset after the acknowledge ended with the write still requested");
+    if (done_count[DONE_BEFORE] == 0 || done_count[DONE_AFTER] == 0)
+      fail("the reset offsets did not give accesses both before and after the reset");
+
+    held_write_trial();
+    request_in_reset_trial(1'b1);
+    request_in_reset_trial(1'b0);
 
     // An access raised in the first cfg_clk cycle after the reset ends
     for (int trial = 0; trial < 3; trial++) begin
@@ -1091,7 +1233,8 @@ module mdet_tb;
 
   // Phases: request open, acknowledged with the request high, request low
   // with the acknowledge high, no access
-  task automatic cfg_reset_trial(input int phase, input logic [5:0] next_addr, input logic [31:0] next_value);
+  task automatic cfg_reset_trial(input int phase, input bit near_edge, input logic [5:0] next_addr,
+                                 input logic [31:0] next_value);
     logic [31:0] data;
     int          acks;
     int          waited = 0;
@@ -1111,9 +1254,9 @@ module mdet_tb;
       @(negedge cfg_clk);
       if (!reg_ack) note("reg_ack already low before the register-port reset");
     end
-    cfg_reset(3);
+    cfg_reset(RESET_EDGES, near_edge);
 
-    // New request in the first cycle after the synchronizer releases
+    // New request in the first cycle after R2
     @(posedge cfg_clk);
     @(posedge cfg_clk);
     reg_raise(1'b0, next_addr, '0);
@@ -1127,50 +1270,71 @@ module mdet_tb;
     reg_expect(ADDR_ID, ID_VALUE, "second read after a register-port reset");
   endtask
 
-  task automatic run_reset_traffic();
+  // Core reset while a record streams in, beats_in beats into it. The QR
+  // unit is not reset and resumes mid-record, so the rest of the record
+  // arrives as a short record that must be dropped and counted.
+  task automatic core_reset_trial(input int first, input int beats_in, input bit near_edge, input int hold,
+                                  input bit with_read);
     logic [31:0] data;
-    int          waited;
+    int          waited = 0;
+    string       what;
+    what = $sformatf("core reset %0d beats into a record, rst_n falling %s", beats_in,
+                     near_edge ? "just before an edge" : "mid-cycle");
+    push_case("workload", first, 40);
+    wait_beats(beats_checked + 1, 2000, {"before the ", what});
+    if (with_read) reg_raise(1'b0, ADDR_ID, '0);
+    while (frame_beats != beats_in && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (frame_beats != beats_in) fail($sformatf("%s: no record reached that beat", what));
+    if (near_edge) #(clk_low_ps / 1000.0 - NEAR_EDGE_NS);
+    else           #(clk_low_ps / 2000.0);
+    if (!(in_valid && in_ready))
+      fail($sformatf("%s: in_valid %b and in_ready %b when rst_n fell", what, in_valid, in_ready));
+    rst_n = 1'b0;
+    repeat (hold) @(negedge clk);
+    rst_n = 1'b1;
+    if (with_read) begin
+      reg_complete(data, 1'b0);
+      if (data !== ID_VALUE)
+        fail($sformatf("%s: read raised before it returns 0x%08h", what, data));
+    end
+    wait_drain(40 * SLOT + 2000, {"records after the ", what});
+    if (!core_partial)
+      fail($sformatf("%s: no record was partly received at E3", what));
+    reg_expect(ADDR_DROPPED, 32'd1, {"short record after the ", what});
+    check_counters({"after the ", what});
+  endtask
+
+  task automatic run_reset_traffic();
     load_case("workload");
     if (!case_ready("workload")) return;
     src_mode  = SRC_FULL;
     sink_mode = SINK_READY;
 
-    // Core reset three beats into a record; the source is not reset
-    push_case("workload", 0, 80);
-    wait_beats(2, 2000, "before the core reset");
-    waited = 0;
-    reg_raise(1'b0, ADDR_ID, '0);
-    while (frame_beats != 3 && waited < 200) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (frame_beats != 3) fail("no record was three beats in");
-    rst_n = 1'b0;
-    repeat (12) @(negedge clk);
-    rst_n = 1'b1;
-    reg_complete(data, 1'b0);
-    if (data !== ID_VALUE)
-      fail($sformatf("read raised before the mid-record reset returns 0x%08h", data));
-    wait_drain(80 * SLOT + 2000, "records after the mid-record reset");
-    reg_expect(ADDR_DROPPED, 32'd1, "short record after the mid-record reset");
-    check_counters("after the mid-record reset");
+    // Core resets in mid-record; the source is not reset
+    core_reset_trial(0,   1, 1'b1, RESET_EDGES,     1'b0);
+    core_reset_trial(40,  2, 1'b0, RESET_EDGES + 2, 1'b1);
+    core_reset_trial(80,  2, 1'b1, RESET_EDGES + 9, 1'b0);
+    core_reset_trial(120, 1, 1'b0, RESET_EDGES + 1, 1'b0);
 
     // Register-port resets while the datapath streams
     spacing_on   = 1'b1;
     spacing_prev = -1;
-    push_case("workload", 80, 60);
+    push_case("workload", 160, 60);
     wait_beats(beats_checked + 4, 1000, "before the register-port resets");
-    for (int phase = 0; phase < 4; phase++)
-      cfg_reset_trial(phase, ADDR_DROPPED, 32'd1);
+    for (int phase = 0; phase < 8; phase++)
+      cfg_reset_trial(phase % 4, phase >= 4, ADDR_DROPPED, 32'd1);
     wait_drain(60 * SLOT + 2000, "records across the register-port resets");
     spacing_on = 1'b0;
 
     // Core reset with beats held under back-pressure
     sink_mode = SINK_RANDOM;
-    push_case("workload", 140, 30);
+    push_case("workload", 220, 30);
     wait_beats(beats_checked + 10, 4000, "before the second core reset");
-    core_reset(5);
-    wait_drain(30 * SLOT + 4000, "records after the second core reset");
+    core_reset(5, 1'b1);
+    wait_drain(30 * SLOT + 4000, "records after the back-pressure core reset");
     sink_mode = SINK_READY;
   endtask
 
@@ -1311,6 +1475,16 @@ module mdet_tb;
     reg_expect(ADDR_CTRL, CTRL_MASK, "CTRL written with ones");
     reg_write(ADDR_CTRL, 32'h0);
     reg_expect(ADDR_CTRL, 32'h0, "CTRL written with zeros");
+    reg_write(ADDR_CTRL, ~CTRL_LABELS);
+    reg_expect(ADDR_CTRL, CTRL_MASK & ~CTRL_LABELS, "CTRL written with ones but labels");
+    reg_write(ADDR_CTRL, CTRL_LABELS);
+    reg_expect(ADDR_CTRL, CTRL_LABELS, "CTRL.labels written alone");
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      logic [31:0] single = 32'h1 << bit_index;
+      if (CTRL_MASK[bit_index]) continue;
+      reg_write(ADDR_CTRL, CTRL_RESET | single);
+      reg_expect(ADDR_CTRL, CTRL_RESET, $sformatf("CTRL bit %0d written", bit_index));
+    end
     reg_write(ADDR_CTRL, 32'h0000_0900);
 
     load_case("workload");
@@ -1370,6 +1544,8 @@ module mdet_tb;
     end
     note($sformatf("%0d LLR beats checked, %0d records kept, %0d dropped, %0d register accesses",
                    beats_checked, records_kept, records_dropped, ack_count));
+    if (port_changes > 0)
+      note($sformatf("%0d port output changes between rising edges of their clock", port_changes));
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1392,8 +1568,6 @@ module mdet_tb;
 
   initial begin : main
     int  seed;
-    int  clk_high_ps;
-    int  clk_low_ps;
 
     // Inputs idle
     clk       = 1'b0;
@@ -1449,7 +1623,10 @@ module mdet_tb;
       "stall":          run_stall();
       "rate":           run_rate();
       "order_pair":     run_order_pair();
-      "edge":           run_case("edge");
+      "edge": begin
+        run_case("edge");
+        run_case("negative");
+      end
       "badorder":       run_case("badorder");
       "saturate_shift": run_saturate_shift();
       "reset_access":   run_reset_access();
