@@ -119,6 +119,31 @@ define run_hold_report
 	cat $(FINAL_DIR)/hold_buffers.txt
 endef
 
+# Hand-off views: the routed layout, its netlist and parasitics, the
+# constraints by mode, an abstract, and one timing view for each corner,
+# each written in a session of its own from constraints without the port
+# driving cell, which the block's user supplies.
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+
+define run_handoff
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/mdet.gds $(FINAL_DIR)/mdet.v $(HANDOFF_DIR)/
+	cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF_DIR)/mdet.spef
+	cp constraints/func.sdc $(HANDOFF_DIR)/mdet_func.sdc
+	cp constraints/shift.sdc $(HANDOFF_DIR)/mdet_shift.sdc
+	sed '/set_driving_cell/d' constraints/func.sdc > $(HANDOFF_DIR)/views.sdc
+	$(call logged,LIB_FILES="$(SLOW_LIBS)" DESIGN=$(LAYOUT_RESULTS)/6_final.odb \
+	  SDC_FILE=$(HANDOFF_DIR)/views.sdc SPEF=$(HANDOFF_DIR)/mdet.spef CORNER=ss \
+	  LIBERTY=$(HANDOFF_DIR)/mdet_ss.lib LEF=$(HANDOFF_DIR)/mdet.lef \
+	  $(LAYPNR) -exit -threads $(THREADS) flow/handoff_views.tcl,$(BUILD_DIR)/handoff_ss.log)
+	$(call logged,LIB_FILES="$(FAST_LIBS)" DESIGN=$(LAYOUT_RESULTS)/6_final.odb \
+	  SDC_FILE=$(HANDOFF_DIR)/views.sdc SPEF=$(HANDOFF_DIR)/mdet.spef CORNER=ff \
+	  LIBERTY=$(HANDOFF_DIR)/mdet_ff.lib \
+	  $(LAYPNR) -exit -threads $(THREADS) flow/handoff_views.tcl,$(BUILD_DIR)/handoff_ff.log)
+	rm $(HANDOFF_DIR)/views.sdc
+	ls -l $(HANDOFF_DIR)
+endef
+
 # Picture of the final layout, drawn by OpenROAD from the DEF
 OPENROAD ?= openroad
 
