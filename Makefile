@@ -56,6 +56,8 @@ FINAL_INPUTS     = $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc f
                    flow/parasitics.tcl
 PICTURE_INPUTS   = $(FINAL_DIR)/mdet.def scripts/layout_picture.tcl
 HOLD_INPUTS      = $(LAYOUT_RESULTS)/6_final.odb scripts/hold_report.tcl
+HANDOFF_INPUTS   = $(LAYOUT_RESULTS)/6_final.odb $(FINAL_DIR)/mdet.gds constraints/func.sdc \
+                   constraints/shift.sdc flow/handoff_views.tcl
 EQUIV_INPUTS     = $(RTL_FILES) $(BUILD_DIR)/placed.v $(EQUIV_TOOL_FILES)
 
 SETTINGS = $(THREADS) $(TOOL_VERSIONS) $(FLOW_HOME)
@@ -69,12 +71,13 @@ $(eval $(call content_hash,route,$(STAMPS)/global_route.done,$(ROUTE_INPUTS),$(S
 $(eval $(call content_hash,final,$(STAMPS)/route.done,$(FINAL_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,picture,$(STAMPS)/final.done,$(PICTURE_INPUTS),$(SETTINGS) $(PICTURE)))
 $(eval $(call content_hash,hold_report,$(STAMPS)/final.done,$(HOLD_INPUTS),$(SETTINGS)))
+$(eval $(call content_hash,handoff,$(STAMPS)/final.done,$(HANDOFF_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,equivalence,$(STAMPS)/place.done,$(EQUIV_INPUTS),$(SETTINGS)))
 
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: cts global-route route final picture hold-report
+.PHONY: cts global-route route final picture hold-report handoff
 synth:        $(STAMPS)/synth.done
 floorplan:    $(STAMPS)/floorplan.done
 place:        $(STAMPS)/place.done
@@ -84,6 +87,7 @@ route:        $(STAMPS)/route.done
 final:        $(STAMPS)/final.done
 picture:      $(STAMPS)/picture.done
 hold-report:  $(STAMPS)/hold_report.done
+handoff:      $(STAMPS)/handoff.done
 equivalence:  $(STAMPS)/equivalence.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
@@ -121,6 +125,10 @@ $(STAMPS)/picture.done: $(STAMPS)/picture.sum
 
 $(STAMPS)/hold_report.done: $(STAMPS)/hold_report.sum
 	$(run_hold_report)
+	touch $@
+
+$(STAMPS)/handoff.done: $(STAMPS)/handoff.sum
+	$(run_handoff)
 	touch $@
 
 $(STAMPS)/equivalence.done: $(STAMPS)/equivalence.sum
@@ -196,4 +204,5 @@ signoff: final
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim RESET_NETLIST=$(FINAL_DIR)/mdet.v RESET_SIM_DIR=$(BUILD_DIR)/reset_sim_final
 	$(MAKE) hold-report
+	$(MAKE) handoff
 	signoff run signoff/mdet.toml -j 4 $(RECORD) --out $(SIGNOFF_OUT)/mdet-base
