@@ -159,9 +159,9 @@ IEEE 802.11, 64-QAM    000   001   011   010   110   111   101   100
 The two labellings are complements of each other. The block forms every LLR
 for the 802.11 labelling, as section 3.5 of the design specification defines,
 and for the 36.211 labelling it places the negated value of the matching
-802.11 bit. The 802.11 bits b(0) to b(5) of a stream are the design's symbol
-bits 5 down to 0. The 36.211 bits b(0) to b(5) are the negated LLRs of the
-design's symbol bits 5, 2, 4, 1, 3 and 0.
+802.11 bit. The LLRs of the 802.11 bits b(0) to b(5) of a stream are those
+of the design's symbol bits 5 down to 0. The LLRs of the 36.211 bits b(0) to
+b(5) are the negated LLRs of the design's symbol bits 5, 2, 4, 1, 3 and 0.
 
 Each LLR is a 5-bit two's complement value from -15 to +15. A positive LLR
 means that the bit is more likely 0. The sequence count is 0 for the first

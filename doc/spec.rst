@@ -123,7 +123,9 @@ of the four PAM-8 levels nearest the estimate ``c / a33`` in each dimension,
 clipped at the edge of the constellation, and it needs no divider. The
 factor g mirrors the slicing for a negative diagonal entry, whose products
 with the levels fall as the level rises, so the window is centred on the
-estimate whatever the sign of a33. Section 3.6 gives how the window compares
+estimate whatever the sign of a33. With a33 = 0 every child lies at the same
+distance, and the window holds the upper four levels of a dimension where x
+is at least 0 and the lower four otherwise. Section 3.6 gives how the window compares
 with the 16 children nearest in Euclidean distance.
 
 3.4 Combiner
@@ -244,7 +246,7 @@ Combiner capture and first partial sums             1       79
 Combiner issue, 64 pairs at 2 a cycle               32      111
 Complete distance pipeline                          3       114
 Lane compare and last minima update                 2       116
-LLR difference, shift, round, saturate              2       118
+LLR difference, shift, round, saturate, labelling   2       118
 FIFO write, FIFO read, output register              3       121
 Beat transfer at out_data                           1       122
 ==================================================  ======  =======
