@@ -176,10 +176,14 @@ module mdet_search_level2
   logic [2:0] window_re;
   logic [2:0] window_im;
 
+  // A negative a33 reverses the order of its products with the levels, so
+  // the thresholds are then counted from above. The test -x >= |a33| t is
+  // written as x <= a33 t, which needs no negation of x.
   function automatic logic [2:0] window_start(
     input logic [RESIDUAL_W-1:0] value,
     input logic [MULTIPLE_W-1:0] single,
-    input logic [MULTIPLE_W-1:0] triple
+    input logic [MULTIPLE_W-1:0] triple,
+    input logic                  negative
   );
     logic signed [RESIDUAL_W:0] x;
     logic signed [RESIDUAL_W:0] a1;
@@ -187,14 +191,20 @@ module mdet_search_level2
     x  = (RESIDUAL_W+1)'($signed(value));
     a1 = (RESIDUAL_W+1)'($signed(single));
     a3 = (RESIDUAL_W+1)'($signed(triple));
-    window_start = 3'(x >= -a3) + 3'(x >= -a1) + 3'(x >= a1) + 3'(x >= a3);
+    if (negative) begin
+      window_start = 3'(x <= -a3) + 3'(x <= -a1) + 3'(x <= a1) + 3'(x <= a3);
+    end else begin
+      window_start = 3'(x >= -a3) + 3'(x >= -a1) + 3'(x >= a1) + 3'(x >= a3);
+    end
   endfunction
 
   logic [MULTIPLE_W-1:0] a33_single;
+  logic                  a33_negative;
 
-  assign a33_single = MULTIPLE_W'($signed(a33_s2));
-  assign window_re  = window_start(cancelled_re_s2, a33_single, a33_triple_s2);
-  assign window_im  = window_start(cancelled_im_s2, a33_single, a33_triple_s2);
+  assign a33_single   = MULTIPLE_W'($signed(a33_s2));
+  assign a33_negative = a33_s2[VAL_W-1];
+  assign window_re    = window_start(cancelled_re_s2, a33_single, a33_triple_s2, a33_negative);
+  assign window_im    = window_start(cancelled_im_s2, a33_single, a33_triple_s2, a33_negative);
 
   // a33 x {1,3,5,7} for the children
   logic [3:0][MULTIPLE_W-1:0] a33_multiples;
