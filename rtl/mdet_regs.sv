@@ -26,7 +26,8 @@ module mdet_regs (
 
   // Control
   output logic        run,
-  output logic [3:0]  llr_shift
+  output logic [3:0]  llr_shift,
+  output logic        labels
 );
 
   // ==========================================================================
@@ -43,6 +44,7 @@ module mdet_regs (
   localparam logic [31:0] ID_VALUE             = 32'h4D44_4554;
   localparam logic        RUN_RESET            = 1'b1;
   localparam logic [3:0]  SHIFT_RESET          = 4'd9;
+  localparam logic        LABELS_RESET         = 1'b0;
   localparam logic [15:0] DROPPED_MAX          = 16'hFFFF;
 
   // ==========================================================================
@@ -66,9 +68,11 @@ module mdet_regs (
   always_ff @(posedge ctrl_clk) begin
     if (rst) begin
       run       <= RUN_RESET;
+      labels    <= LABELS_RESET;
       llr_shift <= SHIFT_RESET;
     end else begin
       run       <= reg_wdata[0];
+      labels    <= reg_wdata[4];
       llr_shift <= reg_wdata[11:8];
     end
   end
@@ -136,7 +140,7 @@ module mdet_regs (
   always_comb begin
     case (reg_addr)
       ADDR_ID:              reg_rdata = ID_VALUE;
-      ADDR_CTRL:            reg_rdata = {20'd0, llr_shift, 7'd0, run};
+      ADDR_CTRL:            reg_rdata = {20'd0, llr_shift, 3'd0, labels, 3'd0, run};
       ADDR_STATUS:          reg_rdata = {16'd0, fifo_level, 6'd0, buffer_full, busy};
       ADDR_RECORDS_IN:      reg_rdata = records_in;
       ADDR_RECORDS_DROPPED: reg_rdata = {16'd0, records_dropped};
