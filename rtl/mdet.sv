@@ -96,6 +96,7 @@ module mdet
 
   logic                   run;
   logic [3:0]             llr_shift;
+  logic                   labels;
   logic [7:0]             fifo_level;
   logic                   beat_valid;
   logic                   start;
@@ -239,6 +240,7 @@ module mdet
     .pair_bits  (pair_bits),
     .order      (order),
     .llr_shift  (llr_shift),
+    .labels     (labels),
     .beat_valid (beat_valid),
     .beat_llr   (beat_llr)
   );
@@ -307,7 +309,8 @@ module mdet
     .buffer_full    (buffer_full),
     .fifo_level     (fifo_level),
     .run            (run),
-    .llr_shift      (llr_shift)
+    .llr_shift      (llr_shift),
+    .labels         (labels)
   );
 
 endmodule

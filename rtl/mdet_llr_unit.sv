@@ -20,6 +20,7 @@ module mdet_llr_unit
   // Fields and control
   input  logic [3:0][1:0]                order,
   input  logic [3:0]                     llr_shift,
+  input  logic                           labels,
 
   // Beat
   output logic                           beat_valid,
@@ -102,20 +103,24 @@ module mdet_llr_unit
   logic       llr_go;
   logic       beat_go;
   logic [3:0] shift;
+  logic       labelling;
 
-  // The shift is sampled once, as the differences are formed
+  // The shift and the labelling are sampled together, as the differences
+  // are formed
   always_ff @(posedge clk) begin
     if (rst) begin
       llr_go     <= 1'b0;
       beat_go    <= 1'b0;
       beat_valid <= 1'b0;
       shift      <= '0;
+      labelling  <= 1'b0;
     end else begin
       llr_go     <= select_last;
       beat_go    <= llr_go;
       beat_valid <= beat_go;
       if (llr_go) begin
-        shift <= llr_shift;
+        shift     <= llr_shift;
+        labelling <= labels;
       end
     end
   end
@@ -146,7 +151,7 @@ module mdet_llr_unit
   end
 
   // ==========================================================================
-  // Stream order
+  // Stream order and bit labelling
   // ==========================================================================
 
   // Each stream takes the lowest ordered column that names it, else zeros.
@@ -170,8 +175,9 @@ module mdet_llr_unit
     stream_column <= take_column;
   end
 
-  logic [3:0][BITS_PER_SYMBOL*LLR_W-1:0] column_llr;
-  logic [3:0][BITS_PER_SYMBOL*LLR_W-1:0] stream_llr;
+  logic [3:0][BITS_PER_SYMBOL-1:0][LLR_W-1:0] column_llr;
+  logic [3:0][BITS_PER_SYMBOL-1:0][LLR_W-1:0] stream_llr;
+  logic [3:0][BITS_PER_SYMBOL-1:0][LLR_W-1:0] placed_llr;
 
   assign column_llr = llr;
 
@@ -180,6 +186,24 @@ module mdet_llr_unit
       stream_llr[t] = '0;
       for (int c = 0; c < 4; c++) begin
         stream_llr[t] = stream_llr[t] | (column_llr[c] & {(BITS_PER_SYMBOL*LLR_W){stream_column[t][c]}});
+      end
+    end
+  end
+
+  // Beat place 6t + i holds b(i) of stream t. The 802.11 bits b(0) to b(5)
+  // are symbol bits 5 down to 0. The 36.211 bits are the complements of
+  // symbol bits 5, 2, 4, 1, 3 and 0, so their LLRs are negated.
+  localparam int BIT_80211 [BITS_PER_SYMBOL] = '{5, 4, 3, 2, 1, 0};
+  localparam int BIT_36211 [BITS_PER_SYMBOL] = '{5, 2, 4, 1, 3, 0};
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      for (int i = 0; i < BITS_PER_SYMBOL; i++) begin
+        if (labelling) begin
+          placed_llr[t][i] = -stream_llr[t][BIT_36211[i]];
+        end else begin
+          placed_llr[t][i] = stream_llr[t][BIT_80211[i]];
+        end
       end
     end
   end
@@ -197,7 +221,7 @@ module mdet_llr_unit
     if (rst) begin
       beat_llr <= '0;
     end else begin
-      beat_llr <= stream_llr;
+      beat_llr <= placed_llr;
     end
   end
 
