@@ -256,7 +256,7 @@ EDGE_BOOST = 4.0
 
 
 def beyond_edge(result, a33):
-    limit = 7 * a33
+    limit = 7 * abs(a33)
     return any(abs(c[0]) > limit or abs(c[1]) > limit for c in result.estimates)
 
 
@@ -269,7 +269,8 @@ def on_threshold(result, a33, target):
 
 def strict_window_children(estimate, a33):
     # The window with > in place of >=, to select threshold records
-    starts = [sum(1 for t in (-3, -1, 1, 3) if x > a33 * t) for x in estimate]
+    sign = -1 if a33 < 0 else 1
+    starts = [sum(1 for t in (-3, -1, 1, 3) if sign * x > abs(a33) * t) for x in estimate]
     return [(starts[0] + (j >> 2)) << 3 | (starts[1] + (j & 3)) for j in range(model.CHILDREN)]
 
 

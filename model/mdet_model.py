@@ -229,7 +229,9 @@ class SearchResult:
 
 
 def window_start(x, a33):
-    return sum(1 for t in (-3, -1, 1, 3) if x >= a33 * t)
+    # Mirror x for a negative a33, so the window follows the estimate x / a33
+    sign = -1 if a33 < 0 else 1
+    return sum(1 for t in (-3, -1, 1, 3) if sign * x >= abs(a33) * t)
 
 
 def window_children(estimate, a33):

@@ -55,6 +55,54 @@ def test_window_thresholds():
         assert model.window_start(x, a33) == start, x
 
 
+def old_window_start(x, a33):
+    # The rule before the sign factor, kept to show what it got wrong
+    return sum(1 for t in (-3, -1, 1, 3) if x >= a33 * t)
+
+
+def test_window_negative_example():
+    # a33 = -100 and c.re = -300 give the estimate +3 (level index 5)
+    a33, x = -100, -300
+    assert model.window_start(x, a33) == 4
+    assert 5 in range(model.window_start(x, a33), model.window_start(x, a33) + 4)
+    assert {k >> 3 for k in model.window_children((x, 0), a33)} == {4, 5, 6, 7}
+
+    # The old rule takes the estimate for -3 and leaves +3 out
+    assert old_window_start(x, a33) == 1
+    assert 5 not in range(old_window_start(x, a33), old_window_start(x, a33) + 4)
+
+
+def test_window_zero_diagonal():
+    for x, start in {-100000: 0, -2048: 0, -1: 0, 0: 4, 1: 4, 2047: 4, 100000: 4}.items():
+        assert model.window_start(x, 0) == start, x
+
+
+def test_window_most_negative_diagonal():
+    a33 = -1024
+    expected = {
+        100000: 0, 3073: 0, 3072: 1, 1025: 1, 1024: 2, 0: 2, -1023: 2,
+        -1024: 3, -3071: 3, -3072: 4, -100000: 4,
+    }
+    for x, start in expected.items():
+        assert model.window_start(x, a33) == start, x
+
+
+def test_window_negative_thresholds():
+    # Ties fall toward the higher level, as for a positive a33
+    a33 = -256
+    expected = {
+        100000: 0, 769: 0, 768: 1, 257: 1, 256: 2, 0: 2, -255: 2,
+        -256: 3, -767: 3, -768: 4, -100000: 4,
+    }
+    for x, start in expected.items():
+        assert model.window_start(x, a33) == start, x
+    for a33 in (1, 3, 100, 256, 1023):
+        for x in range(-4 * a33 - 2, 4 * a33 + 3):
+            assert model.window_start(x, -a33) == model.window_start(-x, a33), (x, a33)
+            assert (model.window_children((x, -x), -a33)
+                    == model.window_children((-x, x), a33)), (x, a33)
+
+
 def test_window_children():
     children = model.window_children((0, -256), 256)
     assert children[0] == (2 << 3) | 2
