@@ -214,11 +214,31 @@ def zf_enhancement(factor, column):
 # ----------------------------------------------------------------------------
 
 
+# LLR shift and CTRL.labels of each case
+CASE_SETTINGS = {
+    "workload":   (model.DEFAULT_SHIFT, 0),
+    "order_pair": (model.DEFAULT_SHIFT, 0),
+    "edge":       (model.DEFAULT_SHIFT, 0),
+    "saturate":   (model.DEFAULT_SHIFT, 0),
+    "shift0":     (0, 0),
+    "shift1":     (1, 0),
+    "shift15":    (15, 0),
+    "badorder":   (model.DEFAULT_SHIFT, 0),
+}
+
+
 @dataclass
 class Case:
     name: str
-    shift: int
     records: list
+
+    @property
+    def shift(self):
+        return CASE_SETTINGS[self.name][0]
+
+    @property
+    def labels(self):
+        return CASE_SETTINGS[self.name][1]
 
 
 def random_snr(rng, low_db=10, high_db=30):
@@ -230,7 +250,7 @@ def workload_draw(rng, count=400):
 
 
 def workload_case(rng, m):
-    return Case("workload", model.DEFAULT_SHIFT, [c.record for c in workload_draw(rng)])
+    return Case("workload", [c.record for c in workload_draw(rng)])
 
 
 def order_pair_case(rng, m):
@@ -242,7 +262,7 @@ def order_pair_case(rng, m):
             rng.shuffle(other)
         records.append(record)
         records.append(model.Record(dict(record.values), tuple(other), record.nscale))
-    return Case("order_pair", model.DEFAULT_SHIFT, records)
+    return Case("order_pair", records)
 
 
 # Estimates beyond the outer level, in quarter levels (I, Q), each on unit A
@@ -294,7 +314,7 @@ def edge_case(rng, m):
                 if strict.stream_llrs != detection.stream_llrs:
                     break
         records.append(record)
-    return Case("edge", model.DEFAULT_SHIFT, records)
+    return Case("edge", records)
 
 
 def nearest_index(quarter_levels):
@@ -339,13 +359,13 @@ def saturation_flags(detection, shift):
 
 
 def saturate_case(rng, m):
-    shift = model.DEFAULT_SHIFT
+    shift = CASE_SETTINGS["saturate"][0]
     records = []
     while len(records) < 16:
         record = make_channel(rng, random_snr(rng, 35, 40)).record
         if all(saturation_flags(model.detect(record, m, shift), shift)):
             records.append(record)
-    return Case("saturate", shift, records)
+    return Case("saturate", records)
 
 
 def shift_case(shift):
@@ -358,7 +378,7 @@ def shift_case(shift):
             detection = model.detect(record, m, shift)
             if any(abs(v) < model.LLR_LIMIT for row in detection.column_llrs for v in row):
                 records.append(record)
-        return Case(f"shift{shift}", shift, records)
+        return Case(f"shift{shift}", records)
     return build
 
 
@@ -373,7 +393,7 @@ def badorder_case(rng, m):
     for order in BAD_ORDERS:
         record = make_channel(rng, random_snr(rng, 20, 30)).record
         records.append(model.Record(record.values, order, record.nscale))
-    return Case("badorder", model.DEFAULT_SHIFT, records)
+    return Case("badorder", records)
 
 
 # Builder and seed of each case
@@ -405,8 +425,7 @@ def write_case(case, m, folder):
     words = [model.pack_record(r) for r in case.records]
     beats = []
     for word in words:
-        detection = model.detect(model.unpack_record(word), m, case.shift)
-        beats.append(model.pack_llrs(detection.stream_llrs))
+        beats.append(model.beat_llrs(model.unpack_record(word), m, case.shift, case.labels))
 
     names = []
     for suffix, lines in ((".rec.hex", [model.record_hex(w) for w in words]),

@@ -25,6 +25,7 @@ SEQUENCE_BASE  = 120
 QUANT_LIMIT    = 255
 CHILDREN       = 16
 DEFAULT_SHIFT  = 9
+DEFAULT_LABELS = 0
 
 # ----------------------------------------------------------------------------
 # Record fields
@@ -296,18 +297,36 @@ def llr_value(minimum0, minimum1, shift):
     return max(-LLR_LIMIT, min(LLR_LIMIT, x))
 
 
-def stream_order(column_llrs, order):
+# Symbol bit and sign of beat bit b(i), by CTRL.labels
+LABELLINGS = {
+    0: ((5, 4, 3, 2, 1, 0), 1),     # IEEE 802.11
+    1: ((5, 2, 4, 1, 3, 0), -1),    # 3GPP TS 36.211
+}
+
+
+def place_bits(bit_llrs, labels=DEFAULT_LABELS):
+    # Six LLRs indexed by symbol bit to the beat order b(0) to b(5)
+    if labels not in LABELLINGS:
+        raise ValueError(f"labels {labels} out of range")
+    bits, sign = LABELLINGS[labels]
+    return [sign * bit_llrs[j] for j in bits]
+
+
+def stream_order(column_llrs, order, labels=DEFAULT_LABELS):
     llrs = [0] * NUM_LLR
     for stream in range(NUM_COLUMNS):
         if stream in order:
             column = list(order).index(stream)
-            llrs[SYMBOL_BITS * stream:SYMBOL_BITS * (stream + 1)] = column_llrs[column]
+            llrs[SYMBOL_BITS * stream:SYMBOL_BITS * (stream + 1)] = place_bits(
+                column_llrs[column], labels)
     return llrs
 
 
-def detect(record, m, shift=DEFAULT_SHIFT, children=window_children):
+def detect(record, m, shift=DEFAULT_SHIFT, children=window_children, labels=DEFAULT_LABELS):
     if not 0 <= shift <= 15:
         raise ValueError(f"shift {shift} out of range")
+    if labels not in LABELLINGS:
+        raise ValueError(f"labels {labels} out of range")
     entry = record.entry
     receive = record.receive
 
@@ -347,7 +366,7 @@ def detect(record, m, shift=DEFAULT_SHIFT, children=window_children):
         minima.append(row)
 
     column_llrs = [[llr_value(low, high, shift) for low, high in row] for row in minima]
-    stream_llrs = stream_order(column_llrs, record.order)
+    stream_llrs = stream_order(column_llrs, record.order, labels)
     return Detection(unit_a, unit_b, candidates, minima, column_llrs, stream_llrs)
 
 # ----------------------------------------------------------------------------
@@ -370,6 +389,11 @@ def unpack_llrs(word):
 
 def pack_beat(llrs, sequence):
     return pack_llrs(llrs) | (sequence & 0xFF) << SEQUENCE_BASE
+
+
+def beat_llrs(record, m, shift=DEFAULT_SHIFT, labels=DEFAULT_LABELS):
+    # out_data[119:0] of a record's beat
+    return pack_llrs(detect(record, m, shift, labels=labels).stream_llrs)
 
 
 def llr_hex(word):

@@ -4,7 +4,6 @@
 # ============================================================================
 
 import random
-import re
 import sys
 import traceback
 
@@ -209,11 +208,81 @@ def test_llr_rounding():
 
 def test_stream_order():
     columns = [[10 * c + j for j in range(6)] for c in range(4)]
+    placed = [column[::-1] for column in columns]
     assert model.stream_order(columns, (2, 0, 3, 1)) == (
-        columns[1] + columns[3] + columns[0] + columns[2])
+        placed[1] + placed[3] + placed[0] + placed[2])
     assert model.stream_order(columns, (0, 0, 2, 2)) == (
-        columns[0] + [0] * 6 + columns[2] + [0] * 6)
-    assert model.stream_order(columns, (3, 3, 3, 3)) == [0] * 18 + columns[0]
+        placed[0] + [0] * 6 + placed[2] + [0] * 6)
+    assert model.stream_order(columns, (3, 3, 3, 3)) == [0] * 18 + placed[0]
+
+# ----------------------------------------------------------------------------
+# Bit labelling
+# ----------------------------------------------------------------------------
+
+# Codes of the interface's labelling table, first bit on the left
+IEEE_CODES = {-7: "000", -5: "001", -3: "011", -1: "010", 1: "110", 3: "111", 5: "101", 7: "100"}
+TS36_CODES = {-7: "111", -5: "110", -3: "100", -1: "101", 1: "001", 3: "000", 5: "010", 7: "011"}
+
+
+def hard_llrs(k):
+    # LLR of symbol bit j is j + 1, negative where the bit is 1
+    return [-(j + 1) if (model.symbol_bits(k) >> j) & 1 else j + 1 for j in range(6)]
+
+
+def beat_code(llrs):
+    return "".join("0" if value > 0 else "1" for value in llrs)
+
+
+def test_labelling_table():
+    for k in range(64):
+        level_i, level_q = model.symbol(k)
+        llrs = hard_llrs(k)
+
+        ieee = model.place_bits(llrs, 0)
+        code = beat_code(ieee)
+        assert (code[0:3], code[3:6]) == (IEEE_CODES[level_i], IEEE_CODES[level_q]), k
+        assert ieee == [llrs[j] for j in (5, 4, 3, 2, 1, 0)], k
+
+        ts36 = model.place_bits(llrs, 1)
+        code = beat_code(ts36)
+        assert (code[0::2], code[1::2]) == (TS36_CODES[level_i], TS36_CODES[level_q]), k
+        assert ts36 == [-llrs[j] for j in (5, 2, 4, 1, 3, 0)], k
+
+
+def test_whole_beat_labels():
+    # Order (2, 0, 3, 1): streams 0 to 3 take columns 1, 3, 0 and 2
+    columns = [[1, 2, 3, 4, 5, 6], [7, 8, 9, 10, 11, 12],
+               [13, 14, 15, -1, -2, -3], [-4, -5, -6, -7, -8, -9]]
+    ieee = [12, 11, 10, 9, 8, 7, -9, -8, -7, -6, -5, -4,
+            6, 5, 4, 3, 2, 1, -3, -2, -1, 15, 14, 13]
+    ts36 = [-12, -9, -11, -8, -10, -7, 9, 6, 8, 5, 7, 4,
+            -6, -3, -5, -2, -4, -1, 3, -15, 2, -14, 1, -13]
+    assert model.stream_order(columns, (2, 0, 3, 1)) == ieee
+    assert model.stream_order(columns, (2, 0, 3, 1), 0) == ieee
+    assert model.stream_order(columns, (2, 0, 3, 1), 1) == ts36
+    assert model.llr_hex(model.pack_llrs(ieee)) == "6b9fff7422190a6e6f59c5ce84a96c"
+    assert model.llr_hex(model.pack_llrs(ts36)) == "9864288ffcf6fba21ca832736c56f4"
+
+    # Noiseless record: the signs of each stream spell its sent symbol
+    order = (2, 0, 3, 1)
+    for labels, codes in ((0, IEEE_CODES), (1, TS36_CODES)):
+        beat = model.beat_llrs(noiseless_record(order), 8, labels=labels)
+        llrs = model.unpack_llrs(beat)
+        for stream in range(4):
+            level_i, level_q = model.symbol(SENT[order.index(stream)])
+            code = beat_code(llrs[6 * stream:6 * stream + 6])
+            halves = (code[0:3], code[3:6]) if labels == 0 else (code[0::2], code[1::2])
+            assert halves == (codes[level_i], codes[level_q]), (labels, stream)
+
+
+def test_labels_rejected():
+    for call in (lambda: model.place_bits([0] * 6, 2),
+                 lambda: model.detect(noiseless_record(), 8, labels=-1)):
+        try:
+            call()
+        except ValueError:
+            continue
+        raise AssertionError("a labels value outside 0 and 1 was taken")
 
 # ----------------------------------------------------------------------------
 # Noiseless record
@@ -306,7 +375,8 @@ def test_noiseless_llrs():
             assert (value < 0) == bool((model.symbol_bits(k) >> j) & 1)
     for stream in range(4):
         column = order.index(stream)
-        assert detection.stream_llrs[6 * stream:6 * stream + 6] == detection.column_llrs[column]
+        assert detection.stream_llrs[6 * stream:6 * stream + 6] == (
+            detection.column_llrs[column][::-1])
 
 # ----------------------------------------------------------------------------
 # Distances from the full rows
@@ -390,24 +460,21 @@ def test_lists_against_full_sort():
 # ----------------------------------------------------------------------------
 
 
-def case_shift(name):
-    match = re.fullmatch(r"shift(\d+)", name)
-    return int(match.group(1)) if match else model.DEFAULT_SHIFT
-
-
 def test_committed_cases():
     m = gen_cases.read_survivor_count()
     names = sorted(p.name[:-len(".rec.hex")] for p in gen_cases.CASES.glob("*.rec.hex"))
-    assert names, "no case files"
+    assert names == sorted(gen_cases.CASE_SETTINGS), names
     for name in names:
+        shift, labels = gen_cases.CASE_SETTINGS[name]
         lines = {suffix: (gen_cases.CASES / f"{name}.{suffix}.hex").read_text().split()
                  for suffix in ("rec", "llr", "len")}
         assert lines["len"] == [f"{len(lines['rec']):08x}"], name
         assert len(lines["llr"]) == len(lines["rec"]), name
         for index, (rec, llr) in enumerate(zip(lines["rec"], lines["llr"])):
             record = model.unpack_record(model.parse_record_hex(rec))
-            beat = model.pack_llrs(model.detect(record, m, case_shift(name)).stream_llrs)
+            beat = model.beat_llrs(record, m, shift, labels)
             assert model.llr_hex(beat) == llr, f"{name} record {index}"
+
 
 # ----------------------------------------------------------------------------
 # Plain runner

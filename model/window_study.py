@@ -156,6 +156,7 @@ def part_c(m):
     lines.append("and an LLR of 0 counts as an error.")
     lines.append("")
     lines.append(f"{'SNR dB':>6}  {'bits':>6}  {'errors':>6}  {'zero LLRs':>9}  {'agreement':>9}")
+    placed, _ = model.LABELLINGS[0]
     for snr in SANITY_SNRS:
         rng = random.Random(STUDY_SEED + snr)
         bits = errors = zeros = 0
@@ -164,8 +165,8 @@ def part_c(m):
             llrs = model.detect(channel.record, m, shift).stream_llrs
             for stream, k in enumerate(channel.symbols):
                 sent = model.symbol_bits(k)
-                for j in range(model.SYMBOL_BITS):
-                    value = llrs[model.SYMBOL_BITS * stream + j]
+                for position, j in enumerate(placed):
+                    value = llrs[model.SYMBOL_BITS * stream + position]
                     decided = 0 if value > 0 else 1
                     bits += 1
                     zeros += value == 0
