@@ -142,7 +142,7 @@ def column_order(matrix):
     return tuple(sorted(range(size), key=lambda t: (norm(columns[t]), t)))
 
 
-def make_channel(rng, snr_quarter_db, symbols=None, matrix=None, order=None):
+def make_channel(rng, snr_quarter_db, symbols=None, matrix=None, order=None, signs=None):
     streams = model.NUM_COLUMNS
     if matrix is None:
         matrix = random_matrix(rng)
@@ -176,14 +176,20 @@ def make_channel(rng, snr_quarter_db, symbols=None, matrix=None, order=None):
         diagonal = diagonal + factor[i][i].real
     gain = DIAGONAL_MEAN * streams / diagonal
 
+    # Row i of R and of Q^H negated by signs[0][i], of Rr and Qr^H by
+    # signs[1][i], as a QR unit that does not normalize the diagonal gives
+    if signs is None:
+        signs = ((1,) * streams, (1,) * streams)
     values = {}
-    for prefix, upper, vector in (("R", factor, rotated), ("Rr", factor_rev, rotated_rev)):
+    for prefix, upper, vector, row_signs in (("R", factor, rotated, signs[0]),
+                                             ("Rr", factor_rev, rotated_rev, signs[1])):
         zname = "z" if prefix == "R" else "zr"
         for i in range(streams):
-            values[f"{prefix}{i + 1}{i + 1}"] = to_value(upper[i][i].real * gain)
+            row_gain = gain * row_signs[i]
+            values[f"{prefix}{i + 1}{i + 1}"] = to_value(upper[i][i].real * row_gain)
             for j in range(i + 1, streams):
-                complex_fields(values, f"{prefix}{i + 1}{j + 1}", cscale(upper[i][j], gain))
-            complex_fields(values, f"{zname}{i + 1}", cscale(vector[i], gain / 8))
+                complex_fields(values, f"{prefix}{i + 1}{j + 1}", cscale(upper[i][j], row_gain))
+            complex_fields(values, f"{zname}{i + 1}", cscale(vector[i], row_gain / 8))
 
     # Inverse zero-forcing noise deviation per stream
     nscale = []
@@ -213,7 +219,6 @@ def zf_enhancement(factor, column):
 # Cases
 # ----------------------------------------------------------------------------
 
-
 # LLR shift and CTRL.labels of each case
 CASE_SETTINGS = {
     "workload":   (model.DEFAULT_SHIFT, 0),
@@ -224,6 +229,8 @@ CASE_SETTINGS = {
     "shift1":     (1, 0),
     "shift15":    (15, 0),
     "badorder":   (model.DEFAULT_SHIFT, 0),
+    "negative":   (model.DEFAULT_SHIFT, 0),
+    "labels":     (model.DEFAULT_SHIFT, 1),
 }
 
 
@@ -274,6 +281,10 @@ EDGE_TARGETS = (
 THRESHOLDS = (-12, -4, 4, 12)
 EDGE_BOOST = 4.0
 
+# Estimate far beyond the edge, on a weak level-2 column
+FAR_TARGET = (80, 0)
+FAR_WEAK   = 0.25
+
 
 def beyond_edge(result, a33):
     limit = 7 * abs(a33)
@@ -294,6 +305,29 @@ def strict_window_children(estimate, a33):
     return [(starts[0] + (j >> 2)) << 3 | (starts[1] + (j & 3)) for j in range(model.CHILDREN)]
 
 
+def unit_parts(detection, record, unit):
+    if unit == "A":
+        return detection.unit_a, record.values["R33"], 2
+    return detection.unit_b, record.values["Rr33"], 1
+
+
+def far_from_edge(record, detection, unit, level1_symbol):
+    # Every kept child comes from the leading survivor, which is the sent
+    # level-1 symbol, no distance term of its window is clamped, and the Q bit
+    # between inner and outer levels of the level-2 column has no 0 candidate
+    result, a33, column = unit_parts(detection, record, unit)
+    if result.level1[0][1] != level1_symbol:
+        return False
+    if any(p.number >= model.CHILDREN for p in result.survivors):
+        return False
+    estimate = result.estimates[0]
+    for k in model.window_children(estimate, a33):
+        residual = model.subtract(estimate, model.scale(a33, model.symbol(k)))
+        if max(abs(x >> 3) for x in residual) >= model.QUANT_LIMIT:
+            return False
+    return detection.minima[column][1][0] is None
+
+
 def edge_case(rng, m):
     records = []
     for index in range(2 * len(EDGE_TARGETS)):
@@ -301,10 +335,9 @@ def edge_case(rng, m):
         unit = "A" if index % 2 == 0 else "B"
         threshold = any(value in THRESHOLDS for value in target)
         while True:
-            record = edge_record(rng, target, unit, EDGE_BOOST if threshold else 1.0)
+            record, _ = edge_record(rng, target, unit, EDGE_BOOST if threshold else 1.0)
             detection = model.detect(record, m)
-            result = detection.unit_a if unit == "A" else detection.unit_b
-            a33 = record.values["R33" if unit == "A" else "Rr33"]
+            result, a33, _ = unit_parts(detection, record, unit)
             if not beyond_edge(result, a33):
                 continue
             if not threshold:
@@ -314,6 +347,14 @@ def edge_case(rng, m):
                 if strict.stream_llrs != detection.stream_llrs:
                     break
         records.append(record)
+
+    # Records 16 and 17
+    for unit in ("A", "B"):
+        while True:
+            record, level1_symbol = edge_record(rng, FAR_TARGET, unit, 1.0, FAR_WEAK)
+            if far_from_edge(record, model.detect(record, m), unit, level1_symbol):
+                break
+        records.append(record)
     return Case("edge", records)
 
 
@@ -322,15 +363,19 @@ def nearest_index(quarter_levels):
     return max(0, min(7, (quarter_levels + 28 + 4) // 8))
 
 
-def edge_record(rng, target, unit, boost):
+def edge_record(rng, target, unit, boost, weak=1.0):
     # Send the edge symbol nearest the target, then move z3 (or zr3) alone so
     # that the estimate of the true level-1 symbol lands on the target. The
-    # level-1 stream is received `boost` times stronger and keeps its place.
+    # level-1 stream is received `boost` times stronger and keeps its place,
+    # and the level-2 stream `weak` times as strong.
     level2_column, level1_column = (2, 3) if unit == "A" else (1, 0)
     matrix = random_matrix(rng)
     order = column_order(matrix)
     strong = order[level1_column]
-    matrix = [[x * boost if t == strong else x for t, x in enumerate(row)] for row in matrix]
+    gains = [1.0] * model.NUM_COLUMNS
+    gains[strong] = boost
+    gains[order[level2_column]] = weak
+    matrix = [[x * gains[t] for t, x in enumerate(row)] for row in matrix]
     symbols = [rng.randrange(64) for _ in range(4)]
     symbols[order[level2_column]] = nearest_index(target[0]) << 3 | nearest_index(target[1])
     channel = make_channel(rng, 120, tuple(symbols), matrix, order)
@@ -343,7 +388,7 @@ def edge_record(rng, target, unit, boost):
     for part, name in ((0, ".re"), (1, ".im")):
         wanted = 4 * cancelled[part] + a33 * target[part]
         values[zname + name] = model.saturate((wanted + 16) // 32)
-    return model.Record(values, order, channel.record.nscale)
+    return model.Record(values, order, channel.record.nscale), symbols[strong]
 
 
 def saturation_flags(detection, shift):
@@ -368,6 +413,10 @@ def saturate_case(rng, m):
     return Case("saturate", records)
 
 
+def inside_limits(detection):
+    return any(abs(v) < model.LLR_LIMIT for row in detection.column_llrs for v in row)
+
+
 def shift_case(shift):
     # Keep a record only if one of its LLRs is inside the limits. At shifts 0
     # and 1 most records saturate every LLR and would leave the rounding idle.
@@ -375,8 +424,7 @@ def shift_case(shift):
         records = []
         while len(records) < 16:
             record = make_channel(rng, random_snr(rng)).record
-            detection = model.detect(record, m, shift)
-            if any(abs(v) < model.LLR_LIMIT for row in detection.column_llrs for v in row):
+            if inside_limits(model.detect(record, m, shift)):
                 records.append(record)
         return Case(f"shift{shift}", records)
     return build
@@ -395,6 +443,114 @@ def badorder_case(rng, m):
         records.append(model.Record(record.values, order, record.nscale))
     return Case("badorder", records)
 
+# ----------------------------------------------------------------------------
+# Negative and zero diagonal entries
+# ----------------------------------------------------------------------------
+
+# Ordered column made nearly dependent on the two before it, by record. Its
+# diagonal entry in R rounds to 0, and so does one of Rr33 and Rr44.
+DEPENDENT_COLUMNS = {5: 3, 10: 2, 15: 1}
+DEPENDENT_RESIDUE = 1e-4
+DIRECTED_A33      = -100
+DIRECTED_LEVEL    = 3
+DIAGONALS         = ("R11", "R22", "R33", "R44", "Rr11", "Rr22", "Rr33", "Rr44")
+
+
+def old_window_children(estimate, a33):
+    # The window before the sign rule, x >= a33 t whatever the sign of a33
+    starts = [sum(1 for t in (-3, -1, 1, 3) if x >= a33 * t) for x in estimate]
+    return [(starts[0] + (j >> 2)) << 3 | (starts[1] + (j & 3)) for j in range(model.CHILDREN)]
+
+
+def random_signs(rng):
+    return tuple(tuple(rng.choice((-1, 1)) for _ in range(model.NUM_COLUMNS)) for _ in range(2))
+
+
+def dependent_matrix(rng, column):
+    # Replace the transmit stream of ordered column `column` by a mix of the
+    # two ordered columns before it (one for column 1) and a small residue
+    matrix = random_matrix(rng)
+    order = column_order(matrix)
+    sources = [order[c] for c in range(max(0, column - 2), column)]
+    weights = [complex_gaussian(rng) for _ in sources]
+    for row in matrix:
+        total = complex_gaussian(rng) * DEPENDENT_RESIDUE
+        for source, weight in zip(sources, weights):
+            total = total + cmul(weight, row[source])
+        row[order[column]] = total
+    return matrix, order
+
+
+def directed_record(rng, m, shift):
+    # Unit A's estimate of the sent level-1 symbol lies on +3 in I, with
+    # R33 = -100, so its cancelled value has c.re = -300 exactly. The old rule
+    # puts that estimate at -3 and leaves +3 out of the window.
+    while True:
+        matrix = random_matrix(rng)
+        order = column_order(matrix)
+        symbols = [rng.randrange(64) for _ in range(model.NUM_COLUMNS)]
+        level2_q = rng.randrange(8)
+        symbols[order[2]] = (DIRECTED_LEVEL + 7) // 2 << 3 | level2_q
+        signs = random_signs(rng)
+        signs = ((signs[0][0], signs[0][1], -1, signs[0][3]), signs[1])
+        channel = make_channel(rng, 120, tuple(symbols), matrix, order, signs)
+
+        values = dict(channel.record.values)
+        values["R33"] = DIRECTED_A33
+        a34 = (values["R34.re"], values["R34.im"])
+        cancelled = model.multiply(a34, model.symbol(symbols[order[3]]))
+        wanted = (DIRECTED_A33 * DIRECTED_LEVEL, DIRECTED_A33 * model.level(level2_q))
+        if (cancelled[0] + wanted[0]) % 8:
+            continue
+        values["z3.re"] = (cancelled[0] + wanted[0]) // 8
+        values["z3.im"] = (cancelled[1] + wanted[1] + 4) // 8
+        if any(not model.VALUE_MIN <= values[name] <= model.VALUE_MAX
+               for name in ("z3.re", "z3.im")):
+            continue
+        record = model.Record(values, order, channel.record.nscale)
+
+        detection = model.detect(record, m, shift)
+        level1 = [k for _, k in detection.unit_a.level1]
+        if symbols[order[3]] not in level1:
+            continue
+        estimate = detection.unit_a.estimates[level1.index(symbols[order[3]])]
+        assert estimate[0] == DIRECTED_A33 * DIRECTED_LEVEL
+        old = model.detect(record, m, shift, old_window_children)
+        if old.stream_llrs != detection.stream_llrs:
+            return record
+
+
+def negative_case(rng, m):
+    shift = CASE_SETTINGS["negative"][0]
+    records = [directed_record(rng, m, shift)]
+    for index in range(1, 16):
+        matrix = order = None
+        if index in DEPENDENT_COLUMNS:
+            matrix, order = dependent_matrix(rng, DEPENDENT_COLUMNS[index])
+        channel = make_channel(rng, random_snr(rng), matrix=matrix, order=order,
+                               signs=random_signs(rng))
+        records.append(channel.record)
+
+    # Both signs on every diagonal entry, and a zero a33 and a44 in both units
+    for name in DIAGONALS:
+        seen = {(r.values[name] > 0) - (r.values[name] < 0) for r in records}
+        if not {-1, 1} <= seen:
+            raise SystemExit(f"error: negative case lacks a sign of {name}")
+    for name in ("R33", "R44", "Rr33", "Rr44"):
+        if not any(r.values[name] == 0 for r in records):
+            raise SystemExit(f"error: negative case has no zero {name}")
+    return Case("negative", records)
+
+
+def labels_case(rng, m):
+    shift = CASE_SETTINGS["labels"][0]
+    records = []
+    while len(records) < 16:
+        record = make_channel(rng, random_snr(rng)).record
+        if inside_limits(model.detect(record, m, shift)):
+            records.append(record)
+    return Case("labels", records)
+
 
 # Builder and seed of each case
 CASE_BUILDERS = (
@@ -406,6 +562,8 @@ CASE_BUILDERS = (
     (shift_case(1), 0x4D06),
     (shift_case(15), 0x4D07),
     (badorder_case, 0x4D08),
+    (negative_case, 0x4D09),
+    (labels_case, 0x4D0A),
 )
 
 

@@ -424,10 +424,20 @@ def window_index(ratio):
     return sum(1 for t in (-3, -1, 1, 3) if ratio >= t)
 
 
+def committed_records(name):
+    path = gen_cases.CASES / f"{name}.rec.hex"
+    return [model.unpack_record(model.parse_record_hex(line))
+            for line in path.read_text().split()]
+
+
 def test_lists_against_full_sort():
+    # The workload has a positive a33 throughout, and the negative case both
+    # signs. A zero a33 has no estimate in level units and is left out.
     m = 8
-    for channel in gen_cases.workload_channels()[:20]:
-        record = channel.record
+    records = [c.record for c in gen_cases.workload_channels()[:20]]
+    records += [r for r in committed_records("negative") if r.values["R33"] != 0]
+    assert any(r.values["R33"] < 0 for r in records)
+    for record in records:
         unit = model.detect(record, m).unit_a
         y4, y3 = record.receive("z4"), record.receive("z3")
         a44, a34, a33 = record.entry("R44")[0], record.entry("R34"), record.entry("R33")[0]
@@ -475,6 +485,21 @@ def test_committed_cases():
             beat = model.beat_llrs(record, m, shift, labels)
             assert model.llr_hex(beat) == llr, f"{name} record {index}"
 
+
+def test_negative_directed_record():
+    # Record 0 of the negative case: unit A's estimate of the sent level-1
+    # symbol is +3 in I on R33 = -100, and the old rule changes the LLRs
+    m = gen_cases.read_survivor_count()
+    record = committed_records("negative")[0]
+    assert record.values["R33"] == -100
+    unit = model.detect(record, m).unit_a
+    assert any(c[0] == -300 for c in unit.estimates)
+    for estimate in unit.estimates:
+        if estimate[0] == -300:
+            assert model.window_start(estimate[0], -100) == 4
+            assert old_window_start(estimate[0], -100) == 1
+    old = model.detect(record, m, children=gen_cases.old_window_children)
+    assert old.stream_llrs != model.detect(record, m).stream_llrs
 
 # ----------------------------------------------------------------------------
 # Plain runner
