@@ -14,6 +14,8 @@ GRID          = 16
 INNER_LIMIT   = 7 * GRID
 BAND_LIMIT    = 9 * GRID
 EXAMPLE       = (-136, 12)
+FAR_EXAMPLE   = (320, 0)
+FAR_RECORDS   = (16, 17)
 STUDY_SEED    = 0x4D10
 STUDY_RECORDS = 2000
 SANITY_SNRS   = (30, 40)
@@ -175,13 +177,78 @@ def part_c(m):
     return lines
 
 # ----------------------------------------------------------------------------
+# (d) Estimate far beyond the edge
+# ----------------------------------------------------------------------------
+
+
+def far_example(m):
+    # Window, nearest children and the inner/outer Q bit (symbol bit 1) at
+    # FAR_EXAMPLE, with distances in units of a33 squared
+    distances = [d / GRID ** 2 for d in grid_distances(FAR_EXAMPLE)]
+    window = model.window_children(FAR_EXAMPLE, GRID)
+    nearest = sorted(range(64), key=lambda k: (distances[k], k))[:m]
+    kept = sorted(window, key=lambda k: (distances[k], k))[:m]
+    outer = min(distances[k] for k in range(64) if not (model.symbol_bits(k) >> 1) & 1)
+    inner = min(distances[k] for k in range(64) if (model.symbol_bits(k) >> 1) & 1)
+    return distances, window, nearest, kept, outer - inner
+
+
+def part_d(m):
+    lines = ["(d) Estimate far beyond the edge",
+             "    command: python3 model/window_study.py --part d", ""]
+    distances, window, nearest, kept, gap = far_example(m)
+    levels_i = sorted({model.symbol(k)[0] for k in window})
+    levels_q = sorted({model.symbol(k)[1] for k in window})
+    lines.append(f"Estimate ({level_text(FAR_EXAMPLE[0])}, {level_text(FAR_EXAMPLE[1])}), "
+                 f"M = {m}: window I levels {levels_i}, Q levels {levels_q}")
+    lines.append("Distances in units of a33 squared.")
+    lines.append("")
+    lines.append(f"{'rank':>4}  {'symbol':>10}  {'distance':>8}  {'in window':>9}")
+    for rank, k in enumerate(sorted(range(64), key=lambda k: (distances[k], k))[:m + 2]):
+        level_i, level_q = model.symbol(k)
+        held = "yes" if k in window else "no"
+        lines.append(f"{rank:>4}  {f'({level_i}, {level_q})':>10}  {distances[k]:>8g}  {held:>9}")
+    missed = [k for k in nearest if k not in window]
+    lines.append(f"The window holds {m - len(missed)} of the {m} nearest children.")
+    largest_q = max(abs(model.symbol(k)[1]) for k in kept)
+    lines.append(f"Children kept from one survivor: largest |Q| = {largest_q}, so symbol bit 1 "
+                 "(inner 1, outer 0) has no")
+    lines.append(f"candidate for 0 and its LLR saturates, although the nearest outer child lies "
+                 f"only {gap:g} beyond")
+    lines.append("the nearest inner one.")
+    lines.append("")
+
+    # Edge records that place this estimate on each unit
+    rng = random.Random(dict(gen_cases.CASE_BUILDERS)[gen_cases.edge_case])
+    records = gen_cases.edge_case(rng, m).records
+    shift = model.DEFAULT_SHIFT
+    lines.append(f"Edge case records at this estimate, shift {shift}: LLR of symbol bit 1 of the "
+                 "level-2 column")
+    lines.append("")
+    lines.append(f"{'record':>6}  {'unit':>4}  {'a33':>4}  {'estimate':>16}  {'window':>6}  "
+                 f"{'nearest 16':>10}")
+    for index in FAR_RECORDS:
+        record = records[index]
+        unit = "A" if index % 2 == 0 else "B"
+        results = []
+        for children in (model.window_children, model.euclidean_children):
+            detection = model.detect(record, m, shift, children)
+            result, a33, column = gen_cases.unit_parts(detection, record, unit)
+            results.append(detection.column_llrs[column][1])
+        estimate = result.estimates[0]
+        text = f"({estimate[0] / a33:.2f}, {estimate[1] / a33:.2f})"
+        lines.append(f"{index:>6}  {unit:>4}  {a33:>4}  {text:>16}  {results[0]:>6}  "
+                     f"{results[1]:>10}")
+    return lines
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
-PARTS = {"a": part_a, "b": part_b, "c": part_c}
+PARTS = {"a": part_a, "b": part_b, "c": part_c, "d": part_d}
 
 
-def report(m, parts="abc"):
+def report(m, parts="abcd"):
     lines = [f"Fermoy-MDET window study, M = {m} from the package", ""]
     for part in parts:
         lines += PARTS[part](m) + [""]
@@ -193,7 +260,7 @@ def main():
     parser.add_argument("--part", choices=sorted(PARTS), action="append",
                         help="print one figure (repeatable); all by default")
     arguments = parser.parse_args()
-    parts = "".join(arguments.part) if arguments.part else "abc"
+    parts = "".join(arguments.part) if arguments.part else "abcd"
     print(report(gen_cases.read_survivor_count(), parts), end="")
 
 
