@@ -3,12 +3,16 @@
 # Hand-worked checks of the reference model
 # ============================================================================
 
+import argparse
 import random
 import sys
 import traceback
+from pathlib import Path
 
 import gen_cases
 import mdet_model as model
+
+PENDING = gen_cases.ROOT / "signoff" / "pending"
 
 # ----------------------------------------------------------------------------
 # Constellation and distance term
@@ -100,6 +104,30 @@ def test_window_negative_thresholds():
             assert model.window_start(x, -a33) == model.window_start(-x, a33), (x, a33)
             assert (model.window_children((x, -x), -a33)
                     == model.window_children((-x, x), a33)), (x, a33)
+
+
+def test_window_far_beyond_edge():
+    # Estimate (20, 0) in level units on a small a33: the window must hold
+    # the eight children nearest the estimate. Distances are in units of a33
+    # squared.
+    a33 = 64
+    estimate = (20 * a33, 0)
+
+    def exact(k):
+        level_i, level_q = model.symbol(k)
+        return (20 - level_i) ** 2 + level_q ** 2
+
+    nearest = sorted(range(64), key=lambda k: (exact(k), k))[:8]
+    window = model.window_children(estimate, a33)
+    missed = [k for k in nearest if k not in window]
+    largest_q = max(abs(model.symbol(k)[1]) for k in window)
+    inner = min(exact(k) for k in range(64) if (model.symbol_bits(k) >> 1) & 1)
+    outer = min(exact(k) for k in range(64) if not (model.symbol_bits(k) >> 1) & 1)
+    listed = " ".join(f"({model.symbol(k)[0]},{model.symbol(k)[1]}) at {exact(k)}" for k in missed)
+    assert not missed, (
+        f"window misses {len(missed)} of the 8 nearest children at estimate (20, 0): "
+        f"{listed} r^2; largest window |Q| is {largest_q}, so the inner/outer Q bit "
+        f"saturates on a gap of {outer - inner} r^2")
 
 
 def test_window_children():
@@ -506,21 +534,73 @@ def test_negative_directed_record():
 # ----------------------------------------------------------------------------
 
 
-def run_all():
+def read_pending(path):
+    # Key and reason of every row, failing on a row without a reason
+    rows = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        fields = text.split(None, 1)
+        if len(fields) != 2:
+            raise ValueError(f"{path}:{number}: row without a reason")
+        rows[fields[0]] = fields[1]
+    return rows
+
+
+def run_all(pending_path=PENDING):
+    try:
+        pending = read_pending(pending_path)
+    except (OSError, ValueError) as error:
+        print(f"FAIL pending list: {error}")
+        return False
+
     tests = [(name, item) for name, item in globals().items()
              if name.startswith("test_") and callable(item)]
-    failed = 0
+    passed = failed = misses = 0
+
+    # A test row with no test behind it is stale
+    for key in sorted(set(pending) - {name for name, _ in tests}):
+        if key.startswith("test_"):
+            failed += 1
+            print(f"FAIL {key}: listed in {pending_path} but no such test")
+
+    # A listed test must fail on an assertion, and only then is it a miss
     for name, test in tests:
         try:
             test()
-            print(f"PASS {name}")
+        except AssertionError as error:
+            if name in pending:
+                misses += 1
+                print(f"MISS {name}: {str(error).splitlines()[0] if str(error) else 'no figure'}")
+                continue
+            failed += 1
+            print(f"FAIL {name}")
+            traceback.print_exc()
+            continue
         except Exception:
             failed += 1
             print(f"FAIL {name}")
             traceback.print_exc()
-    print(f"{len(tests) - failed} passed, {failed} failed")
+            continue
+        if name in pending:
+            failed += 1
+            print(f"FAIL {name}: passes but is listed in {pending_path}, so its row must go")
+        else:
+            passed += 1
+            print(f"PASS {name}")
+
+    print(f"{passed} passed, {misses} listed misses, {failed} failed")
     return failed == 0
 
 
+def main():
+    parser = argparse.ArgumentParser(description="Run the checks of the reference model.")
+    parser.add_argument("--pending", type=Path, default=PENDING,
+                        help="list of open items whose failing tests are listed misses")
+    arguments = parser.parse_args()
+    sys.exit(0 if run_all(arguments.pending) else 1)
+
+
 if __name__ == "__main__":
-    sys.exit(0 if run_all() else 1)
+    main()
