@@ -1,6 +1,6 @@
 // ============================================================================
 // reset_sync.sv
-// Reset synchronizer, asynchronous assert
+// Reset synchronizer, assert and release at a clock edge
 // ============================================================================
 
 module reset_sync (
@@ -12,14 +12,11 @@ module reset_sync (
   logic stage1_n;
   logic stage2_n;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1_n <= 1'b0;
-      stage2_n <= 1'b0;
-    end else begin
-      stage1_n <= 1'b1;
-      stage2_n <= stage1_n;
-    end
+  // No asynchronous clear: the output feeds port gating and clock-gate
+  // enables, which must change only just after a rising edge of clk.
+  always_ff @(posedge clk) begin
+    stage1_n <= rst_in_n;
+    stage2_n <= stage1_n;
   end
 
   assign rst_out_n = stage2_n;
