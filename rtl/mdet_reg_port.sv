@@ -169,22 +169,24 @@ module mdet_reg_port (
   logic read_capture;
   logic held_clk;
 
+  // The request synchronizer, the acknowledge and the held read data stay
+  // out of the core reset. A reset that cleared the acknowledge would let a
+  // request still held high be performed a second time. They settle from
+  // the register-port reset instead, which clears cross_req.
   sync_2ff u_request_sync (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (1'b0),
     .data_in  (cross_req),
     .data_out (request_seen)
   );
 
-  // A core reset clears the acknowledge, so a request still high after it
-  // is performed again
-  assign access       = request_seen & ~core_ack;
+  // No access starts during a core reset, so one that is pending is made
+  // in the first cycle after it, against the reset values
+  assign access       = request_seen & ~core_ack & ~rst;
   assign read_capture = access & ~cross_we;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      core_ack <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       core_ack <= 1'b1;
     end else if (!request_seen) begin
       core_ack <= 1'b0;
