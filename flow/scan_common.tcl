@@ -3,9 +3,14 @@
 # Common queries for the scan swap and stitch
 # ============================================================================
 
-# The register wrappers of the two synchronizer kinds hold exactly these
-# flops, so a parent whose flops are just one such pair is a synchronizer.
-set ::scan_sync_pairs {{stage1 stage2} {stage1_n stage2_n}}
+# Synchronizer instances, two flops each. Their flops are plain flops like
+# all others, so only the instance name keeps them off the chains.
+set ::scan_synchronizers {
+  u_core_rst_sync
+  u_cfg_rst_sync
+  u_reg_port.u_request_sync
+  u_reg_port.u_ack_sync
+}
 
 proc scan_parent {name} {
   set cut [string last . $name]
@@ -25,19 +30,25 @@ proc scan_is_flop {inst} {
 
 # Flops of synchronizers, as a dict of name -> stage (1 or 2).
 proc scan_synchronizer_flops {block} {
-  set flops_by_parent [dict create]
+  set found [dict create]
+  set count [dict create]
+  foreach parent $::scan_synchronizers { dict set count $parent 0 }
   foreach inst [$block getInsts] {
     if {![scan_is_flop $inst]} continue
-    dict lappend flops_by_parent [scan_parent [$inst getName]] $inst
+    set parent [scan_parent [$inst getName]]
+    if {![dict exists $count $parent]} continue
+    set leaf [scan_leaf [$inst getName]]
+    if {$leaf ni {stage1 stage2 stage1_n stage2_n}} {
+      utl::error FLW 921 "Synchronizer $parent holds the unexpected flop [$inst getName]."
+    }
+    dict incr count $parent
+    dict set found [$inst getName] [expr {[string match stage1* $leaf] ? 1 : 2}]
   }
-  set found [dict create]
-  dict for {parent insts} $flops_by_parent {
-    if {[llength $insts] != 2} continue
-    set leaves [lsort [lmap inst $insts { scan_leaf [$inst getName] }]]
-    if {$leaves ni $::scan_sync_pairs} continue
-    foreach inst $insts {
-      set stage [expr {[string match *1* [scan_leaf [$inst getName]]] ? 1 : 2}]
-      dict set found [$inst getName] $stage
+
+  # A renamed synchronizer would otherwise go onto a chain unnoticed
+  dict for {parent flops} $count {
+    if {$flops != 2} {
+      utl::error FLW 922 "Synchronizer $parent has $flops flops, expected 2."
     }
   }
   return $found
