@@ -84,8 +84,8 @@ set_output_delay {*}$port_clock -min 0    $reg_out
 # ============================================================================
 # Asynchronous resets
 # ============================================================================
-# rst_n and cfg_rst_n assert the reset synchronizers at any time and are
-# released through two flops, so no hold relation to a clock exists. The
+# rst_n and cfg_rst_n change at any time and are sampled by the first flop
+# of their synchronizers, so no hold relation to a clock exists. The
 # setup bound keeps the wire to each synchronizer within one period of its
 # clock.
 set_max_delay 943  -ignore_clock_latency -from [get_ports rst_n]

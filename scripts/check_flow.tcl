@@ -78,7 +78,18 @@ while {[gets $in line] >= 0} {
     continue
   }
   if {$listing && [regexp {^\s+(\S+)} $line -> pin]} {
-    fault endpoint "$pin is not constrained"
+    # The timer lists a pin that only a set_max_delay bounds, such as the
+    # D pin of a reset synchronizer's first flop, as unconstrained. Such a
+    # pin passes when a path to it has a required time.
+    set bounded 0
+    foreach path [find_timing_paths -to [get_pins $pin]] {
+      if {[$path required] < 1e30} { set bounded 1 }
+    }
+    if {$bounded} {
+      puts "note: $pin is bounded by set_max_delay alone"
+    } else {
+      fault endpoint "$pin is not constrained"
+    }
   } else {
     set listing 0
   }
