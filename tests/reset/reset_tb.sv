@@ -95,7 +95,8 @@ module reset_tb;
   int    unknown  [OUTPUTS];
   int    wrong    [OUTPUTS];
   int    printed  = 0;
-  bit    checking = 1'b0;
+  bit    checking_core = 1'b0;
+  bit    checking_cfg  = 1'b0;
   int    core_edges_after_release = -1;
 
   function automatic string bits(input output_e which, input logic [7:0] value);
@@ -144,10 +145,10 @@ module reset_tb;
     if (core_edges_after_release >= 0) core_edges_after_release++;
 
   always @(negedge clk)
-    if (checking) check_core(rst_n ? "after the core reset" : "in the core reset");
+    if (checking_core) check_core(rst_n ? "after the core reset" : "in the core reset");
 
   always @(negedge cfg_clk)
-    if (checking) check_cfg(cfg_rst_n ? "after the register-port reset" : "in the register-port reset");
+    if (checking_cfg) check_cfg(cfg_rst_n ? "after the register-port reset" : "in the register-port reset");
 
   // ==========================================================================
   // Run
@@ -174,15 +175,22 @@ module reset_tb;
     $display("before reset: in_ready %b, out_valid %b, reg_ack %b, scan_out %b",
              in_ready, out_valid, reg_ack, scan_out);
 
-    // Both resets at once, away from either clock's edge, and their effect
-    // is checked before the next edge
+    // Both resets at once, away from either clock's edge. Each synchronized
+    // reset asserts after the second edge of its own clock, and sampling of
+    // that domain's outputs starts at the falling edge that follows.
     @(negedge clk);
     rst_n     = 1'b0;
     cfg_rst_n = 1'b0;
-    #0.001;
-    checking = 1'b1;
-    check_core("as the core reset is asserted");
-    check_cfg("as the register-port reset is asserted");
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        checking_core = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge cfg_clk);
+        checking_cfg = 1'b1;
+      end
+    join_none
 
     repeat (RESET_CYCLES) @(posedge cfg_clk);
     @(negedge cfg_clk);
