@@ -90,13 +90,16 @@ The findings, their severity and their fixes are listed in the table below.
        discarded, and a QR unit that is not reset resumes mid-record, so
        every later record is shifted.
      - Medium
-     - Each reset synchronizer asserts at once and releases on the second
-       edge, and its output gates in_ready, out_valid and reg_ack
-       directly. in_last marks the fifth beat, and a misframed record is
-       dropped and counted.
-     - An assertion in every bench run that no transfer completes during a
-       reset, and bench run ``test=reset_traffic`` (a mid-record core
-       reset with a source that is not reset).
+     - in_last marks the fifth beat, and a misframed record is dropped and
+       counted, so framing returns at the next record. The synchronized
+       reset gates in_ready, out_valid and reg_ack. The first fix, an
+       asynchronously asserted synchronizer, was replaced after R9, so the
+       beats taken at the two edges before the reset acts are lost with
+       their record.
+     - An assertion in every bench run that no transfer completes while a
+       synchronized reset is asserted, and bench run
+       ``test=reset_traffic`` (a mid-record core reset with a source that
+       is not reset).
    * - R7
      - In 182 x 114 um the FIFO macros make the south strip 38 um tall, a
        column holds three buffer macros, and six columns take 124 um. The
@@ -120,3 +123,78 @@ The findings, their severity and their fixes are listed in the table below.
        the first synthesized count, with the routed count beside it.
      - The first full pass, which reports cell area, instance count and
        hold buffers at each stage.
+
+3 Second review
+===============
+
+The plan and the requirements were read again by engineers outside the
+design, without running anything. The five cases below held for the plan.
+Four are fixed, and one is open and listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9
+     - The core is reset alone in mid-traffic, and rst_n falls about 10 ps
+       before a clk edge. A synchronizer that asserts at once lowers
+       in_ready as the QR unit samples it, so its registers can disagree
+       on the transfer. out_valid, reg_ack and every clock-gate enable see
+       the same late change, which can also cut a clock pulse short.
+       Timing sign-off does not time the asynchronous input there.
+     - High
+     - Each synchronizer is two flops without an asynchronous clear, so
+       its reset asserts and releases at an edge of its own clock. Its
+       output alone feeds the synchronous resets, the gate enables and the
+       port gating.
+     - Bench assertion in every run that in_ready and out_valid change
+       only at a clk edge and reg_ack only at a cfg_clk edge, and bench
+       run ``test=reset_traffic`` with rst_n falling 10 ps before an edge.
+   * - R10
+     - A small diagonal entry puts the leading survivor's estimate at
+       (20, 0). Its eight nearest children are the column I = 7, and the
+       window offers only Q = +-1 and +-3, so it misses four of them. The
+       bit between the inner and outer Q levels then gets a saturated LLR
+       on a distance gap of 24 a33 squared.
+     - Medium
+     - Open. The exact enumeration changes the level-2 datapath and needs
+       its own review (design specification, section 3.6).
+     - Model check ``test_window_far_beyond_edge``, a listed miss, and
+       records 16 and 17 of the edge case.
+   * - R11
+     - The host holds reg_req high after reg_ack, as four-phase rules
+       allow, and the core is reset. The reset cleared the core's
+       acknowledge, so the still-high request was taken again and the
+       completed write overwrote the reset value.
+     - High
+     - The request synchronizer, the acknowledge and the read data
+       register on clk are outside the core reset. No access starts
+       during the reset, and the acknowledge falls only once the
+       synchronized request is low.
+     - Bench run ``test=reset_access``: a write held across a core reset
+       is not repeated, reg_ack stays high until reg_req falls, one
+       reg_ack per request.
+   * - R12
+     - A negative diagonal entry of -100 with a residual of -300 gives the
+       estimate +3, but the slicer's products run the other way and the
+       window is centred on -3, so the nearest point is left out.
+     - High
+     - The slicer takes the residual with the sign of the diagonal entry
+       and compares it with the entry's magnitude. The stimulus has
+       diagonal entries of both signs and zero.
+     - Case ``negative`` in bench run ``test=edge``, and the model's
+       slicer checks.
+   * - R13
+     - The LLR beat had no labelling, bit order or sign. LTE and Wi-Fi
+       label 64-QAM as complements and order the bits differently, so a
+       decoder of the other standard gets every LLR with the wrong sign.
+     - High
+     - The interface specification places bit b(i) of each stream and
+       gives both labellings, selected by CTRL.labels.
+     - Case ``labels`` in bench run ``test=saturate_shift``, and bench run
+       ``test=regmap``.

@@ -192,6 +192,22 @@ with a small diagonal entry, where the clamp of section 3.2 acts. At 30 dB
 the sign of the LLR equals the transmitted bit for 99.45% of 12,000 bits,
 and at 40 dB for 99.98%.
 
+Far beyond an edge the window is not the set of nearest children. At the
+estimate (20, 0) the eight nearest children are the whole column I = 7, at
+170 to 218 in units of a33 squared, and the window holds four of them
+(part d of the study). Every kept candidate then has an inner Q level, so
+the LLR of symbol bit 1, which separates the inner from the outer Q levels,
+saturates although the nearest outer child lies only 24 beyond the nearest
+inner one. Records 16 and 17 of the edge case reproduce it. The window gives
+-15 for that bit, and the 16 nearest children give -5 and -4.
+
+The requirements ask for the 16 nearest children, so this deviation is open
+and listed in the sign-off pending list under the model's check
+``test_window_far_beyond_edge``. An exact rule needs, for each survivor, the
+terms of all eight levels in each dimension and their order in place of one
+window start. That changes the level-2 datapath, its area within the frozen
+outline and the latency, so it needs a review of its own before it is built.
+
 4 Micro-architecture
 ====================
 
