@@ -222,7 +222,8 @@ read's acknowledge. For a write, reg_rdata is unspecified.
 
 The round trip spans both clocks, and clk must run at its stated period while the port is used. From a request to its acknowledge takes at
 most 4 cfg_clk cycles plus 4 clk cycles, and from the fall of reg_req to the
-fall of reg_ack the same.
+fall of reg_ack the same. An access that a core reset delays is acknowledged
+within 4 cfg_clk cycles plus 4 clk cycles of the reset's R2 (section 8).
 
 7.2 Registers
 -------------
@@ -315,6 +316,8 @@ stays high until reg_req falls.
 -----------------------
 
 A cfg_clk reset holds reg_ack low from the cycle after its E2 until its R2.
+reg_ack can still rise at its E1 and E2, and such a rise is not an
+acknowledge of the access in progress.
 It returns the port's handshake to idle and leaves the registers and the
 datapath running. After it, the port takes a new request once it sees the
 core's acknowledge low. An access in progress when the reset came is not
