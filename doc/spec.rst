@@ -205,8 +205,15 @@ The requirements ask for the 16 nearest children, so this deviation is open
 and listed in the sign-off pending list under the model's check
 ``test_window_far_beyond_edge``. An exact rule needs, for each survivor, the
 terms of all eight levels in each dimension and their order in place of one
-window start. That changes the level-2 datapath, its area within the frozen
-outline and the latency, so it needs a review of its own before it is built.
+window start. Because the distance is the sum of an in-phase and a
+quadrature term, and at most M of a survivor's children can enter the list,
+a survivor's eight nearest children lie in one of three patterns of its rank
+grid, which a few sums of terms select. An estimate made by counting, not
+by synthesis, puts the 16 terms, the two rank sorts and the selection of
+terms by rank for each lane at about 2,000 cells a unit, 8 to 10% of the
+block, and 3 to 4 cycles of latency. The base revision would then exceed
+its 51% in the frozen outline, so the rule needs a review of its own and a
+decision on the outline before it is built.
 
 4 Micro-architecture
 ====================
@@ -550,14 +557,17 @@ Unit B's level-2 operand captured off the start    The operand register that fee
 cycle                                              32 cycles, so the value is the same
 Register port accepting a request while the        The synchronized acknowledge is low whenever
 synchronized acknowledge is high                   a request can arrive with clk running
+Register port dropping its crossing request as     reg_ack then falls sooner after reg_req
+the acknowledge phase begins                       falls, which the interface allows, since it
+                                                   bounds that delay from above only
 =================================================  =============================================
 
-Two weaknesses were found by reasoning and probes. The read data of an
-access that a core reset cuts while its acknowledge is crossing into cfg_clk
-can mix the old value and the reset value. With clk stopped, a request in
-the first cfg_clk cycle after a register-port reset is acknowledged with
+One weakness was found by reasoning and probes. With clk stopped, a request
+in the first cfg_clk cycle after a register-port reset is acknowledged with
 the previous read's data. The interface requires clk to run while the port
-is used.
+is used. An earlier weakness, read data mixed from the old and the reset
+values when a core reset cut a read, went with the fix of design review
+R11, since a core reset no longer repeats a read or touches its data.
 
 11 Final drop
 =============
@@ -577,3 +587,9 @@ change: timing was met at sign-off, and the register-port, crossing and
 structure items were settled in the sign-off configuration. From the freeze
 on, an RTL change needs a reason from a report, a review finding or a
 failing test, and the run record names it.
+
+The second review of the plan (design review R9 to R13) changed the RTL
+after the freeze: the reset synchronizers, the clk side of the register
+port, the level-2 slicer, the LLR placement and CTRL.labels. The outline,
+the pins and the macro placement did not change, and the layout was built
+again from the frozen floorplan (run 17).
