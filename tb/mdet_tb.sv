@@ -1282,7 +1282,12 @@ module mdet_tb;
                      near_edge ? "just before an edge" : "mid-cycle");
     push_case("workload", first, 40);
     wait_beats(beats_checked + 1, 2000, {"before the ", what});
+    core_partial = 1'b0;
     if (with_read) reg_raise(1'b0, ADDR_ID, '0);
+
+    // The read leaves the bench on a cfg_clk edge, so the beat count is
+    // taken again on a falling clk edge before rst_n is timed from it
+    @(negedge clk);
     while (frame_beats != beats_in && waited < 200) begin
       @(negedge clk);
       waited++;
