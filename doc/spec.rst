@@ -392,8 +392,10 @@ M      Synthesized cells     Source
 M = 8 is the value nearest 50,000 and is the one in ``mdet_pkg``. The
 instance count after scan insertion, taps and placement repair was 46,062
 on the first floorplan (``make place``, run 1), and the routed count on the
-frozen outline is 50,667, of which 20 macros and 2,063 taps, without fill
-(``make final``, run 14).
+frozen outline was 50,667, of which 20 macros and 2,063 taps, without fill
+(``make final``, run 14). After the second review's fixes the RTL
+synthesizes to 41,474 cells, and the routed count is 50,595 with the 20
+macros, without fill (run 17).
 
 8 Floorplan
 ===========
