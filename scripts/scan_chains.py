@@ -19,7 +19,9 @@ PASS_CELLS = (
     (re.compile(r"^(INV|CKINV)"), ("A",), "Y", True),
     (re.compile(r"^AND2"), ("A", "B"), "Y", False),
 )
-PASS_DEPTH = 8
+# A scan input hung on a flop whose output has a large fanout sits behind
+# the placer's buffer tree of that net, ten cells deep for u_sequencer.start
+PASS_DEPTH = 24
 
 # Cells that carry a clock, by output and input pin
 CLOCK_CELLS = (
