@@ -15,7 +15,7 @@ From run 2 on, the flow's slacks are taken with both corners loaded, hold
 as the worst of the two, and the DRC column gives the router's markers
 after detailed routing, or the sign-off deck's where a run says so.
 runs/signoff.csv is written by the sign-off command (``make signoff
-RECORD=--record``) and holds the figures of run 16.
+RECORD=--record``) and holds the figures of run 18.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,25 @@ RECORD=--record``) and holds the figures of run 16.
      - 0
      - 7,679
      - signoff_frozen.rst
+   * - 17
+     - Second review's fixes (R9, R11 to R13) in the RTL, layout built again
+       in the frozen outline, whole sign-off run
+     - Sign-off
+     - +30.5
+     - 0
+     - +7.0
+     - 2 on M6 at global route
+     - 0
+     - 7,648
+     - review_fixes.rst
+   * - 18
+     - Run 17's layout, whole sign-off run with the testbench's trial timed
+       from a clk edge
+     - Sign-off
+     - +30.5
+     - 0
+     - +7.0
+     - 2 on M6 at global route
+     - 0
+     - 7,648
+     - review_fixes.rst
