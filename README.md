@@ -20,39 +20,45 @@ Liberty views are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup slack >= 0 | +64.8 ps at SS, +271.3 ps at FF (func) | whole sign-off, run 16 |
-| Hold at SS and FF, both modes | slack >= 0 | +21.8 ps at SS, +9.1 ps at FF (func and shift) | whole sign-off, run 16 |
-| Throughput | at most 32 cycles a subcarrier | 32 | bench `test=workload`, run 16 |
-| Latency, first buffer read to LLR beat | at most 130 cycles | 122 | bench `test=workload`, run 16 |
-| Instances | about 50,000 | 41,306 synthesized, 50,667 routed | `make synth`; `make final`, run 14 |
-| Placeable utilization, base | 51% | 51.2% routed | floorplan check, run 14 |
-| Outline | about 1.6:1, south the long edge | 203.472 x 127.170 um, 1.600 | floorplan check, run 14 |
-| Static IR drop per rail | at most 3% | 1.69% on VDD, 1.38% on VSS | whole sign-off, run 16 |
-| SLVT share | at most 32% of cells | 6.8% | floorplan check, run 14 |
-| Signal layers | M1 to M7, supply on M8 and M9 | held | floorplan check and sign-off routing, run 16 |
-| Pins | south and west only, spine order | 263 south, 92 west, order held | floorplan check, run 14 |
-| DRC and LVS | no marker beyond a stock block's | 0 markers; LVS clean | whole sign-off, run 16 |
-| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% and 99.5%; 28 of 30 and 18 of 20 | whole sign-off, run 16 |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup slack >= 0 | +30.5 ps at SS, +258.2 ps at FF (func) | whole sign-off, run 18 |
+| Hold at SS and FF, both modes | slack >= 0 | +26.0 ps at SS, +7.0 ps at FF (func and shift) | whole sign-off, run 18 |
+| Throughput | at most 32 cycles a subcarrier | 32 | bench `test=workload`, run 18 |
+| Latency, first buffer read to LLR beat | at most 130 cycles | 122 | bench `test=workload`, run 18 |
+| Instances | about 50,000 | 41,474 synthesized, 50,595 routed | sign-off size figure and `make final`, run 17 |
+| Placeable utilization, base | 51% | 51.0% routed | floorplan check, run 17 |
+| Outline | about 1.6:1, south the long edge | 203.472 x 127.170 um, 1.600 | floorplan check, run 17 |
+| Static IR drop per rail | at most 3% | 1.69% on VDD, 1.37% on VSS | whole sign-off, run 18 |
+| SLVT share | at most 32% of cells | 4.7% | floorplan check, run 17 |
+| Signal layers | M1 to M7, supply on M8 and M9 | held | floorplan check and sign-off routing, run 18 |
+| Pins | south and west only, spine order | 263 south, 92 west, order held | floorplan check, run 17 |
+| DRC and LVS | no marker beyond a stock block's | 0 markers; LVS clean | whole sign-off, run 18 |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% and 99.5%; 27 of 30 and 18 of 20 | whole sign-off, run 18 |
 | Shift-mode port budgets | not given by the limits | open | sign-off sdc check |
 
-Power on the workload run is 112.6 mW at 943 ps, of which most is the
+Power on the workload run is 112.3 mW at 943 ps (run 18), of which most is the
 macros' internal power from their typical views (an estimate).
 
 ## Status
 
-The RTL is frozen (design specification, section 12), and the outline is
-fixed at 203.472 x 127.170 um from the first routed cell area at 51%. The
-base revision went through the whole sign-off once, as run 16 on the layout
-of commit 57cad6e. The verdict was SIGNOFF OPEN: 27 checks passed and one
-is open. **The block is not signed off.**
+The RTL was frozen after the first full pass (design specification,
+section 12), and the outline is fixed at 203.472 x 127.170 um from the first
+routed cell area at 51%. A second review of the plan then found five cases
+(doc/design_review.rst, R9 to R13). Four were fixed in the RTL: both reset
+synchronizers now assert at a clock edge, a core reset no longer repeats a
+completed register access, the level-2 slicer follows the sign of the
+diagonal entry, and the LLR beat carries the IEEE 802.11 or the 3GPP TS
+36.211 labelling, selected by CTRL.labels. The layout was built again in the
+same outline, with the same pins and macro placement, and went through the
+whole sign-off as run 18. The verdict was SIGNOFF OPEN: 27 checks passed and
+one is open. **The block is not signed off.**
 
 | Open item | Reason |
 |---|---|
 | `mdet:sdc:input_delay/shift`, `output_delay/shift` | The specification's limits give no port budget in the shift mode. The SDC holds every port to 3 ns of 10 ns there, as the plan states. The item stays open until the limits carry a shift entry (signoff/pending) |
-| Memory clock advance | The plan's 40 ps advance of the memory clocks over their registers was not reached (runs/outline_freeze.rst). Hold is met with 4,400 buffers |
-| Surviving mutants | Four mutants survive that cannot be seen at the ports within the specification's clocks (design specification, section 10) |
+| `test_window_far_beyond_edge` | Far beyond the constellation's edge the level-2 window is not the 16 nearest children, and a bit can get a saturated LLR on a small distance gap (design review R10). The exact enumeration is not built: by estimate it would push the base revision past 51% in the frozen outline (design specification, section 3.6). The model's check is kept as a listed miss |
+| Memory clock advance | The plan's 40 ps advance of the memory clocks over their registers was not reached (runs/outline_freeze.rst). Hold is met with 4,086 buffers |
+| Surviving mutants | Five mutants survive that cannot be seen at the ports within the specification (design specification, section 10) |
 | Final drop | Not started |
-| Hand-off views | GDS, DEF, netlist and SPEF are built by `make final`; the block's LEF and Liberty views are not built yet |
 
 The sign-off command checks the testbench, coverage, mutants, gate-level
 runs, equivalence, crossings, timing in both modes at three corners,
@@ -89,9 +95,10 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | Command | Result |
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: model test, case check, the sign-off command's source checks with coverage and mutants, the reset simulation, the flow through placement with its checks, the scan shift simulation and the equivalence proof, and the early sign-off run |
-| `make signoff` | The layout to GDS, the own checks on it, and the whole sign-off run, in about an hour; `RECORD=--record` renews runs/signoff.csv |
+| `make signoff` | The layout to GDS, the own checks on it, the hand-off views, and the whole sign-off run, in about an hour; `RECORD=--record` renews runs/signoff.csv |
 | `make place`, `make final` | Synthesis and placement, or the whole layout to DEF, netlist and GDS, under `build/mdet/base` |
 | `make flow-check` | Flow and floorplan checks of the placed layout |
 | `make equivalence` | Equivalence proof of the placed netlist against the RTL |
+| `make handoff` | Hand-off views of the routed block under `build/mdet/base/handoff`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of both modes |
 
 Every stage runs again only when the content of its inputs changes.
