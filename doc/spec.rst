@@ -564,6 +564,10 @@ the acknowledge phase begins                       falls, which the interface al
                                                    bounds that delay from above only
 =================================================  =============================================
 
+The testbench takes E1 of a reset as the first edge at which it samples the
+input low. A zero-delay simulation samples exactly, so the case in which an
+input that changes close to an edge counts one edge later is not exercised.
+
 One weakness was found by reasoning and probes. With clk stopped, a request
 in the first cfg_clk cycle after a register-port reset is acknowledged with
 the previous read's data. The interface requires clk to run while the port

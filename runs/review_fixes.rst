@@ -24,7 +24,38 @@ out of the core reset.
 The layout was built again by ``make final`` from the frozen floorplan, with
 the same outline, pins and macro placement and unchanged flow settings.
 
-2 Run 17
+2 Checks on the RTL before the fixes
+====================================
+
+Each new check was run once on the RTL as it stood before the fixes, at
+commit ac806d8, and failed there. The lines below are from those runs.
+
+=======  ====================================================================
+Case     Check and failure on the earlier RTL
+=======  ====================================================================
+R9       Bench assertion, run reset_traffic with rst_n falling 10 ps before
+         an edge: ``in_ready 0, out_valid 0 changed between rising edges of
+         clk`` (169.259 ns), and ``reg_ack 0 changed between rising edges of
+         cfg_clk`` (4025.000 ns)
+R11      Run reset_access: ``CTRL 0x00000a01 after a core reset that followed
+         the write's acknowledge, expected 0x00000901, the write was repeated
+         after the reset``, and 14 phase trials alike
+R12      Model check of the slicer example (a33 = -100, c.re = -300): the
+         earlier rule starts the window at level index 1 and leaves out +3;
+         a scratch bench of level 2 gave 7,408 window mismatches against the
+         new rule on 3,142 survivors
+R13      Run regmap: ``CTRL.labels written alone: reads 0x00000000, expected
+         0x00000010``
+R10      Model check ``test_window_far_beyond_edge`` fails on the design as
+         it stands and is kept as a listed miss
+=======  ====================================================================
+
+Against the new cases every record of the earlier RTL mismatches, because
+the beat's bit order changed for both labellings, so the negative-diagonal
+case could not be shown on its own at the ports. The level-2 bench and the
+model check show it.
+
+3 Run 17
 ========
 
 Run 17 is ``make signoff RECORD=--record`` on that layout. Synthesis gave
@@ -53,7 +84,7 @@ netlists were not at fault. The trial now waits for a falling clk edge after
 the read and clears its partial-record flag first. All twelve runs then
 passed on the RTL from seeds 1, 2, 3 and 11.
 
-3 Run 18
+4 Run 18
 ========
 
 Run 18 repeats the whole run on the same layout with the corrected
@@ -85,7 +116,7 @@ placement too. The worst hold path at FF ends at a scan input in the
 combiner (+7.0 ps). The crossings check accepts the reset inputs, which now
 reach only the first flop of each synchronizer.
 
-4 Figures
+5 Figures
 =========
 
 The figures of the two runs on this layout and of run 16 on the frozen RTL
