@@ -10,9 +10,9 @@ Fermoy-MDET design review
 1 Scope
 =======
 
-The implementation plan was examined before design work by engineers who
-had no part in it and who had only the requirements and the plan. Each
-finding below came with a concrete case that fails. The plan was changed for
+The implementation plan was reviewed before design work with only the
+requirements and the plan at hand, by a review that had no part in the plan.
+Each finding below came with a concrete case that fails. The plan was changed for
 each, and the last column names the test or run that shows the fix.
 
 2 Findings
@@ -127,8 +127,8 @@ The findings, their severity and their fixes are listed in the table below.
 3 Second review
 ===============
 
-The plan and the requirements were read again by engineers outside the
-design, without running anything. The five cases below held for the plan.
+The plan was reviewed a second time with only the requirements and the plan
+at hand, without running anything. The five cases below held for the plan.
 Four are fixed, and one is open and listed.
 
 .. list-table::

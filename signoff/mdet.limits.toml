@@ -33,7 +33,7 @@ modes          = ["func"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.028]
 
-# Ports: drivers and loads everywhere, budgets in the functional mode
+# Ports: drivers and loads everywhere, then budgets by mode
 [[timing.port]]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_L"
@@ -56,6 +56,35 @@ name      = "reg_*"
 modes     = ["func"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Scan shift: the tester drives and strobes every used pin 3 ns from its edge
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 
 # Targets the sign-off run measures
 [[goal]]
