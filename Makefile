@@ -48,7 +48,8 @@ PLACE_INPUTS     = $(LAYOUT_RESULTS)/2_floorplan.odb flow/scan_common.tcl \
                    flow/scan_stitch.tcl flow/place_settings.tcl flow/regions.tcl \
                    $(PLACE_TOOL_FILES)
 CTS_INPUTS       = $(PLACED) constraints/func.sdc flow/config.mk flow/parasitics.tcl \
-                   flow/cts_prepare.tcl flow/cts_finish.tcl scripts/clock_report.tcl
+                   flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_common.tcl \
+                   flow/scan_restitch.tcl scripts/clock_report.tcl
 GRT_INPUTS       = $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc flow/config.mk \
                    flow/parasitics.tcl
 ROUTE_INPUTS     = $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_RESULTS)/5_1_grt.sdc flow/config.mk

@@ -47,6 +47,11 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 \
 set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 [get_ports {scan_in[7]}]
 
 # ============================================================================
+# Scan chains in tree order
+# ============================================================================
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
+# ============================================================================
 # Port buffers
 # ============================================================================
 # Placement buffers no port under case analysis, and the chain outputs are
