@@ -12,7 +12,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # ps at the slow corner, against their 50 ps input hold.
 set memory_ahead  40
 set memory_buffer BUFx6f_ASAP7_75t_L
+set tap_buffer    BUFx8_ASAP7_75t_L
 set memory_reach  90
+set tap_passes    6
+set tap_tolerance 5
+set memory_sizes  {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set memory_slew   70
 
 proc pin_of {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -118,11 +123,9 @@ proc location {iterm} {
 # ============================================================================
 # Memory clock buffers
 # ============================================================================
-# Each memory gets a buffer of its own, so that the 25 fF of its clock pins
-# stay off the tree's leaf nets. The buffer's input goes on the tree net
-# whose arrival, plus the buffer, comes closest to the mean arrival at the
-# memory's launching registers, less the 40 ps. The targets are taken before
-# any memory is connected, as each one loads the net that it joins.
+# Each memory is clocked through two buffers of its own, and its target is
+# the mean arrival at the memory's launching registers, less the 40 ps. The
+# targets are taken before any memory is connected.
 set clock_root [$block findNet clk]
 set memories [dict create]
 foreach entry $::memory_clock_pins {
@@ -135,22 +138,33 @@ foreach entry $::memory_clock_pins {
 
 estimate_parasitics -placement
 
-# Mean launch arrival for each memory, from the registers behind its inputs
-set targets [dict create]
+# Launching registers of each memory. Its target is their mean arrival,
+# taken again in every pass, since each tap loads the tree net it joins.
+set launchers [dict create]
 foreach inst_name [dict keys $memories] {
   set inputs [get_pins -quiet "$inst_name/*" -filter "direction == input"]
   set launch {}
   foreach start [get_fanin -to $inputs -flat -startpoints_only] {
     if {![get_property $start is_register_clock]} continue
     if {[string match fake* [get_property [get_cells -of_objects $start] ref_name]]} continue
-    lappend launch [arrival $start]
+    lappend launch $start
   }
   if {![llength $launch]} {
     utl::error FLW 963 "No register drives memory $inst_name."
   }
-  set mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
-  dict set targets $inst_name [expr {$mean - $memory_ahead}]
+  dict set launchers $inst_name $launch
 }
+
+proc memory_targets {launchers ahead} {
+  set targets [dict create]
+  dict for {inst_name launch} $launchers {
+    set sum 0.0
+    foreach pin $launch { set sum [expr {$sum + [arrival $pin]}] }
+    dict set targets $inst_name [expr {$sum / [llength $launch] - $ahead}]
+  }
+  return $targets
+}
+set targets [memory_targets $launchers $memory_ahead]
 
 # Rough delay in ps of an M5 wire of the given length in um behind a
 # buffer. It only ranks the tree nets; the passes below measure.
@@ -162,6 +176,7 @@ proc wire_delay {length} {
 proc nearest_pin {net x0 y0 dbu} {
   set best ""
   foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
     lassign [location $iterm] x y
     set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
     if {$best eq "" || $distance < [lindex $best 1]} { set best [list $iterm $distance] }
@@ -169,74 +184,147 @@ proc nearest_pin {net x0 y0 dbu} {
   return $best
 }
 
-# The tree net for a buffer at a point, given the buffer's own delay. The
-# buffer's input wire runs to the nearest pin of the net, whose arrival
-# stands for the net's there.
-proc tree_net_for {nets x0 y0 delay target reach dbu} {
+# The tree net to tap for a buffer input at a point. The stage from the tap
+# to the memory takes a fixed delay plus the wire from the nearest pin of
+# the net to the point.
+proc tap_for {nets x0 y0 fixed target reach dbu} {
   set best ""
   foreach entry $nets {
     lassign $entry net driver
     lassign [nearest_pin $net $x0 $y0 $dbu] iterm distance
     if {$iterm eq "" || $distance > $reach} continue
-    set error [expr {abs([arrival [pin_of $iterm]] + $delay + [wire_delay $distance] - $target)}]
-    set cost [expr {$error + 0.1 * $distance}]
-    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $entry] }
+    set error [expr {abs([arrival [pin_of $iterm]] + $fixed + [wire_delay $distance] - $target)}]
+    set taps [llength [lsearch -all [lmap other [$net getITerms] { [$other getInst] getName }] memory_tapbuf_*]]
+    set cost [expr {$error + 0.05 * $distance + 2.0 * $taps}]
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $iterm $distance] }
   }
-  return [lindex $best 1]
+  return [lrange $best 1 end]
 }
 
-# Each buffer stands at its memory's clock pin, on the tree net nearby whose
-# arrival there best meets the target. A buffer beside the tree driver, with
-# the 25 fF of the memory at the end of a wire of up to 90 um, took 70 to
-# 115 ps and left the memories behind their registers. Two more passes
-# measure the delay from the buffer's input to the memory, and move the
-# input to the tree net nearby that meets the target best.
+proc add_buffer {block master name x y} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The memory buffer stands at the memory's clock pin and keeps the 25 fF of
+# the pin off the tree. The west columns face closed channels, so that
+# buffer is legalised up to 90 um from its pin, and the stage then takes 60
+# to 100 ps. No tree net near it arrives early enough for that, so a tap
+# buffer beside a pin of an earlier tree net drives the wire to it. The tree
+# net sees one more pin, and each pass measures the two stages and moves the
+# tap to the tree net that meets the target best.
 set nets [tree_nets $clock_root]
-set buffers [dict create]
+set stages [dict create]
+set index 0
 foreach inst_name [dict keys $memories] {
   set inst [$block findInst $inst_name]
   set first [$inst findITerm [lindex [dict get $memories $inst_name] 0]]
   lassign [location $first] x0 y0
-  set choice [tree_net_for $nets $x0 $y0 25.0 [dict get $targets $inst_name] $memory_reach $dbu]
-  if {$choice eq ""} {
+
+  set memory_net [odb::dbNet_create $block "memory_clk_$index"]
+  $memory_net setSigType CLOCK
+  foreach pin_name [dict get $memories $inst_name] {
+    [$inst findITerm $pin_name] connect $memory_net
+  }
+  set buffer [add_buffer $block $memory_buffer "memory_clkbuf_$index" $x0 $y0]
+  [$buffer findITerm Y] connect $memory_net
+
+  lassign [tap_for $nets $x0 $y0 80.0 [dict get $targets $inst_name] $memory_reach $dbu] net iterm
+  if {$net eq ""} {
     utl::error FLW 964 "No tree net within $memory_reach um of memory $inst_name."
   }
-  lassign $choice net driver
-  set pins {}
-  foreach pin_name [dict get $memories $inst_name] {
-    set iterm [$inst findITerm $pin_name]
-    $iterm connect $net
-    lappend pins [pin_of $iterm]
-  }
-  insert_buffer -buffer_cell $memory_buffer -load_pins $pins \
-    -location [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]] \
-    -buffer_name memory_clkbuf -net_name memory_clk
-  foreach pin [[$first getNet] getITerms] {
-    if {[$pin isOutputSignal]} { dict set buffers $inst_name [$pin getInst] }
+  lassign [location $iterm] x y
+  set tap_net [odb::dbNet_create $block "memory_tap_$index"]
+  $tap_net setSigType CLOCK
+  set tap [add_buffer $block $tap_buffer "memory_tapbuf_$index" $x $y]
+  [$tap findITerm Y] connect $tap_net
+  [$buffer findITerm A] connect $tap_net
+  [$tap findITerm A] connect $net
+  dict set stages $inst_name [list $buffer $tap]
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# A memory buffer far from its pin is sized up until the pin's slew at the
+# slow corner is within the tree's aim.
+proc memory_slew {memories inst_name} {
+  get_property [get_pins "$inst_name/[lindex [dict get $memories $inst_name] 0]"] slew_max
+}
+
+foreach inst_name [dict keys $memories] {
+  set buffer [lindex [dict get $stages $inst_name] 0]
+  foreach size [lrange $memory_sizes 1 end] {
+    if {[memory_slew $memories $inst_name] <= $memory_slew} break
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
   }
 }
 detailed_placement
 estimate_parasitics -placement
 
-foreach pass {1 2} {
+for {set pass 1} {$pass <= $tap_passes} {incr pass} {
+  set targets [memory_targets $launchers $memory_ahead]
+  set moved 0
   foreach inst_name [dict keys $memories] {
-    set input [[dict get $buffers $inst_name] findITerm A]
+    lassign [dict get $stages $inst_name] buffer tap
     set memory_pin [get_pins "$inst_name/[lindex [dict get $memories $inst_name] 0]"]
-    set delay [expr {[arrival $memory_pin] - [arrival [pin_of $input]]}]
-    lassign [location $input] x0 y0
-    lassign [tree_net_for $nets $x0 $y0 $delay [dict get $targets $inst_name] 20 $dbu] net
-    if {$net ne "" && $net ne [$input getNet]} {
-      $input disconnect
-      $input connect $net
-    }
+    set input [$tap findITerm A]
+    lassign [location [$buffer findITerm A]] x0 y0
+    lassign [location $input] x y
+    set length [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+    set late [expr {[arrival $memory_pin] - [dict get $targets $inst_name]}]
+    if {abs($late) <= $tap_tolerance} continue
+    set fixed [expr {[arrival $memory_pin] - [arrival [pin_of $input]] - [wire_delay $length]}]
+    lassign [tap_for $nets $x0 $y0 $fixed [dict get $targets $inst_name] $memory_reach $dbu] net iterm
+    if {$net eq "" || $net eq [$input getNet]} continue
+    $input disconnect
+    $input connect $net
+    lassign [location $iterm] x y
+    $tap setPlacementStatus PLACED
+    $tap setLocation $x $y
+    incr moved
   }
+  detailed_placement
   estimate_parasitics -placement
+  utl::info FLW 967 "Memory clock pass $pass: $moved taps moved."
+  if {!$moved} break
 }
 
+# The size of the memory buffer trims what the taps leave, within the slew
+# aim.
+set targets [memory_targets $launchers $memory_ahead]
+set resized 0
 foreach inst_name [dict keys $memories] {
+  lassign [dict get $stages $inst_name] buffer tap
   set memory_pin [get_pins "$inst_name/[lindex [dict get $memories $inst_name] 0]"]
-  set input [[dict get $buffers $inst_name] findITerm A]
-  utl::info FLW 965 [format "%s clocked at %.1f ps, target %.1f ps, buffer input %.1f ps on %s." \
+  set target [dict get $targets $inst_name]
+  set present [[$buffer getMaster] getName]
+  set best [list [expr {abs([arrival $memory_pin] - $target)}] $present]
+  if {[lindex $best 0] <= $tap_tolerance} continue
+  foreach size $memory_sizes {
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    if {[memory_slew $memories $inst_name] > $memory_slew} continue
+    set error [expr {abs([arrival $memory_pin] - $target)}]
+    if {$error < [lindex $best 0]} { set best [list $error $size] }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  if {[lindex $best 1] ne $present} { incr resized }
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 968 "$resized memory buffers resized."
+
+set targets [memory_targets $launchers $memory_ahead]
+foreach inst_name [dict keys $memories] {
+  lassign [dict get $stages $inst_name] buffer tap
+  set memory_pin [get_pins "$inst_name/[lindex [dict get $memories $inst_name] 0]"]
+  set input [$tap findITerm A]
+  utl::info FLW 965 [format "%s clocked at %.1f ps, target %.1f ps, tap input %.1f ps on %s." \
     $inst_name [arrival $memory_pin] [dict get $targets $inst_name] [arrival [pin_of $input]] \
     [[$input getNet] getName]]
 }
