@@ -145,7 +145,11 @@ foreach clock {clk cfg_clk} {
 set expected [dict create clk 0 cfg_clk 0]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  dict incr expected [scan_clock_root [scan_iterm $inst CLK]]
+  set root [scan_clock_root [scan_iterm $inst CLK]]
+  if {![dict exists $expected $root]} {
+    utl::error FLW 975 "Scan flop [$inst getName] is clocked from '$root'."
+  }
+  dict incr expected $root
 }
 foreach clock {clk cfg_clk} {
   set found [llength [lsort -unique [dict get $order $clock]]]
