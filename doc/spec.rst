@@ -477,6 +477,15 @@ edge just west of the east columns' keep-out, with their pins facing west,
 and rise 5.8 um above the strip. Both lie on the 144 nm period of the M3 and
 M5 tracks, so that their pins route clean.
 
+East of the FIFO, under the east columns, lies a pocket of 39.9 x 29.9 um
+that the FIFO's keep-out and the columns' keep-outs close off from the
+middle. It holds the output slots of out_data[75] to out_data[127], whose
+pins lie below it, their port buffers, and read registers of the east
+words, among them those of word 7, whose pins face the channel between the
+east columns that opens into the pocket. No fence extends there, since a unit placed there would be split from
+the rest of it by the FIFO or a column. In run 21 the pocket holds 185 um2
+of cells, 15% of its area.
+
 The logic is fenced by unit during placement. The strip under the west
 columns holds u_reg_port with u_regs, a free stretch for the input port
 registers and the write pipeline, and u_sequencer. u_llr rises from the
@@ -500,11 +509,23 @@ register port and below the columns' keep-outs.
 --------------
 
 The tree is built from the clk pin with the memory clock pins taken off.
-Each memory then gets a clock buffer at its clock pin, fed from the tree net
-whose arrival best meets a target of 40 ps ahead of the registers that drive
-the memory, so that the 50 ps input hold of the memories is met partly by
-skew. Port registers stay near the mean arrival. The cfg_clk domain in the
+Each memory is then clocked through two buffers of its own. A buffer at the
+memory's clock pin keeps the pin's 25 fF off the tree, and a tap buffer
+beside a pin of an earlier tree net drives the wire to it. The tap moves
+between tree nets, and the pin buffer is sized within a clock slew of 70 ps
+at SS, until each memory leads the mean arrival at the registers that drive
+it by about 40 ps at the slow corner. The 50 ps input hold of the memories
+is then met partly by skew. In the routed layout of run 21 the memories
+lead by 34.1 to 77.0 ps at SS (mean 43.6) and by 15.1 to 32.4 ps at FF
+(mean 19.7), and the worst hold slack at a memory input is +17.5 ps at FF.
+Port registers stay near the mean arrival. The cfg_clk domain in the
 south-west corner has a tree of its own.
+
+Once the tree is built, the scan chains are stitched again in depth-first
+order of the tree, so that consecutive flops of a chain share a clock net
+wherever they can. A link between two clock nets needs hold margin for the
+skew between them and for the derated latency below their common buffer.
+The chains keep the lengths, ports and output gates of the first stitch.
 
 9 Power grid
 ============
