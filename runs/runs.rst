@@ -214,3 +214,57 @@ RECORD=--record``) and holds the figures of run 18.
      - 0
      - 7,648
      - review_fixes.rst
+   * - 19
+     - Scan chains stitched again in clock tree order once the tree is
+       built
+     - Clock tree
+     - +27.3
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - n/a
+     - scan_tree_order.rst
+   * - 20
+     - Memories clocked through tap buffers on earlier tree nets, pin
+       buffers sized within the slew aim
+     - Clock tree
+     - +21.4
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - n/a
+     - memory_clock_taps.rst
+   * - 21
+     - Runs 19 and 20 to the final layout, sign-off slack and electrical
+       groups (so_flow1)
+     - Sign-off
+     - +30.8
+     - 0
+     - +9.8
+     - 1 on M6 at global route
+     - 0
+     - 7,484 (floorplan check)
+     - scan_tree_order.rst
+   * - 22
+     - Run 21's tree repaired to a hold margin of 5 ps (dropped)
+     - Global route
+     - +21.9
+     - 0
+     - +7.1 (clock tree)
+     - 0
+     - not routed
+     - n/a
+     - scan_tree_order.rst
+   * - 23
+     - Pocket east of the FIFO measured on run 21 and left to the output
+       stage
+     - Final
+     - +30.8
+     - 0
+     - +9.8
+     - 1 on M6 at global route
+     - 0
+     - 7,484 (floorplan check)
+     - south_east_pocket.rst
