@@ -101,5 +101,6 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
                                 BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # Hold is repaired at both corners to 10 ps past the 8 ps of uncertainty,
-# for the difference between estimated and extracted wires.
+# for the difference between estimated and extracted wires. A lower margin
+# saves no buffers, as the repair then pads narrow ends on its own account.
 export HOLD_SLACK_MARGIN      = 10

@@ -124,8 +124,7 @@ proc location {iterm} {
 # Memory clock buffers
 # ============================================================================
 # Each memory is clocked through two buffers of its own, and its target is
-# the mean arrival at the memory's launching registers, less the 40 ps. The
-# targets are taken before any memory is connected.
+# the mean arrival at the memory's launching registers, less the 40 ps.
 set clock_root [$block findNet clk]
 set memories [dict create]
 foreach entry $::memory_clock_pins {
@@ -210,8 +209,8 @@ proc add_buffer {block master name x y} {
 
 # The memory buffer stands at the memory's clock pin and keeps the 25 fF of
 # the pin off the tree. The west columns face closed channels, so that
-# buffer is legalised up to 90 um from its pin, and the stage then takes 60
-# to 100 ps. No tree net near it arrives early enough for that, so a tap
+# buffer is legalised up to about 50 um from its pin, and the stage then
+# takes 60 to 100 ps. No tree net near it arrives early enough for that, so a tap
 # buffer beside a pin of an earlier tree net drives the wire to it. The tree
 # net sees one more pin, and each pass measures the two stages and moves the
 # tap to the tree net that meets the target best.
