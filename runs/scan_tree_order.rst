@@ -85,9 +85,7 @@ tree of run 21 to 5 ps instead, from the same placement. It inserted 570
 hold buffers after the tree and 698 at global route, 1,268 in all against
 1,230 at 10 ps, with setup at global route +21.9 ps against +22.2 ps.
 Below 10 ps the repair pads the ends that meet hold narrowly on its own
-account::
-
-  [INFO RSZ-9495] 902 endpoints meet hold too narrowly for coupling and variation. They are padded ...
+account, 902 of them in run 22.
 
 A lower margin therefore saves no buffers and leaves less at sign-off.
 
