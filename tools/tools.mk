@@ -120,27 +120,58 @@ define run_hold_report
 endef
 
 # Hand-off views: the routed layout, its netlist and parasitics, the
-# constraints by mode, an abstract, and one timing view for each corner,
-# each written in a session of its own from constraints without the port
-# driving cell, which the block's user supplies.
-HANDOFF_DIR = $(BUILD_DIR)/handoff
+# constraints by mode and corner with plain port delays, an abstract, and
+# one timing view for each corner, each written in a session of its own from
+# that corner's functional constraints without the port driving cell, which
+# the block's user supplies. The integration tables come from the same
+# sessions.
+HANDOFF_DIR     = $(BUILD_DIR)/handoff
+HANDOFF_FIGURES = $(BUILD_DIR)/handoff_figures
+
+# $(1) corner's Liberty, $(2) SDC, $(3) report, in a laypnr session of its own
+define run_clock_latency
+	$(call logged,LIB_FILES="$(1)" DESIGN=$(LAYOUT_RESULTS)/6_final.odb SDC_FILE=$(2) \
+	  SPEF=$(LAYOUT_RESULTS)/6_final.spef REPORT=$(3) \
+	  $(LAYPNR) -exit -threads $(THREADS) scripts/clock_latency.tcl,$(basename $(3)).log)
+endef
+
+# $(1) mode, $(2) corner, $(3) its Liberty: clock arrival under the project's
+# SDC, the hand-off SDC with plain port delays, and its port slack again
+define run_handoff_sdc
+	$(call run_clock_latency,$(3),constraints/$(1).sdc,$(HANDOFF_FIGURES)/project_$(1)_$(2).txt)
+	python3 scripts/handoff_sdc.py --sdc constraints/$(1).sdc --mode $(1) --corner $(2) \
+	  --arrival $(HANDOFF_FIGURES)/project_$(1)_$(2).txt --out $(HANDOFF_DIR)/mdet_$(1)_$(2).sdc
+	$(call run_clock_latency,$(3),$(HANDOFF_DIR)/mdet_$(1)_$(2).sdc,$(HANDOFF_FIGURES)/handoff_$(1)_$(2).txt)
+endef
+
+HANDOFF_CASES = $(foreach case,func_ss func_ff shift_ss shift_ff,$(case) \
+                $(HANDOFF_FIGURES)/project_$(case).txt $(HANDOFF_FIGURES)/handoff_$(case).txt)
 
 define run_handoff
-	mkdir -p $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_FIGURES)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_FIGURES)
 	cp $(FINAL_DIR)/mdet.gds $(FINAL_DIR)/mdet.v $(HANDOFF_DIR)/
 	cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF_DIR)/mdet.spef
-	cp constraints/func.sdc $(HANDOFF_DIR)/mdet_func.sdc
-	cp constraints/shift.sdc $(HANDOFF_DIR)/mdet_shift.sdc
-	sed '/set_driving_cell/d' constraints/func.sdc > $(HANDOFF_DIR)/views.sdc
+	$(call run_handoff_sdc,func,ss,$(SLOW_LIBS))
+	$(call run_handoff_sdc,func,ff,$(FAST_LIBS))
+	$(call run_handoff_sdc,shift,ss,$(SLOW_LIBS))
+	$(call run_handoff_sdc,shift,ff,$(FAST_LIBS))
+	python3 scripts/check_handoff_sdc.py $(HANDOFF_DIR)/mdet_*.sdc
+	python3 scripts/compare_port_slack.py --out $(HANDOFF_FIGURES)/port_slack.txt $(HANDOFF_CASES)
+	sed '/set_driving_cell/d' $(HANDOFF_DIR)/mdet_func_ss.sdc > $(HANDOFF_FIGURES)/views_ss.sdc
+	sed '/set_driving_cell/d' $(HANDOFF_DIR)/mdet_func_ff.sdc > $(HANDOFF_FIGURES)/views_ff.sdc
 	$(call logged,LIB_FILES="$(SLOW_LIBS)" DESIGN=$(LAYOUT_RESULTS)/6_final.odb \
-	  SDC_FILE=$(HANDOFF_DIR)/views.sdc SPEF=$(HANDOFF_DIR)/mdet.spef CORNER=ss \
+	  SDC_FILE=$(HANDOFF_FIGURES)/views_ss.sdc SPEF=$(HANDOFF_DIR)/mdet.spef CORNER=ss \
 	  LIBERTY=$(HANDOFF_DIR)/mdet_ss.lib LEF=$(HANDOFF_DIR)/mdet.lef \
 	  $(LAYPNR) -exit -threads $(THREADS) flow/handoff_views.tcl,$(BUILD_DIR)/handoff_ss.log)
 	$(call logged,LIB_FILES="$(FAST_LIBS)" DESIGN=$(LAYOUT_RESULTS)/6_final.odb \
-	  SDC_FILE=$(HANDOFF_DIR)/views.sdc SPEF=$(HANDOFF_DIR)/mdet.spef CORNER=ff \
+	  SDC_FILE=$(HANDOFF_FIGURES)/views_ff.sdc SPEF=$(HANDOFF_DIR)/mdet.spef CORNER=ff \
 	  LIBERTY=$(HANDOFF_DIR)/mdet_ff.lib \
 	  $(LAYPNR) -exit -threads $(THREADS) flow/handoff_views.tcl,$(BUILD_DIR)/handoff_ff.log)
-	rm $(HANDOFF_DIR)/views.sdc
+	python3 scripts/integration_tables.py --def $(FINAL_DIR)/mdet.def \
+	  --chains $(LAYOUT_RESULTS)/scan_chains.txt \
+	  --arrival ss=$(HANDOFF_FIGURES)/project_func_ss.txt --arrival ff=$(HANDOFF_FIGURES)/project_func_ff.txt \
+	  --out $(HANDOFF_FIGURES)/integration_tables.rst
 	ls -l $(HANDOFF_DIR)
 endef
 
