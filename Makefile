@@ -24,7 +24,7 @@ PICTURE      ?= $(BUILD_DIR)/final/mdet_layout.png
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place equivalence flow-check flow-check-faults timing ci FORCE
+.PHONY: all synth floorplan place equivalence flow-check flow-check-faults handoff-check-faults timing ci FORCE
 all: place
 
 # ============================================================================
@@ -57,7 +57,9 @@ FINAL_INPUTS     = $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc f
 PICTURE_INPUTS   = $(FINAL_DIR)/mdet.def scripts/layout_picture.tcl
 HOLD_INPUTS      = $(LAYOUT_RESULTS)/6_final.odb scripts/hold_report.tcl
 HANDOFF_INPUTS   = $(LAYOUT_RESULTS)/6_final.odb $(FINAL_DIR)/mdet.gds constraints/func.sdc \
-                   constraints/shift.sdc flow/handoff_views.tcl
+                   constraints/shift.sdc flow/handoff_views.tcl scripts/clock_latency.tcl \
+                   scripts/handoff_sdc.py scripts/check_handoff_sdc.py scripts/compare_port_slack.py \
+                   scripts/integration_tables.py
 EQUIV_INPUTS     = $(RTL_FILES) $(BUILD_DIR)/placed.v $(EQUIV_TOOL_FILES)
 
 SETTINGS = $(THREADS) $(TOOL_VERSIONS) $(FLOW_HOME)
@@ -150,6 +152,31 @@ timing: place
 flow-check-faults: place
 	$(run_fault_checks)
 
+# The hand-off checks must pass a generated SDC and reject the project's
+# own SDC, which leans on the build machine, and port delays that give more
+# slack than the project's.
+HANDOFF_FAULTS = $(BUILD_DIR)/handoff_faults
+
+handoff-check-faults:
+	rm -rf $(HANDOFF_FAULTS)
+	mkdir -p $(HANDOFF_FAULTS)
+	python3 scripts/handoff_sdc.py --sdc constraints/func.sdc --mode func --corner ss \
+	  --arrival tests/handoff/project_func_ss.txt --out $(HANDOFF_FAULTS)/mdet_func_ss.sdc
+	python3 scripts/check_handoff_sdc.py $(HANDOFF_FAULTS)/mdet_func_ss.sdc
+	python3 scripts/compare_port_slack.py --out $(HANDOFF_FAULTS)/port_slack.txt \
+	  func_ss tests/handoff/project_func_ss.txt tests/handoff/handoff_func_ss.txt
+	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	  if python3 scripts/check_handoff_sdc.py $$sdc > $(HANDOFF_FAULTS)/check.log; then \
+	    echo "check_handoff_sdc passed $$sdc: MISSED"; exit 1; \
+	  fi; \
+	  echo "check_handoff_sdc rejected $$sdc: $$(grep -c '^FAULT' $(HANDOFF_FAULTS)/check.log) faults"; \
+	done
+	@if python3 scripts/compare_port_slack.py --out $(HANDOFF_FAULTS)/midway.txt \
+	  func_ss tests/handoff/project_func_ss.txt tests/handoff/midway_func_ss.txt > $(HANDOFF_FAULTS)/compare.log; then \
+	  echo "compare_port_slack passed the midway delays: MISSED"; exit 1; \
+	fi; \
+	echo "compare_port_slack rejected the midway delays: $$(grep -c '^FAULT' $(HANDOFF_FAULTS)/compare.log) faults"
+
 # ============================================================================
 # Simulation
 # ============================================================================
@@ -179,6 +206,7 @@ SIGNOFF_OUT = build/signoff
 ci:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
+	$(MAKE) handoff-check-faults
 	signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci
 	$(MAKE) reset-sim
 	$(MAKE) place
