@@ -219,8 +219,9 @@ ci:
 # Sign-off
 # ============================================================================
 # The layout to GDS, the project's own checks on the routed layout and its
-# netlist, then the whole sign-off run. Outside CI, as it takes about an
-# hour; RECORD=--record renews runs/signoff.csv.
+# netlist, the whole sign-off run of VARIANT, and that revision's threshold
+# mix and IR drop. Outside CI, as it takes about an hour; RECORD=--record
+# renews runs/signoff.csv.
 FINAL_DIR   = $(BUILD_DIR)/final
 FINAL_ODB   = $(LAYOUT_RESULTS)/6_final.odb
 RECORD     ?=
@@ -233,4 +234,22 @@ signoff: final
 	$(MAKE) reset-sim RESET_NETLIST=$(FINAL_DIR)/mdet.v RESET_SIM_DIR=$(BUILD_DIR)/reset_sim_final
 	$(MAKE) hold-report
 	$(MAKE) handoff
-	signoff run signoff/mdet.toml -j 4 $(RECORD) --out $(SIGNOFF_OUT)/mdet-base
+	signoff run signoff/mdet.toml -D variant=$(VARIANT) -j 4 $(RECORD) --out $(SIGNOFF_OUT)/mdet-$(VARIANT)
+	$(MAKE) revision-table REVISIONS=$(VARIANT) REVISION_TABLE=$(BUILD_DIR)/revision.rst
+
+# ============================================================================
+# Revisions
+# ============================================================================
+# Threshold mix and IR drop of each revision, from its final DEF and the
+# report of its whole sign-off run. A revision that has either missing
+# fails the table.
+REVISIONS      ?= base drop
+REVISION_TABLE ?= build/revisions.rst
+
+.PHONY: revision-table
+revision-table:
+	python3 scripts/revision_table.py $(addprefix --lef ,$(SC_LEFS)) \
+	  $(foreach revision,$(REVISIONS),--revision \
+	    $(revision)=build/mdet/$(revision)/final/mdet.def,$(SIGNOFF_OUT)/mdet-$(revision)/report.json) \
+	  --out $(REVISION_TABLE)
+	cat $(REVISION_TABLE)
