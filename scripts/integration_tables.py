@@ -6,8 +6,9 @@
 """Write the integration tables of a routed block as RST.
 
 The outline and pins come from the final DEF, the clock arrival from
-scripts/clock_latency.tcl reports (one a corner, functional mode), and the
-chains from the flow's scan chain list.
+scripts/clock_latency.tcl reports (one a corner, functional mode), the port
+slack from the table of scripts/compare_port_slack.py, and the chains from
+the flow's scan chain list.
 """
 
 import argparse
@@ -205,6 +206,41 @@ def chain_table(path):
     return rows
 
 
+# Setup at SS and hold at FF, in the functional mode but for the scan ports,
+# which only the shift mode times
+PORT_NAMES = {
+    ("in_*", "input"): "in_data, in_valid, in_last",
+    ("in_*", "output"): "in_ready",
+    ("out_*", "input"): "out_ready",
+    ("out_*", "output"): "out_data, out_valid",
+    ("reg_*", "input"): "reg_req, reg_we, reg_addr, reg_wdata",
+    ("reg_*", "output"): "reg_rdata, reg_ack",
+    ("scan_*", "input"): "scan_in",
+    ("scan_*", "output"): "scan_out",
+}
+
+
+def slack_table(path):
+    found = {}
+    with open(path) as table:
+        next(table, None)
+        for line in table:
+            fields = line.split()
+            if len(fields) != 7:
+                continue
+            case, group, direction, check, project, handoff, _ = fields
+            found[(case, group, direction, check)] = (project, handoff)
+    rows = []
+    for (group, direction), name in PORT_NAMES.items():
+        mode = "shift" if group == "scan_*" else "func"
+        setup = found.get((f"{mode}_ss", group, direction, "setup"))
+        hold = found.get((f"{mode}_ff", group, direction, "hold"))
+        if setup is None or hold is None:
+            sys.exit(f"integration_tables: {path} lacks {mode} slack of {group} {direction}")
+        rows.append((name, *setup, *hold))
+    return rows
+
+
 # ============================================================================
 # RST output
 # ============================================================================
@@ -223,6 +259,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--arrival", action="append", required=True, help="CORNER=REPORT")
+    parser.add_argument("--port-slack", required=True, help="table of compare_port_slack.py")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -247,6 +284,9 @@ def main():
         "",
         rst_table(("Clock", "Corner", "Registers", "Earliest, ps", "Early mean, ps", "Mean, ps",
                    "Late mean, ps", "Latest, ps"), arrival_table(arrivals)),
+        "",
+        rst_table(("Ports", "Setup, project, ps", "Setup, hand-off, ps", "Hold, project, ps",
+                   "Hold, hand-off, ps"), slack_table(args.port_slack)),
         "",
         rst_table(("Chain", "Clock", "Length", "Input", "Output"), chain_table(args.chains)),
         "",
