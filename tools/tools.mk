@@ -171,7 +171,7 @@ define run_handoff
 	python3 scripts/integration_tables.py --def $(FINAL_DIR)/mdet.def \
 	  --chains $(LAYOUT_RESULTS)/scan_chains.txt \
 	  --arrival ss=$(HANDOFF_FIGURES)/project_func_ss.txt --arrival ff=$(HANDOFF_FIGURES)/project_func_ff.txt \
-	  --out $(HANDOFF_FIGURES)/integration_tables.rst
+	  --port-slack $(HANDOFF_FIGURES)/port_slack.txt --out $(HANDOFF_FIGURES)/integration_tables.rst
 	ls -l $(HANDOFF_DIR)
 endef
 
