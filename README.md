@@ -73,7 +73,7 @@ and its DRC deck runs on a sample of windows of a die of this size.
 
 | Folder | Content |
 |---|---|
-| `doc/` | Design specification, interface specification, review findings |
+| `doc/` | Design specification, interface specification, integration notes, review findings |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Bit-exact reference model and the case generator |
 | `tests/cases/` | Records and expected LLR beats written by the model |
@@ -94,11 +94,12 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model test, case check, the sign-off command's source checks with coverage and mutants, the reset simulation, the flow through placement with its checks, the scan shift simulation and the equivalence proof, and the early sign-off run |
-| `make signoff` | The layout to GDS, the own checks on it, the hand-off views, and the whole sign-off run, in about an hour; `RECORD=--record` renews runs/signoff.csv |
+| `make ci` | The test command, run by `.ci/run`: model test, case check, the hand-off checks against bad constraints, the sign-off command's source checks with coverage and mutants, the reset simulation, the flow through placement with its checks, the scan shift simulation and the equivalence proof, and the early sign-off run |
+| `make signoff` | The layout to GDS, the own checks on it, the hand-off views, the whole sign-off run of `VARIANT`, and that revision's threshold mix and IR drop, in about an hour; `RECORD=--record` renews runs/signoff.csv |
 | `make place`, `make final` | Synthesis and placement, or the whole layout to DEF, netlist and GDS, under `build/mdet/base` |
 | `make flow-check` | Flow and floorplan checks of the placed layout |
 | `make equivalence` | Equivalence proof of the placed netlist against the RTL |
-| `make handoff` | Hand-off views of the routed block under `build/mdet/base/handoff`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of both modes |
+| `make handoff` | Hand-off views of the routed block under `build/mdet/base/handoff`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and a stand-alone SDC of each mode and corner; the tables of the integration notes under `handoff_figures` |
+| `make revision-table` | Threshold mix and IR drop of the base and drop revisions from their final DEF and sign-off reports |
 
 Every stage runs again only when the content of its inputs changes.
