@@ -25,6 +25,7 @@ module mdet_tb;
   localparam int          HELD_CFG       = 10;
   localparam int          PRINT_LIMIT    = 40;
   localparam real         WATCHDOG_NS    = 100000.0;
+  localparam real         LONG_CYCLES    = 5.0e6;
   localparam real         NEAR_EDGE_NS   = 0.010;
   localparam int          RESET_EDGES    = 3;
 
@@ -1537,6 +1538,159 @@ module mdet_tb;
   endtask
 
   // ==========================================================================
+  // Run: event counters past their lower half
+  // ==========================================================================
+
+  localparam longint HALF_COUNT     = 64'h1_0000;
+  localparam int     OFFSET_RECORDS = 300;
+  localparam int     READ_SPACING   = 4096;
+  localparam int     TOP_UP         = 256;
+
+  int long_next = 0;
+
+  function automatic longint counter_model(input logic [5:0] addr);
+    case (addr)
+      ADDR_RECORDS: return model_records;
+      ADDR_DROPPED: return model_dropped;
+      default:      return model_beats;
+    endcase
+  endfunction
+
+  // A read taken while records stream may see any count between the bench's
+  // counts at the request and at the acknowledge
+  task automatic bounded_read(input logic [5:0] addr, input string name);
+    logic [31:0] data;
+    longint      low;
+    longint      high;
+    reg_raise(1'b0, addr, '0);
+    low = counter_model(addr);
+    reg_complete(data, 1'b1);
+    high = counter_model(addr);
+    if ($isunknown(data) || longint'(data) < low || longint'(data) > high)
+      fail($sformatf("%s reads 0x%08h while streaming, expected 0x%08h to 0x%08h", name, data, low, high));
+  endtask
+
+  // Workload records at full rate, queued a block at a time, until every
+  // beat has left; LLRs are checked as in every other run
+  task automatic long_send(input longint count);
+    longint queued;
+    longint block;
+    int     next_read;
+    int     size;
+    queued    = 0;
+    next_read = beats_checked + READ_SPACING;
+    size      = case_size["workload"];
+    while (queued < count) begin
+      if (src_data.size() < TOP_UP * RECORD_BEATS) begin
+        block = (count - queued < TOP_UP) ? count - queued : TOP_UP;
+        push_case("workload", long_next, int'(block));
+        long_next = (long_next + int'(block)) % size;
+        queued   += block;
+      end
+      if (beats_checked >= next_read) begin
+        bounded_read(ADDR_BEATS,   "SUBCARRIERS_OUT");
+        bounded_read(ADDR_RECORDS, "RECORDS_IN");
+        next_read += READ_SPACING;
+      end else begin
+        @(negedge clk);
+      end
+    end
+    wait_drain((src_data.size() / RECORD_BEATS + exp_index.size() + 8) * SLOT + 2000,
+               $sformatf("%0d records of the long run", count));
+  endtask
+
+  task automatic long_drops(input int count);
+    for (int i = 0; i < count; i++)
+      push_malformed(1, case_base["workload"] + i % case_size["workload"]);
+    wait_drain(2 * count + 2000, $sformatf("%0d one-beat records", count));
+  endtask
+
+  // Exact counts with the streams stopped. The bench's own counts must also
+  // match the intended values, so a slip in the run's arithmetic fails too.
+  task automatic long_check(input string what, input longint records, input longint beats, input longint dropped);
+    logic [31:0] records_read;
+    logic [31:0] beats_read;
+    logic [31:0] dropped_read;
+    if (model_records != records || model_beats != beats || model_dropped != dropped)
+      fail($sformatf("%s: bench counted %0d records, %0d beats and %0d dropped, the run intends %0d, %0d and %0d",
+                     what, model_records, model_beats, model_dropped, records, beats, dropped));
+    wait_clk(8);
+    reg_read(ADDR_RECORDS, records_read);
+    reg_read(ADDR_BEATS,   beats_read);
+    reg_read(ADDR_DROPPED, dropped_read);
+    note($sformatf("%s: RECORDS_IN 0x%08h, SUBCARRIERS_OUT 0x%08h, RECORDS_DROPPED 0x%08h",
+                   what, records_read, beats_read, dropped_read));
+    if (records_read !== 32'(records))
+      fail($sformatf("%s: RECORDS_IN reads 0x%08h, expected 0x%08h", what, records_read, 32'(records)));
+    if (beats_read !== 32'(beats))
+      fail($sformatf("%s: SUBCARRIERS_OUT reads 0x%08h, expected 0x%08h", what, beats_read, 32'(beats)));
+    if (dropped_read !== 32'(dropped))
+      fail($sformatf("%s: RECORDS_DROPPED reads 0x%08h, expected 0x%08h", what, dropped_read, 32'(dropped)));
+  endtask
+
+  // SUBCARRIERS_OUT and RECORDS_IN count past 2^16 twice, with RECORDS_IN
+  // kept OFFSET_RECORDS ahead so that each carry comes on its own. The wrap
+  // at 2^32 would take about 1.4e11 cycles and is not reached.
+  task automatic run_long_count();
+    longint half  = HALF_COUNT;
+    longint ahead = OFFSET_RECORDS;
+    load_case("workload");
+    if (!case_ready("workload")) return;
+    src_mode  = SRC_FULL;
+    sink_mode = SINK_READY;
+
+    // RECORDS_DROPPED up to its saturation, then cleared
+    long_drops(int'(half) - 2);
+    long_check("drops below saturation", 0, 0, half - 2);
+    long_drops(1);
+    long_check("drops at saturation", 0, 0, half - 1);
+    long_drops(2);
+    long_check("drops past saturation", 0, 0, half - 1);
+    reg_write(ADDR_DROPPED, 32'h0);
+    long_drops(1);
+    long_check("one drop after a clear", 0, 0, 1);
+
+    // RECORDS_IN ahead of SUBCARRIERS_OUT
+    long_send(ahead);
+    long_check("RECORDS_IN ahead", ahead, ahead, 1);
+    reg_write(ADDR_BEATS, random_beat()[31:0]);
+    long_check("SUBCARRIERS_OUT cleared", ahead, 0, 1);
+
+    // First carry of RECORDS_IN
+    long_send(half - 1 - ahead);
+    long_check("RECORDS_IN lower half full", half - 1, half - 1 - ahead, 1);
+    long_send(1);
+    long_check("RECORDS_IN first carry", half, half - ahead, 1);
+    long_send(1);
+    long_check("RECORDS_IN after its first carry", half + 1, half + 1 - ahead, 1);
+
+    // First carry of SUBCARRIERS_OUT
+    long_send(ahead - 2);
+    long_check("SUBCARRIERS_OUT lower half full", half - 1 + ahead, half - 1, 1);
+    long_send(1);
+    long_check("SUBCARRIERS_OUT first carry", half + ahead, half, 1);
+    long_send(1);
+    long_check("SUBCARRIERS_OUT after its first carry", half + 1 + ahead, half + 1, 1);
+
+    // RECORDS_IN cleared with its lower half full must restart from 0
+    long_send(half - 2 - ahead);
+    long_check("RECORDS_IN lower half full again", 2 * half - 1, 2 * half - 1 - ahead, 1);
+    reg_write(ADDR_RECORDS, random_beat()[31:0]);
+    long_check("RECORDS_IN cleared", 0, 2 * half - 1 - ahead, 1);
+    long_send(1);
+    long_check("RECORDS_IN after the clear", 1, 2 * half - ahead, 1);
+
+    // Second carry of SUBCARRIERS_OUT, into bit 17
+    long_send(ahead - 1);
+    long_check("SUBCARRIERS_OUT lower half full again", ahead, 2 * half - 1, 1);
+    long_send(1);
+    long_check("SUBCARRIERS_OUT second carry", ahead + 1, 2 * half, 1);
+    long_send(1);
+    long_check("SUBCARRIERS_OUT after its second carry", ahead + 2, 2 * half + 1, 1);
+    note($sformatf("long run ends at clk edge %0d", edge_count));
+  endtask
+
+  // ==========================================================================
   // Run end
   // ==========================================================================
 
@@ -1562,9 +1716,18 @@ module mdet_tb;
   // Main
   // ==========================================================================
 
+  // The long run gets a limit in cycles of its own clock
   initial begin : watchdog
-    real limit;
-    if (!$value$plusargs("watchdog_ns=%f", limit)) limit = WATCHDOG_NS;
+    real   limit;
+    real   period;
+    string name;
+    if (!$value$plusargs("watchdog_ns=%f", limit)) begin
+      limit = WATCHDOG_NS;
+      if ($value$plusargs("test=%s", name) && name == "long_count") begin
+        if (!$value$plusargs("period_ns=%f", period)) period = 0.943;
+        limit = LONG_CYCLES * period;
+      end
+    end
     #(limit);
     fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, limit));
     $display("BENCH FAIL %0d errors in run %s", error_count, test_name);
@@ -1639,6 +1802,7 @@ module mdet_tb;
       "reset_traffic":  run_reset_traffic();
       "framing":        run_framing();
       "regmap":         run_regmap();
+      "long_count":     run_long_count();
       default:          fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
