@@ -299,3 +299,20 @@ define run_reset_sim
 	  $(RESET_SIM_DIR)/cells.v $(OWN_MODELS) $(RESET_NETLIST) -nospecify,$(RTL_FILES) $(OWN_MODELS)) \
 	  tests/reset/reset_tb.sv --top reset_tb)
 endef
+
+# $(1) run of the block's own bench and $(2) its folder, on the RTL or on the
+# folder that RTL_DIR names. It passes only if the simulator exits 0 in
+# time, no line reports a failure and the log ends on the bench's pass line.
+define run_bench
+	rm -rf $(2)
+	mkdir -p $(2)
+	@status=0; start=$$(date +%s); \
+	timeout -k 10 $(SIM_TIMEOUT) $(POPPY) sim $(SIM_OPTIONS) $(RTL_FILES) $(OWN_MODELS) tb/mdet_tb.sv \
+	  --top mdet_tb +test=$(1) +period_ns=$(BENCH_PERIOD) > $(2)/run.log 2>&1 || status=$$?; \
+	grep -v -E ': warning: |^ +Time: |^bench: loaded ' $(2)/run.log | tail -40; \
+	if [ $$status -eq 124 ]; then echo "time-out after $(SIM_TIMEOUT) s"; fi; \
+	if grep -q 'BENCH FAIL' $(2)/run.log; then status=1; fi; \
+	[ "$$(grep -v '^ *$$' $(2)/run.log | tail -1)" = "BENCH PASS" ] || status=1; \
+	echo "$(1) run exit $$status in $$(( $$(date +%s) - start )) s, log $(2)/run.log"; \
+	exit $$status
+endef
