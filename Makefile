@@ -160,7 +160,7 @@ RESET_NETLIST ?=
 SCAN_SIM_DIR  ?= $(BUILD_DIR)/scan_sim
 RESET_SIM_DIR ?= $(BUILD_DIR)/reset_sim
 
-.PHONY: scan-sim reset-sim
+.PHONY: scan-sim reset-sim long-count
 
 scan-sim: $(if $(filter $(BUILD_DIR)/placed.v,$(SCAN_NETLIST)),place)
 	$(run_scan_sim)
@@ -168,12 +168,21 @@ scan-sim: $(if $(filter $(BUILD_DIR)/placed.v,$(SCAN_NETLIST)),place)
 reset-sim: $(if $(filter $(BUILD_DIR)/placed.v,$(RESET_NETLIST)),place)
 	$(run_reset_sim)
 
+# The testbench's counter run of about 4.3 million cycles, kept out of the
+# sign-off command's runs, which gate-level runs and mutants repeat.
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+LONG_SIM_DIR ?= $(BUILD_DIR)/long_count
+
+long-count:
+	$(call run_bench,long_count,$(LONG_SIM_DIR))
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 # Model and cases, the sign-off command's source checks with mutants, the
-# flow through placement with its checks and equivalence proof, and the
-# sign-off command's early run on the placed layout.
+# reset and long counter runs, the flow through placement with its checks
+# and equivalence proof, and the sign-off command's early run on the placed
+# layout.
 SIGNOFF_OUT = build/signoff
 
 ci:
@@ -181,6 +190,7 @@ ci:
 	python3 model/gen_cases.py --check
 	signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci
 	$(MAKE) reset-sim
+	$(MAKE) long-count
 	$(MAKE) place
 	$(MAKE) flow-check
 	$(MAKE) scan-sim
@@ -203,6 +213,7 @@ signoff: final
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/mdet.v SCAN_SIM_DIR=$(BUILD_DIR)/scan_sim_final
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim RESET_NETLIST=$(FINAL_DIR)/mdet.v RESET_SIM_DIR=$(BUILD_DIR)/reset_sim_final
+	$(MAKE) long-count
 	$(MAKE) hold-report
 	$(MAKE) handoff
 	signoff run signoff/mdet.toml -j 4 $(RECORD) --out $(SIGNOFF_OUT)/mdet-base

@@ -540,18 +540,21 @@ own scripts cover what the command does not measure:
 - the four-state reset simulation, in which no control output is unknown
   after both resets, on the RTL and on a netlist;
 - the clock report, which gives insertion delay, skew and the advance of
-  each memory clock at the slow and fast corners.
+  each memory clock at the slow and fast corners;
+- the long counter run of the testbench (``test=long_count``), described
+  below.
 
 The block is flat, so timing across a hierarchy of partitions does not
 apply. The mutants that survive the testbench, and what was found about
 each, are listed below. None of them can be seen at the ports within the
-specification's clocks and a run of the bench's length.
+specification's clocks and the length of the sign-off command's runs.
 
 =================================================  =============================================
 Mutant                                             Why no run of the bench fails
 =================================================  =============================================
 Upper half of SUBCARRIERS_OUT not counting         Shows only after 65,536 beats, about 2.1
-                                                   million cycles, far beyond the runs' length
+                                                   million cycles, far beyond the runs' length.
+                                                   The long counter run fails on it
 FIFO register-file write clock inverted            All write inputs come from rising-edge
                                                    registers and no read meets a write address,
                                                    so a zero-delay simulation cannot tell it
@@ -563,6 +566,21 @@ Register port dropping its crossing request as     reg_ack then falls sooner aft
 the acknowledge phase begins                       falls, which the interface allows, since it
                                                    bounds that delay from above only
 =================================================  =============================================
+
+The long counter run takes about 4.3 million clk cycles. The sign-off command
+repeats every run of the bench for its gate-level runs and mutants, so this
+run is made by ``make long-count`` instead, within ``make ci`` and ``make
+signoff``. It first sends 65,538 records of one beat, which RECORDS_DROPPED
+must count up to 0xFFFF and hold there, and checks that a clear restarts
+it. It then sends 131,373 workload records at full rate, with every LLR
+beat checked. A clear of SUBCARRIERS_OUT keeps RECORDS_IN 300 records ahead,
+so that each counter passes 2^16 on its own. With both streams stopped, the
+run reads both counters exactly one below, at and one above each carry, and
+after a clear of RECORDS_IN at 0x1FFFF, and SUBCARRIERS_OUT must reach
+0x20001. While records stream, both counters are read every 4,096 beats,
+and each value must lie between the bench's counts at the request and at
+the acknowledge. Bits 18 to 31 of the two counters never rise, and the wrap
+at 2^32, which would take about 1.4 x 10^11 cycles, is not reached.
 
 The testbench takes E1 of a reset as the first edge at which it samples the
 input low. A zero-delay simulation samples exactly, so the case in which an

@@ -57,7 +57,7 @@ one is open. **The block is not signed off.**
 | `mdet:sdc:input_delay/shift`, `output_delay/shift` | The specification's limits give no port budget in the shift mode. The SDC holds every port to 3 ns of 10 ns there, as the plan states. The item stays open until the limits carry a shift entry (signoff/pending) |
 | `test_window_far_beyond_edge` | Far beyond the constellation's edge the level-2 window is not the 16 nearest children, and a bit can get a saturated LLR on a small distance gap (design review R10). The exact enumeration is not built: by estimate it would push the base revision past 51% in the frozen outline (design specification, section 3.6). The model's check is kept as a listed miss |
 | Memory clock advance | The plan's 40 ps advance of the memory clocks over their registers was not reached (runs/outline_freeze.rst). Hold is met with 4,086 buffers |
-| Surviving mutants | Five mutants survive that cannot be seen at the ports within the specification (design specification, section 10) |
+| Surviving mutants | Five mutants survive the sign-off command's runs, and cannot be seen at the ports within the specification (design specification, section 10). The long counter run (`make long-count`) fails on one of them, the upper half of SUBCARRIERS_OUT |
 | Final drop | Not started |
 
 The sign-off command checks the testbench, coverage, mutants, gate-level
@@ -94,11 +94,12 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model test, case check, the sign-off command's source checks with coverage and mutants, the reset simulation, the flow through placement with its checks, the scan shift simulation and the equivalence proof, and the early sign-off run |
-| `make signoff` | The layout to GDS, the own checks on it, the hand-off views, and the whole sign-off run, in about an hour; `RECORD=--record` renews runs/signoff.csv |
+| `make ci` | The test command, run by `.ci/run`: model test, case check, the sign-off command's source checks with coverage and mutants, the reset simulation, the long counter run, the flow through placement with its checks, the scan shift simulation and the equivalence proof, and the early sign-off run |
+| `make signoff` | The layout to GDS, the own checks on it, the long counter run, the hand-off views, and the whole sign-off run, in about an hour; `RECORD=--record` renews runs/signoff.csv |
 | `make place`, `make final` | Synthesis and placement, or the whole layout to DEF, netlist and GDS, under `build/mdet/base` |
 | `make flow-check` | Flow and floorplan checks of the placed layout |
 | `make equivalence` | Equivalence proof of the placed netlist against the RTL |
+| `make long-count` | The testbench's long counter run (`test=long_count`) on the RTL, about 4.3 million cycles in under 20 s (runs/long_count.rst), under `build/mdet/base/long_count` |
 | `make handoff` | Hand-off views of the routed block under `build/mdet/base/handoff`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of both modes |
 
 Every stage runs again only when the content of its inputs changes.
