@@ -312,9 +312,10 @@ def unit_parts(detection, record, unit):
 
 
 def far_from_edge(record, detection, unit, level1_symbol):
-    # Every kept child comes from the leading survivor, which is the sent
-    # level-1 symbol, no distance term of its window is clamped, and the Q bit
-    # between inner and outer levels of the level-2 column has no 0 candidate
+    # On a detection with the window: every kept child comes from the leading
+    # survivor, which is the sent level-1 symbol, no distance term of its
+    # window is clamped, and the Q bit between inner and outer levels of the
+    # level-2 column has no 0 candidate
     result, a33, column = unit_parts(detection, record, unit)
     if result.level1[0][1] != level1_symbol:
         return False
@@ -336,7 +337,7 @@ def edge_case(rng, m):
         threshold = any(value in THRESHOLDS for value in target)
         while True:
             record, _ = edge_record(rng, target, unit, EDGE_BOOST if threshold else 1.0)
-            detection = model.detect(record, m)
+            detection = model.detect(record, m, children=model.window_children)
             result, a33, _ = unit_parts(detection, record, unit)
             if not beyond_edge(result, a33):
                 continue
@@ -352,7 +353,8 @@ def edge_case(rng, m):
     for unit in ("A", "B"):
         while True:
             record, level1_symbol = edge_record(rng, FAR_TARGET, unit, 1.0, FAR_WEAK)
-            if far_from_edge(record, model.detect(record, m), unit, level1_symbol):
+            window = model.detect(record, m, children=model.window_children)
+            if far_from_edge(record, window, unit, level1_symbol):
                 break
         records.append(record)
     return Case("edge", records)
@@ -509,7 +511,7 @@ def directed_record(rng, m, shift):
             continue
         record = model.Record(values, order, channel.record.nscale)
 
-        detection = model.detect(record, m, shift)
+        detection = model.detect(record, m, shift, model.window_children)
         level1 = [k for _, k in detection.unit_a.level1]
         if symbols[order[3]] not in level1:
             continue

@@ -241,17 +241,70 @@ def window_children(estimate, a33):
     return [(start_i + (j >> 2)) << 3 | (start_q + (j & 3)) for j in range(CHILDREN)]
 
 
+def exact_distance(estimate, a33, k):
+    residual = subtract(estimate, scale(a33, symbol(k)))
+    return residual[0] ** 2 + residual[1] ** 2
+
+
 def euclidean_children(estimate, a33):
-    # Study only: the 16 symbols nearest c / a33, exact distance, lower k on a tie
-    def exact(k):
-        residual = subtract(estimate, scale(a33, symbol(k)))
-        return residual[0] ** 2 + residual[1] ** 2
+    # The 16 symbols nearest c / a33 in the order of (E, k), E exact
+    return sorted(range(64), key=lambda k: (exact_distance(estimate, a33, k), k))[:CHILDREN]
 
-    nearest = sorted(range(64), key=lambda k: (exact(k), k))[:CHILDREN]
-    return sorted(nearest)
+# ----------------------------------------------------------------------------
+# Child enumeration by column heads
+# ----------------------------------------------------------------------------
+
+# E = |c|^2 + |a33| F for F(i, q) = f(x, i) + f(y, q), so F orders the children
+# as E does. F is forced to 0 for a33 = 0, where every E is equal.
 
 
-def search(a44, a34, a33, y4, y3, m, children=window_children):
+def level_term(value, a33, index):
+    if a33 == 0:
+        return 0
+    sign = -1 if a33 < 0 else 1
+    return abs(a33) * level(index) ** 2 - 2 * sign * value * level(index)
+
+
+def order_count(value, a33):
+    # Number of m in -6..6 with g y > |a33| m, zero for a33 = 0
+    if a33 == 0:
+        return 0
+    sign = -1 if a33 < 0 else 1
+    return sum(1 for m in range(-6, 7) if sign * value > abs(a33) * m)
+
+
+def quadrature_order(count):
+    # Levels q in the order of (f(y, q), q). Level q goes ahead of a lower
+    # level p exactly when 2 g y > |a33| (L(q) + L(p)), that is for
+    # m = p + q - 7 below the count.
+    def ahead(m):
+        return m + 6 < count
+
+    rank = []
+    for q in range(8):
+        lower = sum(1 for p in range(q) if not ahead(p + q - 7))
+        higher = sum(1 for p in range(q + 1, 8) if ahead(p + q - 7))
+        rank.append(lower + higher)
+    return sorted(range(8), key=lambda q: rank[q])
+
+
+def enumerated_children(estimate, a33):
+    # Best-first over eight columns, one per in-phase level, each taking its
+    # quadrature levels in one common order; ties go to the lower column
+    terms_i = [level_term(estimate[0], a33, i) for i in range(8)]
+    terms_q = [level_term(estimate[1], a33, q) for q in range(8)]
+    order = quadrature_order(order_count(estimate[1], a33))
+    pointers = [0] * 8
+    children = []
+    for _ in range(CHILDREN):
+        heads = [(terms_i[i] + terms_q[order[pointers[i]]], i) for i in range(8) if pointers[i] < 8]
+        _, column = min(heads)
+        children.append(column << 3 | order[pointers[column]])
+        pointers[column] += 1
+    return children
+
+
+def search(a44, a34, a33, y4, y3, m, children=euclidean_children):
     if not 1 <= m <= 64:
         raise ValueError(f"survivor count {m} out of range")
 
@@ -322,7 +375,7 @@ def stream_order(column_llrs, order, labels=DEFAULT_LABELS):
     return llrs
 
 
-def detect(record, m, shift=DEFAULT_SHIFT, children=window_children, labels=DEFAULT_LABELS):
+def detect(record, m, shift=DEFAULT_SHIFT, children=euclidean_children, labels=DEFAULT_LABELS):
     if not 0 <= shift <= 15:
         raise ValueError(f"shift {shift} out of range")
     if labels not in LABELLINGS:

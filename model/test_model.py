@@ -107,9 +107,8 @@ def test_window_negative_thresholds():
 
 
 def test_window_far_beyond_edge():
-    # Estimate (20, 0) in level units on a small a33: the window must hold
-    # the eight children nearest the estimate. Distances are in units of a33
-    # squared.
+    # Estimate (20, 0) in level units on a small a33: the design's children
+    # must hold the eight nearest. Distances are in units of a33 squared.
     a33 = 64
     estimate = (20 * a33, 0)
 
@@ -118,15 +117,15 @@ def test_window_far_beyond_edge():
         return (20 - level_i) ** 2 + level_q ** 2
 
     nearest = sorted(range(64), key=lambda k: (exact(k), k))[:8]
-    window = model.window_children(estimate, a33)
-    missed = [k for k in nearest if k not in window]
-    largest_q = max(abs(model.symbol(k)[1]) for k in window)
+    children = model.search.__defaults__[0](estimate, a33)
+    missed = [k for k in nearest if k not in children]
+    largest_q = max(abs(model.symbol(k)[1]) for k in children)
     inner = min(exact(k) for k in range(64) if (model.symbol_bits(k) >> 1) & 1)
     outer = min(exact(k) for k in range(64) if not (model.symbol_bits(k) >> 1) & 1)
     listed = " ".join(f"({model.symbol(k)[0]},{model.symbol(k)[1]}) at {exact(k)}" for k in missed)
     assert not missed, (
-        f"window misses {len(missed)} of the 8 nearest children at estimate (20, 0): "
-        f"{listed} r^2; largest window |Q| is {largest_q}, so the inner/outer Q bit "
+        f"children miss {len(missed)} of the 8 nearest at estimate (20, 0): "
+        f"{listed} r^2; largest |Q| is {largest_q}, so the inner/outer Q bit "
         f"saturates on a gap of {outer - inner} r^2")
 
 
@@ -137,6 +136,121 @@ def test_window_children():
     assert children[15] == (5 << 3) | 5
     assert model.window_children((-100000, 100000), 256) == [
         i << 3 | q for i in range(4) for q in range(4, 8)]
+
+# ----------------------------------------------------------------------------
+# Nearest children
+# ----------------------------------------------------------------------------
+
+
+def exact_order(estimate, a33):
+    return sorted(range(64), key=lambda k: (model.exact_distance(estimate, a33, k), k))
+
+
+def test_nearest_children_order():
+    # Estimate (0.3, -2.6) in level units: the 16 nearest, nearest first
+    a33 = 100
+    estimate = (30, -260)
+    children = model.euclidean_children(estimate, a33)
+    assert children == exact_order(estimate, a33)[:16]
+    assert children[0] == 4 << 3 | 2
+    distances = [model.exact_distance(estimate, a33, k) for k in children]
+    assert distances == sorted(distances)
+    assert model.search.__defaults__[0] is model.euclidean_children
+
+
+def test_nearest_children_ties():
+    # Estimate (0, 0): the four inner symbols tie, then eight at 10 a33^2,
+    # and the lower k goes first in each group
+    a33 = 64
+    children = model.euclidean_children((0, 0), a33)
+    assert children[:4] == [3 << 3 | 3, 3 << 3 | 4, 4 << 3 | 3, 4 << 3 | 4]
+    assert children[4:12] == [2 << 3 | 3, 2 << 3 | 4, 3 << 3 | 2, 3 << 3 | 5,
+                              4 << 3 | 2, 4 << 3 | 5, 5 << 3 | 3, 5 << 3 | 4]
+    assert children[12:] == [2 << 3 | 2, 2 << 3 | 5, 5 << 3 | 2, 5 << 3 | 5]
+
+    # Estimate (2, 0) lies halfway between levels 1 and 3 in I
+    children = model.euclidean_children((2 * a33, 0), a33)
+    assert children[:4] == [4 << 3 | 3, 4 << 3 | 4, 5 << 3 | 3, 5 << 3 | 4]
+
+
+def test_nearest_children_on_lattice_point():
+    # Estimate on the symbol (3, -5): that symbol first, then its four
+    # neighbours at 4 a33^2 in the order of k
+    a33 = 37
+    estimate = (3 * a33, -5 * a33)
+    children = model.euclidean_children(estimate, a33)
+    assert children[0] == 5 << 3 | 1
+    assert children[1:5] == [4 << 3 | 1, 5 << 3 | 0, 5 << 3 | 2, 6 << 3 | 1]
+    assert children == exact_order(estimate, a33)[:16]
+
+
+def test_nearest_children_beyond_edges():
+    # Far beyond each edge and each corner, in level units
+    a33 = 64
+    cases = {
+        (20, 0.25): [7 << 3 | q for q in (4, 3, 5, 2, 6, 1, 7, 0)],
+        (-20, 0.25): [0 << 3 | q for q in (4, 3, 5, 2, 6, 1, 7, 0)],
+        (0.25, 20): [i << 3 | 7 for i in (4, 3, 5, 2, 6, 1, 7, 0)],
+        (0.25, -20): [i << 3 | 0 for i in (4, 3, 5, 2, 6, 1, 7, 0)],
+    }
+    for (x, y), first in cases.items():
+        estimate = (round(x * a33), round(y * a33))
+        children = model.euclidean_children(estimate, a33)
+        assert children[:8] == first, (x, y)
+        assert children == exact_order(estimate, a33)[:16], (x, y)
+    for sign_i in (-1, 1):
+        for sign_q in (-1, 1):
+            estimate = (sign_i * 30 * a33, sign_q * 30 * a33)
+            children = model.euclidean_children(estimate, a33)
+            corner = (7 if sign_i > 0 else 0) << 3 | (7 if sign_q > 0 else 0)
+            assert children[0] == corner
+            assert children == exact_order(estimate, a33)[:16]
+            levels_i = {abs(model.symbol(k)[0]) for k in children}
+            levels_q = {abs(model.symbol(k)[1]) for k in children}
+            assert levels_i == levels_q == {1, 3, 5, 7}
+
+
+def test_nearest_children_zero_diagonal():
+    for estimate in ((0, 0), (5000, -5000), (-20000, 20000)):
+        assert model.euclidean_children(estimate, 0) == list(range(16))
+        assert model.enumerated_children(estimate, 0) == list(range(16))
+
+
+def test_nearest_children_negative_diagonal():
+    # A negative a33 mirrors the estimate: c = (-300, 500) on a33 = -100 is
+    # the estimate (3, -5)
+    children = model.euclidean_children((-300, 500), -100)
+    assert children[0] == 5 << 3 | 1
+    assert children == model.euclidean_children((300, -500), 100)
+    for a33 in (1, 7, 100, 1023):
+        for x in (-9 * a33, -2 * a33, 0, a33 + 1, 6 * a33):
+            assert (model.euclidean_children((x, -x), -a33)
+                    == model.euclidean_children((-x, x), a33)), (x, a33)
+    assert model.euclidean_children((0, 0), -1024) == model.euclidean_children((0, 0), 1024)
+
+
+def test_enumerated_children():
+    # Column heads with one quadrature order, as the search unit builds them
+    rng = random.Random(0x4D20)
+    points = [((0, 0), 0), ((0, 0), 64), ((22528, -22528), -1), ((-22528, 22528), 1024)]
+    for _ in range(20000):
+        a33 = rng.choice((rng.randint(-1024, 1023), rng.randint(-4, 4)))
+        limit = rng.choice((22528, 2048, 64))
+        points.append(((rng.randint(-limit, limit), rng.randint(-limit, limit)), a33))
+        if a33:
+            points.append(((a33 * rng.randint(-16, 16) // 2, a33 * rng.randint(-16, 16) // 2), a33))
+    for estimate, a33 in points:
+        assert model.enumerated_children(estimate, a33) == model.euclidean_children(estimate, a33), (
+            estimate, a33)
+
+
+def test_quadrature_order():
+    assert model.quadrature_order(0) == list(range(8))
+    assert model.quadrature_order(13) == list(range(7, -1, -1))
+    assert model.quadrature_order(6) == [3, 4, 2, 5, 1, 6, 0, 7]
+    assert model.quadrature_order(7) == [4, 3, 5, 2, 6, 1, 7, 0]
+    for count in range(14):
+        assert sorted(model.quadrature_order(count)) == list(range(8))
 
 # ----------------------------------------------------------------------------
 # Record and beat packing
@@ -376,7 +490,9 @@ def test_noiseless_unit_a():
     assert unit.estimates[0] == (1280, -768)
     first = unit.survivors[:6]
     assert [p.distance for p in first] == [0, 4096, 4096, 4096, 4096, 4416]
-    assert [p.number for p in first] == [9, 5, 8, 10, 13, 26]
+    # Estimate (5, -3) lies on child 50, its four neighbours follow in the
+    # order of k, and survivor 1 at (5.5, -3.25) also has child 50 nearest
+    assert [p.number for p in first] == [0, 1, 2, 3, 4, 16]
     assert [p.first for p in first] == [28, 28, 28, 28, 28, 20]
     assert [p.second for p in first] == [50, 42, 49, 51, 58, 50]
 
@@ -447,11 +563,6 @@ def test_distances_from_rows():
             assert total == expected
 
 
-def window_index(ratio):
-    # Lowest level index of the window, from the estimate in level units
-    return sum(1 for t in (-3, -1, 1, 3) if ratio >= t)
-
-
 def committed_records(name):
     path = gen_cases.CASES / f"{name}.rec.hex"
     return [model.unpack_record(model.parse_record_hex(line))
@@ -460,10 +571,10 @@ def committed_records(name):
 
 def test_lists_against_full_sort():
     # The workload has a positive a33 throughout, and the negative case both
-    # signs. A zero a33 has no estimate in level units and is left out.
+    # signs and zero
     m = 8
     records = [c.record for c in gen_cases.workload_channels()[:20]]
-    records += [r for r in committed_records("negative") if r.values["R33"] != 0]
+    records += committed_records("negative")
     assert any(r.values["R33"] < 0 for r in records)
     for record in records:
         unit = model.detect(record, m).unit_a
@@ -475,19 +586,17 @@ def test_lists_against_full_sort():
                  for k in range(64)]
         assert [k for _, k in unit.level1] == sorted(range(64), key=lambda k: (costs[k], k))[:m]
 
-        # Level 2 over all 64 symbols, kept when inside the window
+        # Level 2 over all 64 symbols, each survivor's 16 nearest by (E, k)
         children = []
         for rank, (p1, k1) in enumerate(unit.level1):
             estimate = model.subtract(y3, model.multiply(a34, model.symbol(k1)))
-            start_i = window_index(estimate[0] / a33)
-            start_q = window_index(estimate[1] / a33)
+            exact = []
             for k2 in range(64):
-                offset_i, offset_q = (k2 >> 3) - start_i, (k2 & 7) - start_q
-                if not (0 <= offset_i < 4 and 0 <= offset_q < 4):
-                    continue
                 residual = model.subtract(estimate, model.scale(a33, model.symbol(k2)))
-                children.append((p1 + model.distance(residual),
-                                 16 * rank + 4 * offset_i + offset_q, k1, k2))
+                exact.append((residual[0] ** 2 + residual[1] ** 2, k2))
+            for j, (_, k2) in enumerate(sorted(exact)[:16]):
+                residual = model.subtract(estimate, model.scale(a33, model.symbol(k2)))
+                children.append((p1 + model.distance(residual), 16 * rank + j, k1, k2))
         assert len(children) == 16 * m
         assert [(p.distance, p.number, p.first, p.second)
                 for p in unit.survivors] == sorted(children)[:m]
