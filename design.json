@@ -16,11 +16,14 @@
     "rtl/mdet_output_fifo.sv",
     "rtl/mdet_reg_port.sv",
     "rtl/mdet_regs.sv",
+    "rtl/mdet_search_engine.sv",
     "rtl/mdet_search_level1.sv",
     "rtl/mdet_search_level2.sv",
+    "rtl/mdet_search_lane.sv",
     "rtl/mdet_search_magnitude.sv",
     "rtl/mdet_search_product.sv",
     "rtl/mdet_search_residual.sv",
+    "rtl/mdet_search_terms.sv",
     "rtl/mdet_search_unit.sv",
     "rtl/mdet_sequencer.sv",
     "rtl/mdet_sorter.sv",

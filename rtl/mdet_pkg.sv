@@ -24,8 +24,37 @@ package mdet_pkg;
   // Schedule, in cycles after cycle 0 (read address captured at the macros)
   localparam int SLOT        = 32;
   localparam int T_START     = 3;
-  localparam int T_LIST      = 78;
-  localparam int T_LLR       = 118;
-  localparam int T_OUT       = 121;
+  localparam int T_LIST      = 81;
+  localparam int T_LLR       = 121;
+  localparam int T_OUT       = 124;
+
+  // ==========================================================================
+  // Level-2 child order
+  // ==========================================================================
+
+  // Children are ordered by F = f(x, i) + f(y, q), about 21 bits signed
+  localparam int LEVEL_TERM_W = 21;
+
+  // Quadrature level at place `index` of the order of (f(y, q), q), from
+  // the count of m in -6..6 with g y > |a33| m. Level q goes ahead of a
+  // lower level p exactly when m = p + q - 7 lies below the count.
+  function automatic logic [2:0] quadrature_level(input logic [3:0] count,
+                                                  input logic [2:0] index);
+    int rank;
+    quadrature_level = '0;
+    for (int q = 0; q < 8; q++) begin
+      rank = 0;
+      for (int p = 0; p < 8; p++) begin
+        if (p < q && !(p + q - 1 < int'(count))) begin
+          rank++;
+        end else if (p > q && (p + q - 1 < int'(count))) begin
+          rank++;
+        end
+      end
+      if (rank == int'(index)) begin
+        quadrature_level = 3'(q);
+      end
+    end
+  endfunction
 
 endpackage

@@ -1,80 +1,73 @@
 // ============================================================================
 // mdet_search_level2.sv
-// Level-2 cancellation, window and distance pipeline
+// Level-2 cancellation, child enumeration and distance lanes
 // ============================================================================
 
 module mdet_search_level2
   import mdet_pkg::*;
 #(
-  parameter int MULTIPLE_W = 14
+  parameter int MULTIPLE_W = 14,
+  parameter int NUMBER_W   = $clog2(M) + 4
 ) (
-  input  logic                           clk,
-  input  logic                           rst,
-  input  logic                           child_valid,
-  input  logic                           child_first,
-  input  logic                           child_last,
-  input  logic [1:0]                     child_phase,
-  input  logic [SYM_W-1:0]               survivor_symbol,
-  input  logic [P1_W-1:0]                survivor_distance,
-  input  logic [3:0][MULTIPLE_W-1:0]     a34_re_multiples,
-  input  logic [3:0][MULTIPLE_W-1:0]     a34_im_multiples,
-  input  logic [VAL_W-1:0]               a33,
-  input  logic [VAL_W-1:0]               y_re,
-  input  logic [VAL_W-1:0]               y_im,
-  output logic                           candidate_valid,
-  output logic                           candidate_first,
-  output logic                           candidate_last,
-  output logic [3:0][P2_W-1:0]           candidate_distance,
-  output logic [3:0][2*SYM_W-1:0]        candidate_symbols
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic                                level2_begin,
+  output logic [$clog2(M)-1:0]                survivor_rank,
+  input  logic [SYM_W-1:0]                    survivor_symbol,
+  input  logic [P1_W-1:0]                     survivor_distance,
+  input  logic [3:0][MULTIPLE_W-1:0]          a34_re_multiples,
+  input  logic [3:0][MULTIPLE_W-1:0]          a34_im_multiples,
+  input  logic [VAL_W-1:0]                    a33,
+  input  logic [VAL_W-1:0]                    y_re,
+  input  logic [VAL_W-1:0]                    y_im,
+  output logic                                candidate_valid,
+  output logic                                candidate_first,
+  output logic                                candidate_last,
+  output logic [3:0][P2_W+NUMBER_W-1:0]       candidate_key,
+  output logic [3:0][2*SYM_W-1:0]             candidate_symbols
 );
 
+  localparam int RANK_W     = $clog2(M);
   localparam int RESIDUAL_W = 16;
-  localparam int SQUARE_W   = 16;
+  localparam int KEY_W      = P2_W + NUMBER_W;
+  localparam int ENGINES    = 4;
 
-  typedef struct packed {
-    logic       valid;
-    logic       first;
-    logic       last;
-    logic [1:0] phase;
-  } tag_t;
+  // Engine e takes survivors e and e + 4 and starts one cycle after engine
+  // e - 1. Its children are delayed by 3 - e cycles, so the four lanes carry
+  // children of one subcarrier, the same child number j and one round in
+  // every cycle, and the lane data start 7 cycles after the first fetch.
+  localparam int LANE_START = 7;
 
-  typedef struct packed {
-    logic valid;
-    logic first;
-    logic last;
-  } child_tag_t;
+  // ==========================================================================
+  // Fetch
+  // ==========================================================================
 
-  tag_t       tag_s1;
-  tag_t       tag_s2;
-  tag_t       tag_s3;
-  child_tag_t tag_a1;
-  child_tag_t tag_a2;
-  child_tag_t tag_b;
-  child_tag_t tag_c;
+  // Survivors 4t + e are fetched in cycles 16t + e
+  logic       fetch_active;
+  logic [4:0] fetch_count;
+  logic       fetch_valid;
 
-  // Child tags follow the survivor stages by one cycle each
   always_ff @(posedge clk) begin
     if (rst) begin
-      tag_s1 <= '0;
-      tag_s2 <= '0;
-      tag_s3 <= '0;
-      tag_a1 <= '0;
-      tag_a2 <= '0;
-      tag_b  <= '0;
-      tag_c  <= '0;
-    end else begin
-      tag_s1 <= '{valid: child_valid, first: child_first, last: child_last, phase: child_phase};
-      tag_s2 <= tag_s1;
-      tag_s3 <= tag_s2;
-      tag_a1 <= '{valid: tag_s3.valid, first: tag_s3.first, last: tag_s3.last};
-      tag_a2 <= tag_a1;
-      tag_b  <= tag_a2;
-      tag_c  <= tag_b;
+      fetch_active <= 1'b0;
+      fetch_count  <= '0;
+    end else if (level2_begin) begin
+      fetch_active <= 1'b1;
+      fetch_count  <= '0;
+    end else if (fetch_active) begin
+      fetch_count <= fetch_count + 5'd1;
+      if (fetch_count == 5'd31) begin
+        fetch_active <= 1'b0;
+      end
     end
   end
 
+  assign survivor_rank = RANK_W'({fetch_count[4], fetch_count[1:0]});
+  assign fetch_valid   = fetch_active && fetch_count[3:2] == 2'd0
+                         && 32'({fetch_count[4], fetch_count[1:0]}) < M;
+
   // ==========================================================================
-  // Survivor stage 1: products with the survivor's levels
+  // Cancellation
   // ==========================================================================
 
   logic [MULTIPLE_W-1:0] product_re_i;
@@ -106,294 +99,285 @@ module mdet_search_level2
     .product   (product_im_q)
   );
 
-  logic [MULTIPLE_W-1:0]         product_re_i_s1;
-  logic [MULTIPLE_W-1:0]         product_re_q_s1;
-  logic [MULTIPLE_W-1:0]         product_im_i_s1;
-  logic [MULTIPLE_W-1:0]         product_im_q_s1;
-  logic [VAL_W-1:0]              y_re_s1;
-  logic [VAL_W-1:0]              y_im_s1;
-  logic [VAL_W-1:0]              a33_s1;
-  logic [P1_W-1:0]               distance_s1;
-  logic [SYM_W-1:0]              symbol_s1;
-
-  // The operand set is reloaded for the next subcarrier while this one's
-  // last survivor is still in flight, so stage 1 takes its own copy of the
-  // operands that later stages read. a33 travels as one value and is
-  // expanded where it is used.
-  always_ff @(posedge clk) begin
-    product_re_i_s1  <= product_re_i;
-    product_re_q_s1  <= product_re_q;
-    product_im_i_s1  <= product_im_i;
-    product_im_q_s1  <= product_im_q;
-    y_re_s1          <= y_re;
-    y_im_s1          <= y_im;
-    a33_s1           <= a33;
-    distance_s1      <= survivor_distance;
-    symbol_s1        <= survivor_symbol;
-  end
-
-  // ==========================================================================
-  // Survivor stage 2: interference-cancelled value
-  // ==========================================================================
-
-  logic [RESIDUAL_W-1:0] cancelled_re;
-  logic [RESIDUAL_W-1:0] cancelled_im;
+  logic                  cancel_valid;
+  logic [1:0]            cancel_engine;
+  logic [RESIDUAL_W-1:0] cancel_re;
+  logic [RESIDUAL_W-1:0] cancel_im;
+  logic [P1_W-1:0]       cancel_distance;
+  logic [SYM_W-1:0]      cancel_symbol;
 
   // c = Y3 - a34 s(k1)
-  assign cancelled_re = RESIDUAL_W'($signed({y_re_s1, 3'b000}))
-                      - RESIDUAL_W'($signed(product_re_i_s1))
-                      + RESIDUAL_W'($signed(product_im_q_s1));
-  assign cancelled_im = RESIDUAL_W'($signed({y_im_s1, 3'b000}))
-                      - RESIDUAL_W'($signed(product_re_q_s1))
-                      - RESIDUAL_W'($signed(product_im_i_s1));
-
-  logic [MULTIPLE_W-1:0] a33_wide;
-  logic [MULTIPLE_W-1:0] a33_triple;
-
-  assign a33_wide   = MULTIPLE_W'($signed(a33_s1));
-  assign a33_triple = a33_wide + (a33_wide << 1);
-
-  logic [RESIDUAL_W-1:0]      cancelled_re_s2;
-  logic [RESIDUAL_W-1:0]      cancelled_im_s2;
-  logic [VAL_W-1:0]           a33_s2;
-  logic [MULTIPLE_W-1:0]      a33_triple_s2;
-  logic [P1_W-1:0]            distance_s2;
-  logic [SYM_W-1:0]           symbol_s2;
-
   always_ff @(posedge clk) begin
-    cancelled_re_s2  <= cancelled_re;
-    cancelled_im_s2  <= cancelled_im;
-    a33_s2           <= a33_s1;
-    a33_triple_s2    <= a33_triple;
-    distance_s2      <= distance_s1;
-    symbol_s2        <= symbol_s1;
-  end
-
-  // ==========================================================================
-  // Survivor stage 3: window start, held for the survivor's four cycles
-  // ==========================================================================
-
-  logic [2:0] window_re;
-  logic [2:0] window_im;
-
-  // A negative a33 reverses the order of its products with the levels, so
-  // the thresholds are then counted from above. The test -x >= |a33| t is
-  // written as x <= a33 t, which needs no negation of x.
-  function automatic logic [2:0] window_start(
-    input logic [RESIDUAL_W-1:0] value,
-    input logic [MULTIPLE_W-1:0] single,
-    input logic [MULTIPLE_W-1:0] triple,
-    input logic                  negative
-  );
-    logic signed [RESIDUAL_W:0] x;
-    logic signed [RESIDUAL_W:0] a1;
-    logic signed [RESIDUAL_W:0] a3;
-    x  = (RESIDUAL_W+1)'($signed(value));
-    a1 = (RESIDUAL_W+1)'($signed(single));
-    a3 = (RESIDUAL_W+1)'($signed(triple));
-    if (negative) begin
-      window_start = 3'(x <= -a3) + 3'(x <= -a1) + 3'(x <= a1) + 3'(x <= a3);
+    if (rst) begin
+      cancel_valid <= 1'b0;
     end else begin
-      window_start = 3'(x >= -a3) + 3'(x >= -a1) + 3'(x >= a1) + 3'(x >= a3);
+      cancel_valid <= fetch_valid;
     end
-  endfunction
-
-  logic [MULTIPLE_W-1:0] a33_single;
-  logic                  a33_negative;
-
-  assign a33_single   = MULTIPLE_W'($signed(a33_s2));
-  assign a33_negative = a33_s2[VAL_W-1];
-  assign window_re    = window_start(cancelled_re_s2, a33_single, a33_triple_s2, a33_negative);
-  assign window_im    = window_start(cancelled_im_s2, a33_single, a33_triple_s2, a33_negative);
-
-  // a33 x {1,3,5,7} for the children
-  logic [3:0][MULTIPLE_W-1:0] a33_multiples;
-
-  assign a33_multiples[0] = a33_single;
-  assign a33_multiples[1] = a33_triple_s2;
-  assign a33_multiples[2] = a33_single + (a33_single << 2);
-  assign a33_multiples[3] = (a33_single << 3) - a33_single;
-
-  logic [RESIDUAL_W-1:0]      cancelled_re_s3;
-  logic [RESIDUAL_W-1:0]      cancelled_im_s3;
-  logic [2:0]                 window_re_s3;
-  logic [2:0]                 window_im_s3;
-  logic [3:0][MULTIPLE_W-1:0] a33_multiples_s3;
-  logic [P1_W-1:0]            distance_s3;
-  logic [SYM_W-1:0]           symbol_s3;
-
-  always_ff @(posedge clk) begin
-    if (tag_s2.valid && tag_s2.phase == 2'd0) begin
-      cancelled_re_s3  <= cancelled_re_s2;
-      cancelled_im_s3  <= cancelled_im_s2;
-      window_re_s3     <= window_re;
-      window_im_s3     <= window_im;
-      a33_multiples_s3 <= a33_multiples;
-      distance_s3      <= distance_s2;
-      symbol_s3        <= symbol_s2;
-    end
+    cancel_engine   <= fetch_count[1:0];
+    cancel_re       <= RESIDUAL_W'($signed({y_re, 3'b000})) - RESIDUAL_W'($signed(product_re_i))
+                     + RESIDUAL_W'($signed(product_im_q));
+    cancel_im       <= RESIDUAL_W'($signed({y_im, 3'b000})) - RESIDUAL_W'($signed(product_re_q))
+                     - RESIDUAL_W'($signed(product_im_i));
+    cancel_distance <= survivor_distance;
+    cancel_symbol   <= survivor_symbol;
   end
 
   // ==========================================================================
-  // Child stage A1: residuals of four children, scaled by 1/8
+  // Terms
   // ==========================================================================
 
-  // Children 4m..4m+3 share in-phase level wI+m and take quadrature levels
-  // wQ..wQ+3
-  logic [2:0]                 level_re;
-  logic [RESIDUAL_W-1:0]      residual_re;
-  logic [3:0][RESIDUAL_W-1:0] residual_im;
+  logic                      term_valid;
+  logic [1:0]                term_engine;
+  logic [7:0][LEVEL_TERM_W-1:0]    term_i;
+  logic [7:0][LEVEL_TERM_W-1:0]    term_q;
+  logic [3:0]                term_count;
+  logic [7:0][LEVEL_TERM_W-1:0]    load_head;
+  logic [7:0][LEVEL_TERM_W-1:0]    load_next;
 
-  assign level_re = window_re_s3 + 3'(tag_s3.phase);
-
-  mdet_search_residual #(
-    .MULTIPLE_WIDTH (MULTIPLE_W),
-    .WIDTH          (RESIDUAL_W)
-  ) u_residual_re (
-    .base      (cancelled_re_s3),
-    .multiples (a33_multiples_s3),
-    .level     (level_re),
-    .residual  (residual_re)
+  mdet_search_terms #(
+    .RESIDUAL_W (RESIDUAL_W)
+  ) u_terms (
+    .clk             (clk),
+    .set_load        (level2_begin),
+    .a33             (a33),
+    .survivor_valid  (cancel_valid),
+    .survivor_engine (cancel_engine),
+    .cancelled_re    (cancel_re),
+    .cancelled_im    (cancel_im),
+    .term_valid      (term_valid),
+    .term_engine     (term_engine),
+    .term_i          (term_i),
+    .term_q          (term_q),
+    .term_count      (term_count),
+    .load_head       (load_head),
+    .load_next       (load_next)
   );
 
-  for (genvar j = 0; j < 4; j++) begin : g_quadrature
-    mdet_search_residual #(
-      .MULTIPLE_WIDTH (MULTIPLE_W),
-      .WIDTH          (RESIDUAL_W)
-    ) u_residual_im (
-      .base      (cancelled_im_s3),
-      .multiples (a33_multiples_s3),
-      .level     (window_im_s3 + 3'(j)),
-      .residual  (residual_im[j])
-    );
-  end
-
-  logic [RESIDUAL_W-4:0]      scaled_re_a1;
-  logic [3:0][RESIDUAL_W-4:0] scaled_im_a1;
-  logic [2:0]                 level_re_a1;
-  logic [2:0]                 window_im_a1;
-  logic [P1_W-1:0]            distance_a1;
-  logic [SYM_W-1:0]           symbol_a1;
+  logic [RESIDUAL_W-1:0] term_re;
+  logic [RESIDUAL_W-1:0] term_im;
+  logic [P1_W-1:0]       term_distance;
+  logic [SYM_W-1:0]      term_symbol;
 
   always_ff @(posedge clk) begin
-    scaled_re_a1   <= residual_re[RESIDUAL_W-1:3];
-    for (int j = 0; j < 4; j++) begin
-      scaled_im_a1[j] <= residual_im[j][RESIDUAL_W-1:3];
-    end
-    level_re_a1    <= level_re;
-    window_im_a1   <= window_im_s3;
-    distance_a1    <= distance_s3;
-    symbol_a1      <= symbol_s3;
+    term_re       <= cancel_re;
+    term_im       <= cancel_im;
+    term_distance <= cancel_distance;
+    term_symbol   <= cancel_symbol;
   end
 
   // ==========================================================================
-  // Child stage A2: clamped magnitudes
+  // Lane schedule
   // ==========================================================================
 
-  logic [7:0]      magnitude_re;
-  logic [3:0][7:0] magnitude_im;
-
-  mdet_search_magnitude #(
-    .WIDTH (RESIDUAL_W - 3)
-  ) u_magnitude_re (
-    .scaled    (scaled_re_a1),
-    .magnitude (magnitude_re)
-  );
-
-  for (genvar j = 0; j < 4; j++) begin : g_magnitude
-    mdet_search_magnitude #(
-      .WIDTH (RESIDUAL_W - 3)
-    ) u_magnitude_im (
-      .scaled    (scaled_im_a1[j]),
-      .magnitude (magnitude_im[j])
-    );
-  end
-
-  logic [7:0]      magnitude_re_a2;
-  logic [3:0][7:0] magnitude_im_a2;
-  logic [2:0]      level_re_a2;
-  logic [2:0]      window_im_a2;
-  logic [P1_W-1:0] distance_a2;
-  logic [SYM_W-1:0] symbol_a2;
+  // lane_count is the child slot 16t + j in the lanes' first stage
+  logic [LANE_START-1:0] begin_delay;
+  logic                  lane_active;
+  logic [4:0]            lane_count;
+  logic                  context_load;
 
   always_ff @(posedge clk) begin
-    magnitude_re_a2 <= magnitude_re;
-    magnitude_im_a2 <= magnitude_im;
-    level_re_a2     <= level_re_a1;
-    window_im_a2    <= window_im_a1;
-    distance_a2     <= distance_a1;
-    symbol_a2       <= symbol_a1;
-  end
-
-  // ==========================================================================
-  // Child stage B: squares and the order of the four children
-  // ==========================================================================
-
-  // The four share P1 and the in-phase term, so the quadrature magnitudes
-  // alone decide their order
-  logic [3:0][3:0] order;
-
-  mdet_sorter_rank #(
-    .COUNT (4),
-    .WIDTH (8)
-  ) u_rank (
-    .key    (magnitude_im_a2),
-    .select (order)
-  );
-
-  logic [SQUARE_W-1:0]      square_re_b;
-  logic [3:0][SQUARE_W-1:0] square_im_b;
-  logic [3:0][3:0]          order_b;
-  logic [2:0]               level_re_b;
-  logic [2:0]               window_im_b;
-  logic [P1_W-1:0]          distance_b;
-  logic [SYM_W-1:0]         symbol_b;
-
-  always_ff @(posedge clk) begin
-    square_re_b <= magnitude_re_a2 * magnitude_re_a2;
-    for (int j = 0; j < 4; j++) begin
-      square_im_b[j] <= magnitude_im_a2[j] * magnitude_im_a2[j];
-    end
-    order_b     <= order;
-    level_re_b  <= level_re_a2;
-    window_im_b <= window_im_a2;
-    distance_b  <= distance_a2;
-    symbol_b    <= symbol_a2;
-  end
-
-  // ==========================================================================
-  // Child stage C: distances in order
-  // ==========================================================================
-
-  logic [P2_W-1:0]            base_distance;
-  logic [3:0][P2_W-1:0]       distance;
-  logic [3:0][2*SYM_W-1:0]    symbols;
-  logic [3:0][P2_W-1:0]       sorted_distance;
-  logic [3:0][2*SYM_W-1:0]    sorted_symbols;
-
-  always_comb begin
-    base_distance = P2_W'(distance_b) + P2_W'(square_re_b);
-    for (int j = 0; j < 4; j++) begin
-      distance[j] = base_distance + P2_W'(square_im_b[j]);
-      symbols[j]  = {symbol_b, level_re_b, window_im_b + 3'(j)};
-    end
-    for (int r = 0; r < 4; r++) begin
-      sorted_distance[r] = '0;
-      sorted_symbols[r]  = '0;
-      for (int j = 0; j < 4; j++) begin
-        sorted_distance[r] = sorted_distance[r] | ({P2_W{order_b[r][j]}} & distance[j]);
-        sorted_symbols[r]  = sorted_symbols[r] | ({(2*SYM_W){order_b[r][j]}} & symbols[j]);
+    if (rst) begin
+      begin_delay <= '0;
+      lane_active <= 1'b0;
+      lane_count  <= '0;
+    end else begin
+      begin_delay <= {begin_delay[LANE_START-2:0], level2_begin};
+      if (begin_delay[LANE_START-1]) begin
+        lane_active <= 1'b1;
+        lane_count  <= '0;
+      end else if (lane_active) begin
+        lane_count <= lane_count + 5'd1;
+        if (lane_count == 5'd31) begin
+          lane_active <= 1'b0;
+        end
       end
     end
   end
 
+  assign context_load = begin_delay[LANE_START-1] || (lane_active && lane_count == 5'd15);
+
+  // a33 x {1,3,5,7} for the lanes, taken with their first context
+  logic [MULTIPLE_W-1:0]      a33_wide;
+  logic [3:0][MULTIPLE_W-1:0] a33_multiples;
+
+  assign a33_wide = MULTIPLE_W'($signed(a33));
+
   always_ff @(posedge clk) begin
-    candidate_distance <= sorted_distance;
-    candidate_symbols  <= sorted_symbols;
+    if (begin_delay[LANE_START-1]) begin
+      a33_multiples[0] <= a33_wide;
+      a33_multiples[1] <= a33_wide + (a33_wide << 1);
+      a33_multiples[2] <= a33_wide + (a33_wide << 2);
+      a33_multiples[3] <= (a33_wide << 3) - a33_wide;
+    end
   end
 
-  assign candidate_valid = tag_c.valid;
-  assign candidate_first = tag_c.first;
-  assign candidate_last  = tag_c.last;
+  // ==========================================================================
+  // Engines and lanes
+  // ==========================================================================
+
+  logic [ENGINES-1:0][P2_W-1:0]     lane_distance;
+  logic [ENGINES-1:0][2*SYM_W-1:0]  lane_symbols;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    localparam int DELAY = ENGINES - 1 - e;
+
+    logic       load;
+    logic [2:0] child_column;
+    logic [2:0] child_pointer;
+    logic [3:0] child_count;
+
+    assign load = term_valid && term_engine == 2'(e);
+
+    mdet_search_engine u_engine (
+      .clk           (clk),
+      .load          (load),
+      .load_head     (load_head),
+      .load_next     (load_next),
+      .load_i        (term_i),
+      .load_q        (term_q),
+      .load_count    (term_count),
+      .child_column  (child_column),
+      .child_pointer (child_pointer),
+      .child_count   (child_count)
+    );
+
+    // Survivor context, held for the lane until its first child arrives
+    logic [RESIDUAL_W-1:0] engine_re;
+    logic [RESIDUAL_W-1:0] engine_im;
+    logic [P1_W-1:0]       engine_distance;
+    logic [SYM_W-1:0]      engine_symbol;
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        engine_re       <= term_re;
+        engine_im       <= term_im;
+        engine_distance <= term_distance;
+        engine_symbol   <= term_symbol;
+      end
+    end
+
+    // Children delayed into line with engine 3
+    logic [2:0] lane_column;
+    logic [2:0] lane_pointer;
+    logic [3:0] lane_order;
+
+    if (DELAY == 0) begin : g_direct
+      assign lane_column  = child_column;
+      assign lane_pointer = child_pointer;
+      assign lane_order   = child_count;
+    end else begin : g_delay
+      logic [DELAY-1:0][9:0] child_delay;
+
+      always_ff @(posedge clk) begin
+        child_delay[0] <= {child_column, child_pointer, child_count};
+        for (int d = 1; d < DELAY; d++) begin
+          child_delay[d] <= child_delay[d-1];
+        end
+      end
+
+      assign {lane_column, lane_pointer, lane_order} = child_delay[DELAY-1];
+    end
+
+    mdet_search_lane #(
+      .MULTIPLE_W (MULTIPLE_W),
+      .RESIDUAL_W (RESIDUAL_W)
+    ) u_lane (
+      .clk           (clk),
+      .context_load  (context_load),
+      .load_re       (engine_re),
+      .load_im       (engine_im),
+      .load_distance (engine_distance),
+      .load_symbol   (engine_symbol),
+      .a33_multiples (a33_multiples),
+      .child_column  (lane_column),
+      .child_pointer (lane_pointer),
+      .child_count   (lane_order),
+      .distance      (lane_distance[e]),
+      .symbols       (lane_symbols[e])
+    );
+  end
+
+  // ==========================================================================
+  // Lane tags
+  // ==========================================================================
+
+  typedef struct packed {
+    logic       valid;
+    logic [4:0] slot;
+  } tag_t;
+
+  tag_t tag_s1;
+  tag_t tag_s2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_s1 <= '0;
+      tag_s2 <= '0;
+    end else begin
+      tag_s1 <= '{valid: lane_active, slot: lane_count};
+      tag_s2 <= tag_s1;
+    end
+  end
+
+  // ==========================================================================
+  // Pre-sort
+  // ==========================================================================
+
+  // The four lanes share the round and j, so n = 16r + j rises with the
+  // lane and a tie on P2 goes to the lower lane. A lane without a survivor
+  // (round 1 of lane e with e + 4 >= M) carries the empty key.
+  logic [ENGINES-1:0][P2_W-1:0]  sort_distance;
+  logic [ENGINES-1:0][KEY_W-1:0] key;
+  logic [ENGINES-1:0][ENGINES-1:0] order;
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (tag_s2.slot[4] && e + 4 >= M) begin
+        sort_distance[e] = '1;
+        key[e]           = '1;
+      end else begin
+        sort_distance[e] = lane_distance[e];
+        key[e]           = {lane_distance[e], NUMBER_W'({tag_s2.slot[4], 2'(e), tag_s2.slot[3:0]})};
+      end
+    end
+  end
+
+  mdet_sorter_rank #(
+    .COUNT (ENGINES),
+    .WIDTH (P2_W)
+  ) u_rank (
+    .key    (sort_distance),
+    .select (order)
+  );
+
+  logic [ENGINES-1:0][KEY_W-1:0]    sorted_key;
+  logic [ENGINES-1:0][2*SYM_W-1:0]  sorted_symbols;
+
+  always_comb begin
+    for (int r = 0; r < ENGINES; r++) begin
+      sorted_key[r]     = '0;
+      sorted_symbols[r] = '0;
+      for (int e = 0; e < ENGINES; e++) begin
+        sorted_key[r]     = sorted_key[r] | ({KEY_W{order[r][e]}} & key[e]);
+        sorted_symbols[r] = sorted_symbols[r] | ({(2*SYM_W){order[r][e]}} & lane_symbols[e]);
+      end
+    end
+  end
+
+  tag_t tag_s3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_s3 <= '0;
+    end else begin
+      tag_s3 <= tag_s2;
+    end
+    candidate_key     <= sorted_key;
+    candidate_symbols <= sorted_symbols;
+  end
+
+  assign candidate_valid = tag_s3.valid;
+  assign candidate_first = tag_s3.valid && tag_s3.slot == 5'd0;
+  assign candidate_last  = tag_s3.valid && tag_s3.slot == 5'd31;
 
 endmodule

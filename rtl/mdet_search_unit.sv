@@ -31,11 +31,11 @@ module mdet_search_unit
   localparam int PAIRS  = 32;
   localparam int RANK_W = $clog2(M);
 
-  // The last list update is loaded at edge T_START + 43 + 4M. Below M = 8
-  // list_valid is delayed to the cycle that M = 8 needs, so that the
-  // combiner sees one schedule for every M.
-  localparam int LAST_UPDATE = T_START + 43 + 4 * M;
+  // The last list update is loaded at edge T_START + 78 for every M, since
+  // level 2 runs two rounds of engines whatever M is
+  localparam int LAST_UPDATE = T_START + 78;
   localparam int LIST_DELAY  = T_LIST - LAST_UPDATE;
+  localparam int NUMBER_W    = RANK_W + 4;
 
   function automatic logic [3:0][MULTIPLE_W-1:0] multiples_of(input logic [VAL_W-1:0] value);
     logic signed [MULTIPLE_W-1:0] single;
@@ -104,8 +104,7 @@ module mdet_search_unit
   // The level-2 operands move to their own set in the last pair's cycle,
   // because a start 32 cycles after this one reloads the capture registers
   // at that edge. The set then holds until the next transfer, which comes
-  // after level 2 has fetched its last survivor (64 cycles after start at
-  // M = 8).
+  // after level 2 has fetched its last survivor (55 cycles after start).
   assign transfer = issue_active && pair_index == 5'(PAIRS - 1);
 
   // ==========================================================================
@@ -163,7 +162,7 @@ module mdet_search_unit
   // Level 2 reads one subcarrier's survivors from one bank while level 1
   // fills the other for the next subcarrier. A bank is written again no
   // sooner than 69 cycles after its subcarrier's start, which is after the
-  // last survivor fetch.
+  // last survivor fetch at 55.
   logic [1:0][M-1:0][P1_W-1:0]  survivor_distance;
   logic [1:0][M-1:0][SYM_W-1:0] survivor_symbol;
 
@@ -187,56 +186,34 @@ module mdet_search_unit
   );
 
   // ==========================================================================
-  // Level-2 issue
-  // ==========================================================================
-
-  logic              survivor_active;
-  logic [RANK_W-1:0] survivor_rank;
-  logic [1:0]        child_phase;
-  logic              survivor_bank;
-
-  // Starts in the cycle in which the last level-1 update is visible
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      survivor_active <= 1'b0;
-      survivor_rank   <= '0;
-      child_phase     <= '0;
-      survivor_bank   <= 1'b0;
-    end else if (level1_valid && level1_last) begin
-      survivor_active <= 1'b1;
-      survivor_rank   <= '0;
-      child_phase     <= '0;
-      survivor_bank   <= level1_bank;
-    end else if (survivor_active) begin
-      child_phase <= child_phase + 2'd1;
-      if (child_phase == 2'd3) begin
-        survivor_rank <= survivor_rank + RANK_W'(1);
-        if (survivor_rank == RANK_W'(M - 1)) begin
-          survivor_active <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // ==========================================================================
   // Level 2
   // ==========================================================================
 
-  logic                        level2_valid;
-  logic                        level2_first;
-  logic                        level2_last;
-  logic [3:0][P2_W-1:0]        level2_distance;
-  logic [3:0][2*SYM_W-1:0]     level2_symbols;
+  logic              survivor_bank;
+  logic [RANK_W-1:0] survivor_rank;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      survivor_bank <= 1'b0;
+    end else if (level1_valid && level1_last) begin
+      survivor_bank <= level1_bank;
+    end
+  end
+
+  logic                                level2_valid;
+  logic                                level2_first;
+  logic                                level2_last;
+  logic [3:0][P2_W+NUMBER_W-1:0]       level2_key;
+  logic [3:0][2*SYM_W-1:0]             level2_symbols;
 
   mdet_search_level2 #(
-    .MULTIPLE_W (MULTIPLE_W)
+    .MULTIPLE_W (MULTIPLE_W),
+    .NUMBER_W   (NUMBER_W)
   ) u_level2 (
     .clk                (clk),
     .rst                (rst),
-    .child_valid        (survivor_active),
-    .child_first        (survivor_rank == '0 && child_phase == 2'd0),
-    .child_last         (survivor_rank == RANK_W'(M - 1) && child_phase == 2'd3),
-    .child_phase        (child_phase),
+    .level2_begin       (level1_valid && level1_last),
+    .survivor_rank      (survivor_rank),
     .survivor_symbol    (survivor_symbol[survivor_bank][survivor_rank]),
     .survivor_distance  (survivor_distance[survivor_bank][survivor_rank]),
     .a34_re_multiples   (a34_re_multiples),
@@ -247,17 +224,18 @@ module mdet_search_unit
     .candidate_valid    (level2_valid),
     .candidate_first    (level2_first),
     .candidate_last     (level2_last),
-    .candidate_distance (level2_distance),
+    .candidate_key      (level2_key),
     .candidate_symbols  (level2_symbols)
   );
 
-  logic [0:0][M-1:0][P2_W-1:0]    list_distance;
+  // Keyed by (P2, n), because one cycle's children come from four survivors
+  logic [0:0][M-1:0][P2_W+NUMBER_W-1:0] list_key;
   logic [0:0][M-1:0][2*SYM_W-1:0] list_symbols;
 
   mdet_sorter #(
     .DEPTH      (M),
     .COUNT      (4),
-    .KEY_WIDTH  (P2_W),
+    .KEY_WIDTH  (P2_W + NUMBER_W),
     .DATA_WIDTH (2 * SYM_W),
     .BANKS      (1)
   ) u_sorter2 (
@@ -267,9 +245,9 @@ module mdet_search_unit
     .candidate_valid (level2_valid),
     .candidate_first (level2_first),
     .candidate_bank  (1'b0),
-    .candidate_key   (level2_distance),
+    .candidate_key   (level2_key),
     .candidate_data  (level2_symbols),
-    .list_key        (list_distance),
+    .list_key        (list_key),
     .list_data       (list_symbols)
   );
 
@@ -294,7 +272,7 @@ module mdet_search_unit
 
   always_comb begin
     for (int i = 0; i < M; i++) begin
-      list_p2[i] = list_distance[0][i];
+      list_p2[i] = list_key[0][i][P2_W+NUMBER_W-1:NUMBER_W];
       list_k1[i] = list_symbols[0][i][2*SYM_W-1:SYM_W];
       list_k2[i] = list_symbols[0][i][SYM_W-1:0];
     end
