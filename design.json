@@ -21,7 +21,6 @@
     "rtl/mdet_search_level2.sv",
     "rtl/mdet_search_lane.sv",
     "rtl/mdet_search_magnitude.sv",
-    "rtl/mdet_search_product.sv",
     "rtl/mdet_search_residual.sv",
     "rtl/mdet_search_terms.sv",
     "rtl/mdet_search_unit.sv",

@@ -32,10 +32,12 @@ package mdet_pkg;
   // Level-2 child order
   // ==========================================================================
 
-  // Children are ordered by F = f(x, i) + f(y, q), about 21 bits signed
-  localparam int LEVEL_TERM_W = 21;
+  // Children are ordered by F = h(x, i) + h(y, q), 20 bits signed, and
+  // each term takes 19
+  localparam int CHILD_VALUE_W = 20;
+  localparam int LEVEL_TERM_W  = 19;
 
-  // Quadrature level at place `index` of the order of (f(y, q), q), from
+  // Quadrature level at place `index` of the order of (h(y, q), q), from
   // the count of m in -6..6 with g y > |a33| m. Level q goes ahead of a
   // lower level p exactly when m = p + q - 7 lies below the count.
   function automatic logic [2:0] quadrature_level(input logic [3:0] count,

@@ -6,46 +6,44 @@
 module mdet_search_engine
   import mdet_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   load,
-  input  logic [7:0][LEVEL_TERM_W-1:0] load_head,
-  input  logic [7:0][LEVEL_TERM_W-1:0] load_next,
-  input  logic [7:0][LEVEL_TERM_W-1:0] load_i,
-  input  logic [7:0][LEVEL_TERM_W-1:0] load_q,
-  input  logic [3:0]             load_count,
-  output logic [2:0]             child_column,
-  output logic [2:0]             child_pointer,
-  output logic [3:0]             child_count
+  input  logic                          clk,
+  input  logic                          load,
+  input  logic [7:0][CHILD_VALUE_W-1:0] load_head,
+  input  logic [7:0][CHILD_VALUE_W-1:0] load_next,
+  input  logic [6:0][LEVEL_TERM_W-1:0]  load_gap,
+  input  logic [3:0]                    load_count,
+  output logic [2:0]                    child_column,
+  output logic [2:0]                    child_pointer,
+  output logic [3:0]                    child_count
 );
 
   // Head of an emptied column, above every F
-  localparam logic [LEVEL_TERM_W-1:0] EMPTY = {1'b0, {(LEVEL_TERM_W-1){1'b1}}};
+  localparam logic [CHILD_VALUE_W-1:0] EMPTY = {1'b0, {(CHILD_VALUE_W-1){1'b1}}};
 
   // Column i holds in-phase level i. Its head is F at place pointer[i] of
   // the quadrature order and its next value F at the place after, except
-  // for the column taken in the previous cycle, whose next value is being
-  // refilled.
-  logic [7:0][LEVEL_TERM_W-1:0] head;
-  logic [7:0][LEVEL_TERM_W-1:0] next;
-  logic [7:0][3:0]        pointer;
-  logic [7:0][LEVEL_TERM_W-1:0] term_i;
-  logic [7:0][LEVEL_TERM_W-1:0] term_q;
-  logic [3:0]             count;
-  logic                   pending;
-  logic [2:0]             pending_column;
-  logic [3:0]             pending_pointer;
+  // for the column taken in the previous cycle, whose next value is
+  // refilled from its new head and the step to the following place.
+  logic [7:0][CHILD_VALUE_W-1:0] head;
+  logic [7:0][CHILD_VALUE_W-1:0] next;
+  logic [7:0][3:0]               pointer;
+  logic [6:0][LEVEL_TERM_W-1:0]  gap;
+  logic [3:0]                    count;
+  logic                          pending;
+  logic [2:0]                    pending_column;
+  logic [3:0]                    pending_pointer;
 
   // ==========================================================================
   // Smallest head
   // ==========================================================================
 
   // Pairwise tree with the lower column on the left, which wins a tie
-  logic [3:0][LEVEL_TERM_W-1:0] pair_value;
-  logic [3:0][2:0]        pair_column;
-  logic [1:0][LEVEL_TERM_W-1:0] quad_value;
-  logic [1:0][2:0]        quad_column;
-  logic [2:0]             chosen;
-  logic [3:0]             chosen_pointer;
+  logic [3:0][CHILD_VALUE_W-1:0] pair_value;
+  logic [3:0][2:0]               pair_column;
+  logic [1:0][CHILD_VALUE_W-1:0] quad_value;
+  logic [1:0][2:0]               quad_column;
+  logic [2:0]                    chosen;
+  logic [3:0]                    chosen_pointer;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -74,10 +72,10 @@ module mdet_search_engine
   // Refill of the previous cycle's column
   // ==========================================================================
 
-  logic [LEVEL_TERM_W-1:0] refill;
+  logic [CHILD_VALUE_W-1:0] refill;
 
-  assign refill = pending_pointer[3] ? EMPTY
-                : term_i[pending_column] + term_q[quadrature_level(count, pending_pointer[2:0])];
+  assign refill = pending_pointer >= 4'd7 ? EMPTY
+                : head[pending_column] + CHILD_VALUE_W'(gap[pending_pointer[2:0]]);
 
   // ==========================================================================
   // Columns
@@ -91,8 +89,7 @@ module mdet_search_engine
     if (load) begin
       head    <= load_head;
       next    <= load_next;
-      term_i  <= load_i;
-      term_q  <= load_q;
+      gap     <= load_gap;
       count   <= load_count;
       pointer <= '0;
       pending <= 1'b0;
@@ -107,7 +104,7 @@ module mdet_search_engine
       end
       pending         <= 1'b1;
       pending_column  <= chosen;
-      pending_pointer <= chosen_pointer + 4'd2;
+      pending_pointer <= chosen_pointer + 4'd1;
     end
   end
 

@@ -45,47 +45,31 @@ module mdet_search_lane
   // Stage 1: residuals and clamped magnitudes
   // ==========================================================================
 
-  logic [2:0]            level_q;
-  logic [RESIDUAL_W-1:0] residual_re;
-  logic [RESIDUAL_W-1:0] residual_im;
-  logic [7:0]            magnitude_re;
-  logic [7:0]            magnitude_im;
+  // |q(c - a33 L)| with r = c - a33 L and 7 - r formed side by side, so
+  // that no negation follows the sum. For r < 0 the magnitude of r >>> 3 is
+  // (7 - r) >>> 3. Both sums take the product's sign as a complement and a
+  // carry in.
+  function automatic logic [7:0] magnitude(input logic [RESIDUAL_W-1:0]      base,
+                                           input logic [3:0][MULTIPLE_W-1:0] multiples,
+                                           input logic [2:0]                 level);
+    logic [RESIDUAL_W-1:0] multiple;
+    logic [RESIDUAL_W-1:0] residual;
+    logic [RESIDUAL_W-1:0] negated;
+    logic [RESIDUAL_W-4:0] scaled;
+    multiple = RESIDUAL_W'($signed(multiples[level[2] ? level[1:0] : ~level[1:0]]));
+    residual = base + (level[2] ? ~multiple : multiple) + RESIDUAL_W'(level[2]);
+    negated  = ~base + (level[2] ? multiple : ~multiple) + RESIDUAL_W'(level[2] ? 8 : 9);
+    scaled   = residual[RESIDUAL_W-1] ? negated[RESIDUAL_W-1:3] : residual[RESIDUAL_W-1:3];
+    return (|scaled[RESIDUAL_W-4:8]) ? 8'd255 : scaled[7:0];
+  endfunction
 
-  assign level_q = quadrature_level(child_count, child_pointer);
+  logic [2:0] level_q;
+  logic [7:0] magnitude_re;
+  logic [7:0] magnitude_im;
 
-  mdet_search_residual #(
-    .MULTIPLE_WIDTH (MULTIPLE_W),
-    .WIDTH          (RESIDUAL_W)
-  ) u_residual_re (
-    .base      (cancelled_re),
-    .multiples (a33_multiples),
-    .level     (child_column),
-    .residual  (residual_re)
-  );
-
-  mdet_search_residual #(
-    .MULTIPLE_WIDTH (MULTIPLE_W),
-    .WIDTH          (RESIDUAL_W)
-  ) u_residual_im (
-    .base      (cancelled_im),
-    .multiples (a33_multiples),
-    .level     (level_q),
-    .residual  (residual_im)
-  );
-
-  mdet_search_magnitude #(
-    .WIDTH (RESIDUAL_W - 3)
-  ) u_magnitude_re (
-    .scaled    (residual_re[RESIDUAL_W-1:3]),
-    .magnitude (magnitude_re)
-  );
-
-  mdet_search_magnitude #(
-    .WIDTH (RESIDUAL_W - 3)
-  ) u_magnitude_im (
-    .scaled    (residual_im[RESIDUAL_W-1:3]),
-    .magnitude (magnitude_im)
-  );
+  assign level_q      = quadrature_level(child_count, child_pointer);
+  assign magnitude_re = magnitude(cancelled_re, a33_multiples, child_column);
+  assign magnitude_im = magnitude(cancelled_im, a33_multiples, level_q);
 
   logic [7:0]         magnitude_re_s1;
   logic [7:0]         magnitude_im_s1;

@@ -70,34 +70,32 @@ module mdet_search_level2
   // Cancellation
   // ==========================================================================
 
-  logic [MULTIPLE_W-1:0] product_re_i;
-  logic [MULTIPLE_W-1:0] product_re_q;
-  logic [MULTIPLE_W-1:0] product_im_i;
-  logic [MULTIPLE_W-1:0] product_im_q;
+  // c = Y3 - a34 s(k1) as one sum. A product with a level below the middle
+  // is the negative multiple, taken as its complement plus one.
+  function automatic logic [RESIDUAL_W-1:0] part(input logic [3:0][MULTIPLE_W-1:0] multiples,
+                                                 input logic [2:0]                 level,
+                                                 input logic                       negate);
+    logic [MULTIPLE_W-1:0] multiple;
+    multiple = multiples[level[2] ? level[1:0] : ~level[1:0]];
+    return negate ? ~RESIDUAL_W'($signed(multiple)) : RESIDUAL_W'($signed(multiple));
+  endfunction
 
-  mdet_search_product #(.WIDTH (MULTIPLE_W)) u_product_re_i (
-    .multiples (a34_re_multiples),
-    .level     (survivor_symbol[5:3]),
-    .product   (product_re_i)
-  );
+  logic [2:0]            level_i;
+  logic [2:0]            level_q;
+  logic [RESIDUAL_W-1:0] cancelled_re;
+  logic [RESIDUAL_W-1:0] cancelled_im;
 
-  mdet_search_product #(.WIDTH (MULTIPLE_W)) u_product_re_q (
-    .multiples (a34_re_multiples),
-    .level     (survivor_symbol[2:0]),
-    .product   (product_re_q)
-  );
+  assign level_i = survivor_symbol[5:3];
+  assign level_q = survivor_symbol[2:0];
 
-  mdet_search_product #(.WIDTH (MULTIPLE_W)) u_product_im_i (
-    .multiples (a34_im_multiples),
-    .level     (survivor_symbol[5:3]),
-    .product   (product_im_i)
-  );
-
-  mdet_search_product #(.WIDTH (MULTIPLE_W)) u_product_im_q (
-    .multiples (a34_im_multiples),
-    .level     (survivor_symbol[2:0]),
-    .product   (product_im_q)
-  );
+  assign cancelled_re = RESIDUAL_W'($signed({y_re, 3'b000}))
+                      + part(a34_re_multiples, level_i, level_i[2])
+                      + part(a34_im_multiples, level_q, !level_q[2])
+                      + RESIDUAL_W'(level_i[2]) + RESIDUAL_W'(!level_q[2]);
+  assign cancelled_im = RESIDUAL_W'($signed({y_im, 3'b000}))
+                      + part(a34_re_multiples, level_q, level_q[2])
+                      + part(a34_im_multiples, level_i, level_i[2])
+                      + RESIDUAL_W'(level_q[2]) + RESIDUAL_W'(level_i[2]);
 
   logic                  cancel_valid;
   logic [1:0]            cancel_engine;
@@ -106,7 +104,6 @@ module mdet_search_level2
   logic [P1_W-1:0]       cancel_distance;
   logic [SYM_W-1:0]      cancel_symbol;
 
-  // c = Y3 - a34 s(k1)
   always_ff @(posedge clk) begin
     if (rst) begin
       cancel_valid <= 1'b0;
@@ -114,10 +111,8 @@ module mdet_search_level2
       cancel_valid <= fetch_valid;
     end
     cancel_engine   <= fetch_count[1:0];
-    cancel_re       <= RESIDUAL_W'($signed({y_re, 3'b000})) - RESIDUAL_W'($signed(product_re_i))
-                     + RESIDUAL_W'($signed(product_im_q));
-    cancel_im       <= RESIDUAL_W'($signed({y_im, 3'b000})) - RESIDUAL_W'($signed(product_re_q))
-                     - RESIDUAL_W'($signed(product_im_i));
+    cancel_re       <= cancelled_re;
+    cancel_im       <= cancelled_im;
     cancel_distance <= survivor_distance;
     cancel_symbol   <= survivor_symbol;
   end
@@ -126,13 +121,12 @@ module mdet_search_level2
   // Terms
   // ==========================================================================
 
-  logic                      term_valid;
-  logic [1:0]                term_engine;
-  logic [7:0][LEVEL_TERM_W-1:0]    term_i;
-  logic [7:0][LEVEL_TERM_W-1:0]    term_q;
-  logic [3:0]                term_count;
-  logic [7:0][LEVEL_TERM_W-1:0]    load_head;
-  logic [7:0][LEVEL_TERM_W-1:0]    load_next;
+  logic                                term_valid;
+  logic [1:0]                          term_engine;
+  logic [3:0]                          term_count;
+  logic [7:0][CHILD_VALUE_W-1:0]       load_head;
+  logic [7:0][CHILD_VALUE_W-1:0]       load_next;
+  logic [6:0][LEVEL_TERM_W-1:0]        load_gap;
 
   mdet_search_terms #(
     .RESIDUAL_W (RESIDUAL_W)
@@ -146,11 +140,10 @@ module mdet_search_level2
     .cancelled_im    (cancel_im),
     .term_valid      (term_valid),
     .term_engine     (term_engine),
-    .term_i          (term_i),
-    .term_q          (term_q),
     .term_count      (term_count),
     .load_head       (load_head),
-    .load_next       (load_next)
+    .load_next       (load_next),
+    .load_gap        (load_gap)
   );
 
   logic [RESIDUAL_W-1:0] term_re;
@@ -233,8 +226,7 @@ module mdet_search_level2
       .load          (load),
       .load_head     (load_head),
       .load_next     (load_next),
-      .load_i        (term_i),
-      .load_q        (term_q),
+      .load_gap      (load_gap),
       .load_count    (term_count),
       .child_column  (child_column),
       .child_pointer (child_pointer),

@@ -8,50 +8,41 @@ module mdet_search_terms
 #(
   parameter int RESIDUAL_W = 16
 ) (
-  input  logic                              clk,
-  input  logic                              set_load,
-  input  logic [VAL_W-1:0]                  a33,
-  input  logic                              survivor_valid,
-  input  logic [1:0]                        survivor_engine,
-  input  logic [RESIDUAL_W-1:0]             cancelled_re,
-  input  logic [RESIDUAL_W-1:0]             cancelled_im,
-  output logic                              term_valid,
-  output logic [1:0]                        term_engine,
-  output logic [7:0][LEVEL_TERM_W-1:0]            term_i,
-  output logic [7:0][LEVEL_TERM_W-1:0]            term_q,
-  output logic [3:0]                        term_count,
-  output logic [7:0][LEVEL_TERM_W-1:0]            load_head,
-  output logic [7:0][LEVEL_TERM_W-1:0]            load_next
+  input  logic                                clk,
+  input  logic                                set_load,
+  input  logic [VAL_W-1:0]                    a33,
+  input  logic                                survivor_valid,
+  input  logic [1:0]                          survivor_engine,
+  input  logic [RESIDUAL_W-1:0]               cancelled_re,
+  input  logic [RESIDUAL_W-1:0]               cancelled_im,
+  output logic                                term_valid,
+  output logic [1:0]                          term_engine,
+  output logic [3:0]                          term_count,
+  output logic [7:0][CHILD_VALUE_W-1:0]       load_head,
+  output logic [7:0][CHILD_VALUE_W-1:0]       load_next,
+  output logic [6:0][LEVEL_TERM_W-1:0]        load_gap
 );
 
   localparam int MAGNITUDE_W = VAL_W + 1;
-  localparam int SQUARE_W    = MAGNITUDE_W + 6;
   localparam int STEP_W      = MAGNITUDE_W + 3;
-  localparam int PRODUCT_W   = RESIDUAL_W + 4;
 
   // ==========================================================================
   // Subcarrier set
   // ==========================================================================
 
-  // |a33| l^2 for l = 1, 3, 5, 7 and |a33| m for m = 1..6, loaded once a
-  // subcarrier before its first survivor
-  logic                         negative;
-  logic                         zero;
-  logic [3:0][SQUARE_W-1:0]     square_multiple;
-  logic [6:1][STEP_W-1:0]       step_multiple;
+  // |a33| m for m = 1..6, loaded once a subcarrier before its first survivor
+  logic                     negative;
+  logic                     zero;
+  logic [6:1][STEP_W-1:0]   step_multiple;
 
-  logic [MAGNITUDE_W-1:0]       magnitude;
+  logic [MAGNITUDE_W-1:0]   magnitude;
 
   assign magnitude = a33[VAL_W-1] ? MAGNITUDE_W'(-$signed(a33)) : MAGNITUDE_W'(a33);
 
   always_ff @(posedge clk) begin
     if (set_load) begin
-      negative           <= a33[VAL_W-1];
-      zero               <= a33 == '0;
-      square_multiple[0] <= SQUARE_W'(magnitude);
-      square_multiple[1] <= SQUARE_W'(magnitude) * 9;
-      square_multiple[2] <= SQUARE_W'(magnitude) * 25;
-      square_multiple[3] <= SQUARE_W'(magnitude) * 49;
+      negative <= a33[VAL_W-1];
+      zero     <= a33 == '0;
       for (int m = 1; m <= 6; m++) begin
         step_multiple[m] <= STEP_W'(magnitude) * STEP_W'(m);
       end
@@ -62,29 +53,31 @@ module mdet_search_terms
   // Level terms
   // ==========================================================================
 
-  // f(x, i) = |a33| L^2 - 2 g x L. Level i of magnitude l = |L| adds 2 l x
-  // below the middle and subtracts it above, mirrored for a negative a33.
+  // E = |c|^2 + |a33| (2 |a33| + 2 F) with F = h(x, i) + h(y, q) and
+  // h(x, i) = |a33| (L^2 - 1) / 2 - g x L, so F orders the children as E
+  // does and is always a whole number. (L^2 - 1) / 2 is 0, 4, 12 and 24.
   function automatic logic [7:0][LEVEL_TERM_W-1:0] level_terms(input logic [RESIDUAL_W-1:0] value);
-    logic signed [PRODUCT_W-1:0]      x;
-    logic signed [PRODUCT_W-1:0]      product [4];
-    logic signed [LEVEL_TERM_W-1:0]         square;
-    logic signed [LEVEL_TERM_W-1:0]         term;
-    int                               index;
-    x          = PRODUCT_W'($signed(value));
-    product[0] = x <<< 1;
-    product[1] = (x <<< 2) + (x <<< 1);
-    product[2] = (x <<< 3) + (x <<< 1);
-    product[3] = (x <<< 4) - (x <<< 1);
+    logic signed [LEVEL_TERM_W-1:0] x;
+    logic signed [LEVEL_TERM_W-1:0] product [4];
+    logic signed [LEVEL_TERM_W-1:0] offset  [4];
+    int                             index;
+    x          = LEVEL_TERM_W'($signed(value));
+    product[0] = x;
+    product[1] = (x <<< 1) + x;
+    product[2] = (x <<< 2) + x;
+    product[3] = (x <<< 3) - x;
+    offset[0]  = '0;
+    offset[1]  = LEVEL_TERM_W'(step_multiple[1]) <<< 2;
+    offset[2]  = LEVEL_TERM_W'(step_multiple[3]) <<< 2;
+    offset[3]  = LEVEL_TERM_W'(step_multiple[6]) <<< 2;
     for (int level = 0; level < 8; level++) begin
-      index  = level >= 4 ? level - 4 : 3 - level;
-      square = LEVEL_TERM_W'($signed({1'b0, square_multiple[index]}));
-      term   = LEVEL_TERM_W'(product[index]);
+      index = level >= 4 ? level - 4 : 3 - level;
       if (zero) begin
         level_terms[level] = '0;
       end else if ((level >= 4) ^ negative) begin
-        level_terms[level] = square - term;
+        level_terms[level] = offset[index] - product[index];
       end else begin
-        level_terms[level] = square + term;
+        level_terms[level] = offset[index] + product[index];
       end
     end
   endfunction
@@ -112,6 +105,9 @@ module mdet_search_terms
     end
   end
 
+  logic [7:0][LEVEL_TERM_W-1:0] term_i;
+  logic [7:0][LEVEL_TERM_W-1:0] term_q;
+
   always_ff @(posedge clk) begin
     term_valid  <= survivor_valid;
     term_engine <= survivor_engine;
@@ -124,17 +120,22 @@ module mdet_search_terms
   // Engine load
   // ==========================================================================
 
-  // Every column starts at the first two places of the quadrature order
-  logic [LEVEL_TERM_W-1:0] first_q;
-  logic [LEVEL_TERM_W-1:0] second_q;
-
-  assign first_q  = term_q[quadrature_level(term_count, 3'd0)];
-  assign second_q = term_q[quadrature_level(term_count, 3'd1)];
+  // Quadrature terms in their order, the first two for every column's head
+  // and next value, and the steps between neighbours for the refills
+  logic [7:0][CHILD_VALUE_W-1:0]        sorted_q;
+  logic signed [CHILD_VALUE_W-1:0]      column_i;
 
   always_comb begin
+    for (int place = 0; place < 8; place++) begin
+      sorted_q[place] = CHILD_VALUE_W'($signed(term_q[quadrature_level(term_count, 3'(place))]));
+    end
     for (int i = 0; i < 8; i++) begin
-      load_head[i] = term_i[i] + first_q;
-      load_next[i] = term_i[i] + second_q;
+      column_i     = CHILD_VALUE_W'($signed(term_i[i]));
+      load_head[i] = column_i + sorted_q[0];
+      load_next[i] = column_i + sorted_q[1];
+    end
+    for (int place = 0; place < 7; place++) begin
+      load_gap[place] = LEVEL_TERM_W'(sorted_q[place+1] - sorted_q[place]);
     end
   end
 
