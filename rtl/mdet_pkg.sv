@@ -24,9 +24,9 @@ package mdet_pkg;
   // Schedule, in cycles after cycle 0 (read address captured at the macros)
   localparam int SLOT        = 32;
   localparam int T_START     = 3;
-  localparam int T_LIST      = 81;
-  localparam int T_LLR       = 121;
-  localparam int T_OUT       = 124;
+  localparam int T_LIST      = 82;
+  localparam int T_LLR       = 122;
+  localparam int T_OUT       = 125;
 
   // ==========================================================================
   // Level-2 child order

@@ -13,8 +13,7 @@ module mdet_search_engine
   input  logic [6:0][LEVEL_TERM_W-1:0]  load_gap,
   input  logic [3:0]                    load_count,
   output logic [2:0]                    child_column,
-  output logic [2:0]                    child_pointer,
-  output logic [3:0]                    child_count
+  output logic [2:0]                    child_level
 );
 
   // Head of an emptied column, above every F
@@ -82,9 +81,8 @@ module mdet_search_engine
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    child_column  <= chosen;
-    child_pointer <= chosen_pointer[2:0];
-    child_count   <= count;
+    child_column <= chosen;
+    child_level  <= quadrature_level(count, chosen_pointer[2:0]);
 
     if (load) begin
       head    <= load_head;

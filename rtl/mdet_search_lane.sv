@@ -17,8 +17,7 @@ module mdet_search_lane
   input  logic [SYM_W-1:0]              load_symbol,
   input  logic [3:0][MULTIPLE_W-1:0]    a33_multiples,
   input  logic [2:0]                    child_column,
-  input  logic [2:0]                    child_pointer,
-  input  logic [3:0]                    child_count,
+  input  logic [2:0]                    child_level,
   output logic [P2_W-1:0]               distance,
   output logic [2*SYM_W-1:0]            symbols
 );
@@ -63,13 +62,11 @@ module mdet_search_lane
     return (|scaled[RESIDUAL_W-4:8]) ? 8'd255 : scaled[7:0];
   endfunction
 
-  logic [2:0] level_q;
   logic [7:0] magnitude_re;
   logic [7:0] magnitude_im;
 
-  assign level_q      = quadrature_level(child_count, child_pointer);
   assign magnitude_re = magnitude(cancelled_re, a33_multiples, child_column);
-  assign magnitude_im = magnitude(cancelled_im, a33_multiples, level_q);
+  assign magnitude_im = magnitude(cancelled_im, a33_multiples, child_level);
 
   logic [7:0]         magnitude_re_s1;
   logic [7:0]         magnitude_im_s1;
@@ -80,22 +77,32 @@ module mdet_search_lane
     magnitude_re_s1 <= magnitude_re;
     magnitude_im_s1 <= magnitude_im;
     distance_s1     <= survivor_distance;
-    symbols_s1      <= {survivor_symbol, child_column, level_q};
+    symbols_s1      <= {survivor_symbol, child_column, child_level};
   end
 
   // ==========================================================================
-  // Stage 2: P2 = P1 + d(c - a33 s(k2))
+  // Stage 2: squares
   // ==========================================================================
 
-  logic [15:0] square_re;
-  logic [15:0] square_im;
-
-  assign square_re = magnitude_re_s1 * magnitude_re_s1;
-  assign square_im = magnitude_im_s1 * magnitude_im_s1;
+  logic [15:0]        square_re_s2;
+  logic [15:0]        square_im_s2;
+  logic [P1_W-1:0]    distance_s2;
+  logic [2*SYM_W-1:0] symbols_s2;
 
   always_ff @(posedge clk) begin
-    distance <= P2_W'(distance_s1) + P2_W'(square_re) + P2_W'(square_im);
-    symbols  <= symbols_s1;
+    square_re_s2 <= 16'(magnitude_re_s1 * magnitude_re_s1);
+    square_im_s2 <= 16'(magnitude_im_s1 * magnitude_im_s1);
+    distance_s2  <= distance_s1;
+    symbols_s2   <= symbols_s1;
+  end
+
+  // ==========================================================================
+  // Stage 3: P2 = P1 + d(c - a33 s(k2))
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    distance <= P2_W'(distance_s2) + P2_W'(square_re_s2) + P2_W'(square_im_s2);
+    symbols  <= symbols_s2;
   end
 
 endmodule

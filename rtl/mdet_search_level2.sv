@@ -216,8 +216,7 @@ module mdet_search_level2
 
     logic       load;
     logic [2:0] child_column;
-    logic [2:0] child_pointer;
-    logic [3:0] child_count;
+    logic [2:0] child_level;
 
     assign load = term_valid && term_engine == 2'(e);
 
@@ -229,8 +228,7 @@ module mdet_search_level2
       .load_gap      (load_gap),
       .load_count    (term_count),
       .child_column  (child_column),
-      .child_pointer (child_pointer),
-      .child_count   (child_count)
+      .child_level   (child_level)
     );
 
     // Survivor context, held for the lane until its first child arrives
@@ -250,24 +248,22 @@ module mdet_search_level2
 
     // Children delayed into line with engine 3
     logic [2:0] lane_column;
-    logic [2:0] lane_pointer;
-    logic [3:0] lane_order;
+    logic [2:0] lane_level;
 
     if (DELAY == 0) begin : g_direct
-      assign lane_column  = child_column;
-      assign lane_pointer = child_pointer;
-      assign lane_order   = child_count;
+      assign lane_column = child_column;
+      assign lane_level  = child_level;
     end else begin : g_delay
-      logic [DELAY-1:0][9:0] child_delay;
+      logic [DELAY-1:0][5:0] child_delay;
 
       always_ff @(posedge clk) begin
-        child_delay[0] <= {child_column, child_pointer, child_count};
+        child_delay[0] <= {child_column, child_level};
         for (int d = 1; d < DELAY; d++) begin
           child_delay[d] <= child_delay[d-1];
         end
       end
 
-      assign {lane_column, lane_pointer, lane_order} = child_delay[DELAY-1];
+      assign {lane_column, lane_level} = child_delay[DELAY-1];
     end
 
     mdet_search_lane #(
@@ -282,8 +278,7 @@ module mdet_search_level2
       .load_symbol   (engine_symbol),
       .a33_multiples (a33_multiples),
       .child_column  (lane_column),
-      .child_pointer (lane_pointer),
-      .child_count   (lane_order),
+      .child_level   (lane_level),
       .distance      (lane_distance[e]),
       .symbols       (lane_symbols[e])
     );
@@ -300,14 +295,17 @@ module mdet_search_level2
 
   tag_t tag_s1;
   tag_t tag_s2;
+  tag_t tag_s3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_s1 <= '0;
       tag_s2 <= '0;
+      tag_s3 <= '0;
     end else begin
       tag_s1 <= '{valid: lane_active, slot: lane_count};
       tag_s2 <= tag_s1;
+      tag_s3 <= tag_s2;
     end
   end
 
@@ -324,12 +322,12 @@ module mdet_search_level2
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      if (tag_s2.slot[4] && e + 4 >= M) begin
+      if (tag_s3.slot[4] && e + 4 >= M) begin
         sort_distance[e] = '1;
         key[e]           = '1;
       end else begin
         sort_distance[e] = lane_distance[e];
-        key[e]           = {lane_distance[e], NUMBER_W'({tag_s2.slot[4], 2'(e), tag_s2.slot[3:0]})};
+        key[e]           = {lane_distance[e], NUMBER_W'({tag_s3.slot[4], 2'(e), tag_s3.slot[3:0]})};
       end
     end
   end
@@ -356,20 +354,20 @@ module mdet_search_level2
     end
   end
 
-  tag_t tag_s3;
+  tag_t tag_sorted;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tag_s3 <= '0;
+      tag_sorted <= '0;
     end else begin
-      tag_s3 <= tag_s2;
+      tag_sorted <= tag_s3;
     end
     candidate_key     <= sorted_key;
     candidate_symbols <= sorted_symbols;
   end
 
-  assign candidate_valid = tag_s3.valid;
-  assign candidate_first = tag_s3.valid && tag_s3.slot == 5'd0;
-  assign candidate_last  = tag_s3.valid && tag_s3.slot == 5'd31;
+  assign candidate_valid = tag_sorted.valid;
+  assign candidate_first = tag_sorted.valid && tag_sorted.slot == 5'd0;
+  assign candidate_last  = tag_sorted.valid && tag_sorted.slot == 5'd31;
 
 endmodule

@@ -31,9 +31,9 @@ module mdet_search_unit
   localparam int PAIRS  = 32;
   localparam int RANK_W = $clog2(M);
 
-  // The last list update is loaded at edge T_START + 78 for every M, since
+  // The last list update is loaded at edge T_START + 79 for every M, since
   // level 2 runs two rounds of engines whatever M is
-  localparam int LAST_UPDATE = T_START + 78;
+  localparam int LAST_UPDATE = T_START + 79;
   localparam int LIST_DELAY  = T_LIST - LAST_UPDATE;
   localparam int NUMBER_W    = RANK_W + 4;
 

@@ -15,7 +15,7 @@ module mdet_tb;
   localparam int          RECORD_BEATS   = 5;
   localparam int          SLOT           = 32;
   localparam int          START_DELAY    = 5;
-  localparam int          LATENCY_IDLE   = 125;
+  localparam int          LATENCY_IDLE   = 126;
   localparam int          LATENCY_LIMIT  = 130;
   localparam int          FIFO_BEATS     = 128;
   localparam real         CFG_PERIOD     = 5.0;
