@@ -162,10 +162,12 @@ Four are fixed, and one is open and listed.
        bit between the inner and outer Q levels then gets a saturated LLR
        on a distance gap of 24 a33 squared.
      - Medium
-     - Open. The exact enumeration changes the level-2 datapath and needs
-       its own review (design specification, section 3.6).
-     - Model check ``test_window_far_beyond_edge``, a listed miss, and
-       records 16 and 17 of the edge case.
+     - Level 2 now takes the 16 children nearest by exact distance, in
+       four enumeration engines a unit (design specification, sections
+       3.3 and 4.3). The latency rises to 126 cycles and the block to
+       78,057 synthesized cells, which the frozen outline cannot hold.
+     - Model check ``test_window_far_beyond_edge``, which now passes, and
+       records 16 and 17 of the edge case in the bench.
    * - R11
      - The host holds reg_req high after reg_ack, as four-phase rules
        allow, and the core is reset. The reset cleared the core's

@@ -179,12 +179,12 @@ and out_ready held high, LLR beats leave exactly 32 cycles apart.
 
 Cycle 0 of a subcarrier is the clk edge at which its record's read address
 is captured by the buffer macros. Its LLR beat is loaded into the output
-register at edge 121, so out_valid is high for it from the cycle after edge
-121, and with out_ready high it transfers at edge 122. The latency figure is
-this count of 122 edges, and the plan allows at most 130. For a record whose
+register at edge 125, so out_valid is high for it from the cycle after edge
+125, and with out_ready high it transfers at edge 126. The latency figure is
+this count of 126 edges, and the plan allows at most 130. For a record whose
 last beat transfers at edge E while the buffer holds no unread record, the
 block is idle, CTRL.run is 1 and the output FIFO is not full, cycle 0 is edge
-E + 5, so the beat transfers at edge E + 127. When out_ready is low,
+E + 5, so the beat transfers at edge E + 131. When out_ready is low,
 the beat waits in the output FIFO and the latency grows by the wait.
 
 6 Buffering and flow control

@@ -108,25 +108,34 @@ symbol k1 and distance P1):
 
 - the interference-cancelled value is ``c = Y3 - a34 s(k1)``, with a complex
   product;
-- the window start in each dimension is ``w(x) = number of t in {-3, -1, 1, 3}
-  with g x >= |a33| t``, where g is -1 if a33 is negative and +1 otherwise,
-  giving ``wI = w(c.re)`` and ``wQ = w(c.im)``;
-- child j, from 0 to 15, has the level indices ``wI + (j >> 2)`` and
-  ``wQ + (j AND 3)``, hence the symbol index k2;
+- its children are the 16 symbols s(k) with the smallest exact squared
+  distance ``E(k) = |c - a33 s(k)|^2``, with no scaling and no clamp, and the
+  lower k first on equal E;
+- child j, from 0 to 15, is the child's place in the order of (E, k), and
+  its symbol index is k2;
 - its distance is ``P2 = P1 + d(c - a33 s(k2))`` and its candidate number is
   ``n = 16r + j``.
 
 The level-2 list keeps the M candidates that come first in the order of (P2,
-n). Each entry holds k1, k2 and P2, which is at most 260,100 (18 bits). The
-window is the definition of a survivor's 16 children. It is the 4 x 4 block
-of the four PAM-8 levels nearest the estimate ``c / a33`` in each dimension,
-clipped at the edge of the constellation, and it needs no divider. The
-factor g mirrors the slicing for a negative diagonal entry, whose products
-with the levels fall as the level rises, so the window is centred on the
-estimate whatever the sign of a33. With a33 = 0 every child lies at the same
-distance, and the window holds the upper four levels of a dimension where x
-is at least 0 and the lower four otherwise. Section 3.6 gives how the window compares
-with the 16 children nearest in Euclidean distance.
+n). Each entry holds k1, k2 and P2, which is at most 260,100 (18 bits). For
+a33 other than 0, ``E(k) = a33^2 |c / a33 - s(k)|^2``, so the children are
+the 16 symbols nearest the estimate ``c / a33`` whatever the sign of a33.
+With a33 = 0 every E is equal and the children are k = 0 to 15.
+
+The search unit orders the children without a divider. With ``x = c.re``,
+``y = c.im`` and g equal to -1 if a33 is negative and +1 otherwise,
+``E = |c|^2 + 2 |a33| (|a33| + F)`` where ``F = h(x, i) + h(y, q)`` for
+k = 8i + q and
+
+- ``h(x, i) = |a33| (L(i)^2 - 1) / 2 - g x L(i)``, a whole number of at
+  most 19 bits, since ``(L^2 - 1) / 2`` is 0, 4, 12 or 24.
+
+F, of 20 bits, therefore orders the children as E does, and F is taken as 0
+for a33 = 0. The order of the quadrature levels by (h(y, q), q) is the same
+for every in-phase level. Level q goes ahead of a lower level p exactly when
+``g y > |a33| m`` for ``m = p + q - 7``, so the order follows from the count
+of m in -6 to 6 with ``g y > |a33| m``. Section 3.6 compares these children
+with the window of earlier revisions.
 
 3.4 Combiner
 ------------
@@ -162,13 +171,14 @@ j above are the design's symbol bits of section 3.1, which carry the IEEE
 the 3GPP TS 36.211 labelling, are given in section 4 of the interface
 specification.
 
-3.6 Window and Euclidean children
----------------------------------
+3.6 Window study
+----------------
 
-The reference model compares the window of section 3.3 with the children
-nearest the estimate in Euclidean distance. The figures below were made by
-``python3 model/window_study.py`` at M = 8, and its output is kept in the
-case folder as ``window_study.txt``.
+Earlier revisions took as a survivor's children the window, the 4 x 4 block
+of the four PAM-8 levels nearest the estimate in each dimension. The
+reference model keeps that rule for a study of the difference. The figures
+below were made by ``python3 model/window_study.py`` at M = 8, and its
+output is kept in the case folder as ``window_study.txt``.
 
 Over a grid of estimates with a step of 1/16 level, the window holds the
 eight nearest children at every one of the 50,625 points inside the outer
@@ -178,42 +188,24 @@ estimate (-8.5, 0.75) is one of them: its eighth nearest child (-7, 5) lies
 at 20.31 level units squared and outside the window.
 
 The table below compares the LLRs of the window with those of the 16 nearest
-children in Euclidean distance, at shift 9 and an SNR of 10 to 30 dB.
+children, at shift 9 and an SNR of 10 to 30 dB. Most differences come from
+the child number, which now follows E and so breaks ties of P2 differently.
 
 =====================  =======  =========  ==========  =========  ==========
 Set                    Records  Differing  LLR values  Differing  Largest
 =====================  =======  =========  ==========  =========  ==========
-Workload case          400      0          9,600       0          0
-Further records        2,000    5          48,000      20         30
+Workload case          400      2          9,600       10         4
+Further records        2,000    40         48,000      107        30
 =====================  =======  =========  ==========  =========  ==========
-
-The five records that differ have estimates far beyond the edge on channels
-with a small diagonal entry, where the clamp of section 3.2 acts. At 30 dB
-the sign of the LLR equals the transmitted bit for 99.45% of 12,000 bits,
-and at 40 dB for 99.98%.
 
 Far beyond an edge the window is not the set of nearest children. At the
 estimate (20, 0) the eight nearest children are the whole column I = 7, at
 170 to 218 in units of a33 squared, and the window holds four of them
-(part d of the study). Every kept candidate then has an inner Q level, so
-the LLR of symbol bit 1, which separates the inner from the outer Q levels,
-saturates although the nearest outer child lies only 24 beyond the nearest
-inner one. Records 16 and 17 of the edge case reproduce it. The window gives
--15 for that bit, and the 16 nearest children give -5 and -4.
-
-The requirements ask for the 16 nearest children, so this deviation is open
-and listed in the sign-off pending list under the model's check
-``test_window_far_beyond_edge``. An exact rule needs, for each survivor, the
-terms of all eight levels in each dimension and their order in place of one
-window start. Because the distance is the sum of an in-phase and a
-quadrature term, and at most M of a survivor's children can enter the list,
-a survivor's eight nearest children lie in one of three patterns of its rank
-grid, which a few sums of terms select. An estimate made by counting, not
-by synthesis, puts the 16 terms, the two rank sorts and the selection of
-terms by rank for each lane at about 2,000 cells a unit, 8 to 10% of the
-block, and 3 to 4 cycles of latency. The base revision would then exceed
-its 51% in the frozen outline, so the rule needs a review of its own and a
-decision on the outline before it is built.
+(part d of the study). Every kept candidate would then have an inner Q
+level, and the LLR of symbol bit 1 would saturate although the nearest outer
+child lies only 24 beyond the nearest inner one. Records 16 and 17 of the
+edge case reproduce the estimate. The window gives -15 for that bit, and the
+16 nearest children, which are the design's, give -5 and -4.
 
 4 Micro-architecture
 ====================
@@ -234,10 +226,10 @@ stage k - 1, so a subcarrier's fields stay in stage k for at least the 32
 cycles that follow, whatever the spacing of later starts. Stage 2 feeds the
 combiner and stage 3 the layer order of the LLR unit.
 
-The level-1 survivor list of a search unit is read by level 2 for 36 cycles
+The level-1 survivor list of a search unit is read by level 2 for 20 cycles
 after it is complete, while the level-1 sorter already takes the next
 subcarrier's candidates. The unit therefore keeps two survivor banks, used by
-alternate subcarriers. The combiner captures both lists in cycle 79 and forms
+alternate subcarriers. The combiner captures both lists in cycle 83 and forms
 the partial sums of each row of pairs one cycle before the row. With starts
 at least 32 cycles apart, the next capture comes after the last row has been
 formed, so one set of lists and partial sums is enough. The margin is zero
@@ -246,6 +238,32 @@ at a spacing of exactly 32 cycles, which the workload run exercises.
 The sorter list updates and the per-bit minima are one-cycle loops. Their
 candidates are pre-sorted in the pipeline ahead of the loop, so the loop
 holds one compare per list entry and candidate, a rank and a select.
+
+4.3 Level 2
+-----------
+
+A shared term unit takes one survivor a cycle. It forms c, then the eight
+in-phase and eight quadrature terms h and the count that fixes the
+quadrature order, and loads one of four enumeration engines. Engine e takes
+survivors e and e + 4, 16 cycles each, and starts one cycle after engine
+e - 1, in cycles 0 to 3 and 16 to 19 of level 2.
+
+An engine has one column for each in-phase level i, which takes its
+quadrature levels in the common order. Each cycle it emits the column whose
+head F is smallest, the lower column on a tie, and advances that column, so
+16 cycles give the 16 children in the order of (E, k). A column holds its
+head and the F of its next place. The column taken in the previous cycle
+has its next value refilled as its new head plus the step between the two
+places of the quadrature order, through one adder an engine. A column that
+has given all eight levels holds a head above every F.
+
+The children of engines 0 to 2 are delayed by 3, 2 and 1 cycles, so that in
+every cycle the four lanes carry one subcarrier, one round and one child
+number j. Each lane forms the residuals, magnitudes and squares of its own
+child from its survivor's c and P1. The four children of a cycle come from
+four survivors, so the level-2 sorter is keyed by (P2, n) with the 7-bit
+candidate number ``n = 16r + j``. Its pre-sort orders the four lanes by P2
+alone, because their n rise with the lane.
 
 4.2 Latency
 -----------
@@ -262,21 +280,23 @@ Distribution register at each unit                  1       3
 Operand capture and level-1 multiples               1       4
 Level 1 issue, 64 at 2 a cycle                      32      36
 Level 1 distance pipeline and last list update      3       39
-Level 2 cancellation and window, first survivor     3       42
-Level 2 issue, 128 at 4 a cycle                     32      74
-Level 2 distance pipeline and last list update      4       78
-Combiner capture and first partial sums             1       79
-Combiner issue, 64 pairs at 2 a cycle               32      111
-Complete distance pipeline                          3       114
-Lane compare and last minima update                 2       116
-LLR difference, shift, round, saturate, labelling   2       118
-FIFO write, FIFO read, output register              3       121
-Beat transfer at out_data                           1       122
+Level 2 cancellation, terms and engine load         3       42
+Engine starts of survivors 1 to 3, one a cycle      3       45
+Level 2 children, two rounds of 16 at 4 a cycle     32      77
+Level 2 distance lanes, pre-sort, last list update  5       82
+Combiner capture and first partial sums             1       83
+Combiner issue, 64 pairs at 2 a cycle               32      115
+Complete distance pipeline                          3       118
+Lane compare and last minima update                 2       120
+LLR difference, shift, round, saturate, labelling   2       122
+FIFO write, FIFO read, output register              3       125
+Beat transfer at out_data                           1       126
 ==================================================  ======  =======
 
-The plan allows 130, so 8 cycles are held in reserve, of which the final
-drop may spend up to 4. At M = 6 and 7 the search unit and the combiner wait
-for the cycles they do not need, so the latency stays 122.
+The plan allows 130, so 4 cycles are held in reserve for the final drop. At
+M = 6 and 7 level 2 still runs two rounds, with the lanes of the missing
+survivors empty, and the combiner waits for the cycles it does not need, so
+the latency stays 126.
 
 5 Memories
 ==========
@@ -396,6 +416,15 @@ frozen outline was 50,667, of which 20 macros and 2,063 taps, without fill
 (``make final``, run 14). After the second review's fixes the RTL
 synthesizes to 41,474 cells, and the routed count is 50,595 with the 20
 macros, without fill (run 17).
+
+The exact children of section 3.3 replace the window in the level-2
+datapath of section 4.3. The block synthesis of that RTL (``make synth``,
+not a numbered run) gives 78,057 cells and 20 macros, with a standard-cell
+area of 11,301 um^2 against 6,266 um^2 for the window. Each search unit
+holds four engines of about 2,470 cells, a term unit of about 2,000, four
+lanes of about 850 and about 4,800 cells of cancellation, contexts, delays
+and pre-sort. The frozen outline of section 8 was sized for the window at
+51%, so it cannot hold this RTL, and no layout of it has been made.
 
 8 Floorplan
 ===========

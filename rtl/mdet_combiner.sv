@@ -118,10 +118,10 @@ module mdet_combiner
   // ==========================================================================
 
   // Row i of the issue pairs A entry i with every B entry, two a cycle, lane
-  // l taking B entry 2 * column + l. The lists are captured in cycle 79, the
+  // l taking B entry 2 * column + l. The lists are captured in cycle 83, the
   // A partial sums of a row are formed in the cycle before the row and the B
   // partial sums in the cycle before their first use in row 0. The last pair
-  // is read in cycle 111. With starts 32 cycles apart the next capture lands
+  // is read in cycle 115. With starts 32 cycles apart the next capture lands
   // after the last row is formed, and the next row 0 after the last pair, so
   // one set of each store suffices. At M below 8 the first row waits
   // ISSUE_DELAY cycles, which keeps the last pair and the LLR beat in the
