@@ -5,15 +5,20 @@
 
 module mdet_search_engine
   import mdet_pkg::*;
-(
+#(
+  parameter int CONTEXT_W = 55
+) (
   input  logic                          clk,
+  input  logic                          scan_en,
   input  logic                          load,
+  input  logic [CONTEXT_W-1:0]          load_context,
   input  logic [7:0][CHILD_VALUE_W-1:0] load_head,
   input  logic [7:0][CHILD_VALUE_W-1:0] load_next,
   input  logic [6:0][LEVEL_TERM_W-1:0]  load_gap,
   input  logic [3:0]                    load_count,
   output logic [2:0]                    child_column,
-  output logic [2:0]                    child_level
+  output logic [2:0]                    child_level,
+  output logic [CONTEXT_W-1:0]          survivor_context
 );
 
   // Head of an emptied column, above every F
@@ -77,6 +82,26 @@ module mdet_search_engine
                 : head[pending_column] + CHILD_VALUE_W'(gap[pending_pointer[2:0]]);
 
   // ==========================================================================
+  // Survivor
+  // ==========================================================================
+
+  // The steps, the order count and the lane's context change only at a load
+  logic load_clk;
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    gap              <= load_gap;
+    count            <= load_count;
+    survivor_context <= load_context;
+  end
+
+  // ==========================================================================
   // Columns
   // ==========================================================================
 
@@ -87,8 +112,6 @@ module mdet_search_engine
     if (load) begin
       head    <= load_head;
       next    <= load_next;
-      gap     <= load_gap;
-      count   <= load_count;
       pointer <= '0;
       pending <= 1'b0;
     end else begin

@@ -10,7 +10,7 @@ module mdet_search_lane
   parameter int RESIDUAL_W = 16
 ) (
   input  logic                          clk,
-  input  logic                          context_load,
+  input  logic                          context_clk,
   input  logic [RESIDUAL_W-1:0]         load_re,
   input  logic [RESIDUAL_W-1:0]         load_im,
   input  logic [P1_W-1:0]               load_distance,
@@ -31,13 +31,12 @@ module mdet_search_lane
   logic [P1_W-1:0]       survivor_distance;
   logic [SYM_W-1:0]      survivor_symbol;
 
-  always_ff @(posedge clk) begin
-    if (context_load) begin
-      cancelled_re      <= load_re;
-      cancelled_im      <= load_im;
-      survivor_distance <= load_distance;
-      survivor_symbol   <= load_symbol;
-    end
+  // Clocked only when a survivor's first child arrives
+  always_ff @(posedge context_clk) begin
+    cancelled_re      <= load_re;
+    cancelled_im      <= load_im;
+    survivor_distance <= load_distance;
+    survivor_symbol   <= load_symbol;
   end
 
   // ==========================================================================

@@ -11,6 +11,7 @@ module mdet_search_level2
 ) (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                scan_en,
   input  logic                                level2_begin,
   output logic [$clog2(M)-1:0]                survivor_rank,
   input  logic [SYM_W-1:0]                    survivor_symbol,
@@ -31,6 +32,7 @@ module mdet_search_level2
   localparam int RESIDUAL_W = 16;
   localparam int KEY_W      = P2_W + NUMBER_W;
   localparam int ENGINES    = 4;
+  localparam int CONTEXT_W  = 2 * RESIDUAL_W + P1_W + SYM_W;
 
   // Engine e takes survivors e and e + 4 and starts one cycle after engine
   // e - 1. Its children are delayed by 3 - e cycles, so the four lanes carry
@@ -132,6 +134,7 @@ module mdet_search_level2
     .RESIDUAL_W (RESIDUAL_W)
   ) u_terms (
     .clk             (clk),
+    .scan_en         (scan_en),
     .set_load        (level2_begin),
     .a33             (a33),
     .survivor_valid  (cancel_valid),
@@ -189,19 +192,27 @@ module mdet_search_level2
 
   assign context_load = begin_delay[LANE_START-1] || (lane_active && lane_count == 5'd15);
 
-  // a33 x {1,3,5,7} for the lanes, taken with their first context
+  // The lanes' contexts and a33 x {1,3,5,7} are clocked only at the first
+  // child of each round. a33 still holds this subcarrier's value at round 1.
+  logic context_clk;
+
+  clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (context_load),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
+
   logic [MULTIPLE_W-1:0]      a33_wide;
   logic [3:0][MULTIPLE_W-1:0] a33_multiples;
 
   assign a33_wide = MULTIPLE_W'($signed(a33));
 
-  always_ff @(posedge clk) begin
-    if (begin_delay[LANE_START-1]) begin
-      a33_multiples[0] <= a33_wide;
-      a33_multiples[1] <= a33_wide + (a33_wide << 1);
-      a33_multiples[2] <= a33_wide + (a33_wide << 2);
-      a33_multiples[3] <= (a33_wide << 3) - a33_wide;
-    end
+  always_ff @(posedge context_clk) begin
+    a33_multiples[0] <= a33_wide;
+    a33_multiples[1] <= a33_wide + (a33_wide << 1);
+    a33_multiples[2] <= a33_wide + (a33_wide << 2);
+    a33_multiples[3] <= (a33_wide << 3) - a33_wide;
   end
 
   // ==========================================================================
@@ -220,31 +231,31 @@ module mdet_search_level2
 
     assign load = term_valid && term_engine == 2'(e);
 
-    mdet_search_engine u_engine (
-      .clk           (clk),
-      .load          (load),
-      .load_head     (load_head),
-      .load_next     (load_next),
-      .load_gap      (load_gap),
-      .load_count    (term_count),
-      .child_column  (child_column),
-      .child_level   (child_level)
+    logic [CONTEXT_W-1:0] survivor_context;
+
+    mdet_search_engine #(
+      .CONTEXT_W (CONTEXT_W)
+    ) u_engine (
+      .clk              (clk),
+      .scan_en          (scan_en),
+      .load             (load),
+      .load_context     ({term_re, term_im, term_distance, term_symbol}),
+      .load_head        (load_head),
+      .load_next        (load_next),
+      .load_gap         (load_gap),
+      .load_count       (term_count),
+      .child_column     (child_column),
+      .child_level      (child_level),
+      .survivor_context (survivor_context)
     );
 
-    // Survivor context, held for the lane until its first child arrives
+    // Survivor context, held in the engine until its lane's first child
     logic [RESIDUAL_W-1:0] engine_re;
     logic [RESIDUAL_W-1:0] engine_im;
     logic [P1_W-1:0]       engine_distance;
     logic [SYM_W-1:0]      engine_symbol;
 
-    always_ff @(posedge clk) begin
-      if (load) begin
-        engine_re       <= term_re;
-        engine_im       <= term_im;
-        engine_distance <= term_distance;
-        engine_symbol   <= term_symbol;
-      end
-    end
+    assign {engine_re, engine_im, engine_distance, engine_symbol} = survivor_context;
 
     // Children delayed into line with engine 3
     logic [2:0] lane_column;
@@ -271,7 +282,7 @@ module mdet_search_level2
       .RESIDUAL_W (RESIDUAL_W)
     ) u_lane (
       .clk           (clk),
-      .context_load  (context_load),
+      .context_clk   (context_clk),
       .load_re       (engine_re),
       .load_im       (engine_im),
       .load_distance (engine_distance),

@@ -9,6 +9,7 @@ module mdet_search_terms
   parameter int RESIDUAL_W = 16
 ) (
   input  logic                                clk,
+  input  logic                                scan_en,
   input  logic                                set_load,
   input  logic [VAL_W-1:0]                    a33,
   input  logic                                survivor_valid,
@@ -39,13 +40,20 @@ module mdet_search_terms
 
   assign magnitude = a33[VAL_W-1] ? MAGNITUDE_W'(-$signed(a33)) : MAGNITUDE_W'(a33);
 
-  always_ff @(posedge clk) begin
-    if (set_load) begin
-      negative <= a33[VAL_W-1];
-      zero     <= a33 == '0;
-      for (int m = 1; m <= 6; m++) begin
-        step_multiple[m] <= STEP_W'(magnitude) * STEP_W'(m);
-      end
+  logic set_clk;
+
+  clock_gate u_set_gate (
+    .clk         (clk),
+    .enable      (set_load),
+    .test_enable (scan_en),
+    .gated_clk   (set_clk)
+  );
+
+  always_ff @(posedge set_clk) begin
+    negative <= a33[VAL_W-1];
+    zero     <= a33 == '0;
+    for (int m = 1; m <= 6; m++) begin
+      step_multiple[m] <= STEP_W'(magnitude) * STEP_W'(m);
     end
   end
 

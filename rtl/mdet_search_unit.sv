@@ -212,6 +212,7 @@ module mdet_search_unit
   ) u_level2 (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .level2_begin       (level1_valid && level1_last),
     .survivor_rank      (survivor_rank),
     .survivor_symbol    (survivor_symbol[survivor_bank][survivor_rank]),
