@@ -165,7 +165,7 @@ Four are fixed, and one is open and listed.
      - Level 2 now takes the 16 children nearest by exact distance, in
        four enumeration engines a unit (design specification, sections
        3.3 and 4.3). The latency rises to 126 cycles and the block to
-       78,057 synthesized cells, which the frozen outline cannot hold.
+       75,356 synthesized cells, which the frozen outline cannot hold.
      - Model check ``test_window_far_beyond_edge``, which now passes, and
        records 16 and 17 of the edge case in the bench.
    * - R11

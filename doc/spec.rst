@@ -419,11 +419,11 @@ macros, without fill (run 17).
 
 The exact children of section 3.3 replace the window in the level-2
 datapath of section 4.3. The block synthesis of that RTL (``make synth``,
-not a numbered run) gives 78,057 cells and 20 macros, with a standard-cell
-area of 11,301 um^2 against 6,266 um^2 for the window. Each search unit
-holds four engines of about 2,470 cells, a term unit of about 2,000, four
-lanes of about 850 and about 4,800 cells of cancellation, contexts, delays
-and pre-sort. The frozen outline of section 8 was sized for the window at
+not a numbered run) gives 75,356 cells and 20 macros, with a standard-cell
+area of 11,008 um^2 against 6,266 um^2 for the window. Each search unit
+holds four engines of about 2,560 cells with their survivor contexts, a
+term unit of about 1,900, four lanes of about 890 and about 4,000 cells of
+cancellation, delays, pre-sort and control. The frozen outline of section 8 was sized for the window at
 51%, so it cannot hold this RTL, and no layout of it has been made.
 
 8 Floorplan

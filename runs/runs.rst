@@ -214,3 +214,6 @@ RECORD=--record``) and holds the figures of run 18.
      - 0
      - 7,648
      - review_fixes.rst
+
+The synthesis trial of the exact level-2 children made no layout, so it has
+no row above. Its record is exact_children.rst.

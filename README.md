@@ -24,7 +24,7 @@ Liberty views are estimates.
 | Hold at SS and FF, both modes | slack >= 0 | +26.0 ps at SS, +7.0 ps at FF (func and shift) | whole sign-off, run 18 |
 | Throughput | at most 32 cycles a subcarrier | 32 | bench `test=workload`, run 18 |
 | Latency, first buffer read to LLR beat | at most 130 cycles | 126 with the exact children (122 with the window in run 18) | bench `test=workload` |
-| Instances | about 50,000 | 78,057 synthesized with the exact children; 41,474 synthesized and 50,595 routed with the window | `make synth`; sign-off size figure and `make final`, run 17 |
+| Instances | about 50,000 | 75,356 synthesized with the exact children; 41,474 synthesized and 50,595 routed with the window | `make synth`; sign-off size figure and `make final`, run 17 |
 | Placeable utilization, base | 51% | 51.0% routed | floorplan check, run 17 |
 | Outline | about 1.6:1, south the long edge | 203.472 x 127.170 um, 1.600 | floorplan check, run 17 |
 | Static IR drop per rail | at most 3% | 1.69% on VDD, 1.37% on VSS | whole sign-off, run 18 |
@@ -55,7 +55,7 @@ one is open. **The block is not signed off.**
 | Open item | Reason |
 |---|---|
 | `mdet:sdc:input_delay/shift`, `output_delay/shift` | The specification's limits give no port budget in the shift mode. The SDC holds every port to 3 ns of 10 ns there, as the plan states. The item stays open until the limits carry a shift entry (signoff/pending) |
-| Exact children at level 2 | The 16 nearest children are now built (design specification, sections 3.3 and 4.3), and the model's check `test_window_far_beyond_edge` passes. The block synthesizes to 78,057 cells, which the frozen outline cannot hold at 51%, so the layout and sign-off figures above are those of the window (run 18) and no layout of this RTL exists |
+| Exact children at level 2 | The 16 nearest children are now built (design specification, sections 3.3 and 4.3), and the model's check `test_window_far_beyond_edge` passes. The block synthesizes to 75,356 cells, which the frozen outline cannot hold at 51%, so the layout and sign-off figures above are those of the window (run 18) and no layout of this RTL exists |
 | Memory clock advance | The plan's 40 ps advance of the memory clocks over their registers was not reached (runs/outline_freeze.rst). Hold is met with 4,086 buffers |
 | Surviving mutants | Five mutants survive that cannot be seen at the ports within the specification (design specification, section 10) |
 | Final drop | Not started |
