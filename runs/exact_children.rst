@@ -29,7 +29,8 @@ All twelve bench runs pass on them, at 32 cycles a subcarrier and a latency
 of 126 cycles. The sign-off command's design, bench, coverage and mutant
 groups pass with 100% of lines, 99.6% of branches, and 90% of all and 95%
 of control mutants caught. The four survivors lie in modules that this
-change leaves as they were.
+change leaves as they were. The four-state reset simulation of the RTL
+(``make reset-sim``) passes.
 
 The table below compares the block synthesis (``make synth``, 4 threads)
 of the design with the window and with the exact children. The search-unit
@@ -77,8 +78,11 @@ that change only at a load brought the block to 75,356.
 4 Not done
 ==========
 
-No layout was made. The frozen outline was sized for 41,474 cells at 51%
-and cannot hold this netlist, so placement, routing, equivalence, scan and
-the layout groups of the sign-off command were not run. M = 6 was checked
+No layout was made. The frozen outline was sized for 41,474 cells at 51%.
+``make place`` on this netlist stops in global placement, because the
+combiner's region has no free row area left, after the floorplan gives a
+design utilization of 74% with the macros. Routing, equivalence, scan and
+the layout groups of the sign-off command were therefore not run, and
+``make ci`` fails at its placement step on this revision. M = 6 was checked
 with cases generated for it in a scratch copy (workload, edge and
 saturate_shift runs pass, latency 126). M = 7 was not run.
