@@ -291,6 +291,22 @@ define run_scan_sim
 	  $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv -f $(SCAN_SIM_DIR)/chains.f --top scan_shift_tb -nospecify)
 endef
 
+# The search unit's lists against the model's on random operands, with the
+# unit's own files
+SEARCH_FILES = $(filter %/mdet_pkg.sv %/clock_gate.sv %/mdet_search_unit.sv \
+                 %/mdet_search_level1.sv %/mdet_search_level2.sv %/mdet_search_engine.sv \
+                 %/mdet_search_terms.sv %/mdet_search_lane.sv %/mdet_search_residual.sv \
+                 %/mdet_search_magnitude.sv %/mdet_sorter.sv %/mdet_sorter_merge.sv \
+                 %/mdet_sorter_rank.sv,$(RTL_FILES))
+
+define run_search_sim
+	rm -rf $(SEARCH_SIM_DIR)
+	mkdir -p $(SEARCH_SIM_DIR)
+	python3 tests/search/make_vectors.py --count $(SEARCH_VECTORS) --out $(SEARCH_SIM_DIR)
+	$(call simulate,$(SEARCH_SIM_DIR)/search.log,search_unit,$(SEARCH_FILES) $(OWN_MODELS) \
+	  tests/search/search_unit_tb.sv --top search_unit_tb +vectors=$(SEARCH_SIM_DIR))
+endef
+
 define run_reset_sim
 	rm -rf $(RESET_SIM_DIR)
 	mkdir -p $(RESET_SIM_DIR)
