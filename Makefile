@@ -160,7 +160,12 @@ RESET_NETLIST ?=
 SCAN_SIM_DIR  ?= $(BUILD_DIR)/scan_sim
 RESET_SIM_DIR ?= $(BUILD_DIR)/reset_sim
 
-.PHONY: scan-sim reset-sim
+# The search run compares one search unit's lists with the model's on
+# SEARCH_VECTORS random operand sets.
+SEARCH_SIM_DIR ?= $(BUILD_DIR)/search_sim
+SEARCH_VECTORS ?= 4000
+
+.PHONY: scan-sim reset-sim search-sim
 
 scan-sim: $(if $(filter $(BUILD_DIR)/placed.v,$(SCAN_NETLIST)),place)
 	$(run_scan_sim)
@@ -168,12 +173,16 @@ scan-sim: $(if $(filter $(BUILD_DIR)/placed.v,$(SCAN_NETLIST)),place)
 reset-sim: $(if $(filter $(BUILD_DIR)/placed.v,$(RESET_NETLIST)),place)
 	$(run_reset_sim)
 
+search-sim:
+	$(run_search_sim)
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 # Model and cases, the sign-off command's source checks with mutants, the
-# flow through placement with its checks and equivalence proof, and the
-# sign-off command's early run on the placed layout.
+# search unit against the model, the flow through placement with its checks
+# and equivalence proof, and the sign-off command's early run on the placed
+# layout.
 SIGNOFF_OUT = build/signoff
 
 ci:
@@ -181,6 +190,7 @@ ci:
 	python3 model/gen_cases.py --check
 	signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci
 	$(MAKE) reset-sim
+	$(MAKE) search-sim
 	$(MAKE) place
 	$(MAKE) flow-check
 	$(MAKE) scan-sim
