@@ -30,7 +30,10 @@ of 126 cycles. The sign-off command's design, bench, coverage and mutant
 groups pass with 100% of lines, 99.6% of branches, and 90% of all and 95%
 of control mutants caught. The four survivors lie in modules that this
 change leaves as they were. The four-state reset simulation of the RTL
-(``make reset-sim``) passes.
+(``make reset-sim``) passes. A new check compares one search unit's lists
+with the model's on 4,000 random operand sets (``make search-sim``), with
+small, zero, extreme and negative a33 among them. Every list matches, and
+an engine whose tree took the higher column on a tie failed 814 of them.
 
 The table below compares the block synthesis (``make synth``, 4 threads)
 of the design with the window and with the exact children. The search-unit

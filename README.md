@@ -77,6 +77,7 @@ and its DRC deck runs on a sample of windows of a die of this size.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Bit-exact reference model and the case generator |
 | `tests/cases/` | Records and expected LLR beats written by the model |
+| `tests/search/` | Search-unit check against the model's lists on random operands |
 | `tb/` | Self-checking testbench and the macros' simulation models |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | Flow settings and the floorplan, grid, scan and placement scripts |
@@ -94,9 +95,10 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model test, case check, the sign-off command's source checks with coverage and mutants, the reset simulation, the flow through placement with its checks, the scan shift simulation and the equivalence proof, and the early sign-off run |
+| `make ci` | The test command, run by `.ci/run`: model test, case check, the sign-off command's source checks with coverage and mutants, the reset simulation, the search-unit check against the model, the flow through placement with its checks, the scan shift simulation and the equivalence proof, and the early sign-off run |
 | `make signoff` | The layout to GDS, the own checks on it, the hand-off views, and the whole sign-off run, in about an hour; `RECORD=--record` renews runs/signoff.csv |
 | `make place`, `make final` | Synthesis and placement, or the whole layout to DEF, netlist and GDS, under `build/mdet/base` |
+| `make search-sim` | One search unit's lists against the model's on 4,000 random operand sets |
 | `make flow-check` | Flow and floorplan checks of the placed layout |
 | `make equivalence` | Equivalence proof of the placed netlist against the RTL |
 | `make handoff` | Hand-off views of the routed block under `build/mdet/base/handoff`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of both modes |
