@@ -55,9 +55,9 @@ Clock estimate at 943 ps            met, 1 ps spare   missed by 18 ps
 Level 2 of one unit holds four engines of 2,537 to 2,586 cells with their
 survivor contexts, a term unit of 1,906 cells, four lanes of 888 to 900
 cells and 4,029 cells of cancellation, delays, pre-sort and control. An
-engine has 503 registers. Its head and next values, steps and pointers take
-about half of its cells, and the refill adder, the tree of seven compares
-and the column updates the rest.
+engine has 557 registers, 55 of them its survivor's context. Its head and
+next values, steps and pointers take about half of its cells, and the
+refill adder, the tree of seven compares and the column updates the rest.
 
 The latest path of the estimate runs from a per-bit minimum of the LLR unit
 to its difference register, logic that this change leaves as it was. Within
