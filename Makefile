@@ -188,7 +188,12 @@ RESET_NETLIST ?=
 SCAN_SIM_DIR  ?= $(BUILD_DIR)/scan_sim
 RESET_SIM_DIR ?= $(BUILD_DIR)/reset_sim
 
-.PHONY: scan-sim reset-sim long-count
+# The search run compares one search unit's lists with the model's on
+# SEARCH_VECTORS random operand sets.
+SEARCH_SIM_DIR ?= $(BUILD_DIR)/search_sim
+SEARCH_VECTORS ?= 4000
+
+.PHONY: scan-sim reset-sim long-count search-sim
 
 scan-sim: $(if $(filter $(BUILD_DIR)/placed.v,$(SCAN_NETLIST)),place)
 	$(run_scan_sim)
@@ -204,11 +209,16 @@ LONG_SIM_DIR ?= $(BUILD_DIR)/long_count
 long-count:
 	$(call run_bench,long_count,$(LONG_SIM_DIR))
 
+search-sim:
+	$(run_search_sim)
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 # Model and cases, the sign-off command's source checks with mutants, the
 # reset and long counter runs, the flow through placement with its checks
+
+# search unit against the model, the flow through placement with its checks
 # and equivalence proof, and the sign-off command's early run on the placed
 # layout.
 SIGNOFF_OUT = build/signoff
@@ -220,6 +230,7 @@ ci:
 	signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci
 	$(MAKE) reset-sim
 	$(MAKE) long-count
+	$(MAKE) search-sim
 	$(MAKE) place
 	$(MAKE) flow-check
 	$(MAKE) scan-sim

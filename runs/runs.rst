@@ -268,3 +268,6 @@ RECORD=--record``) and holds the figures of run 18.
      - 0
      - 7,484 (floorplan check)
      - south_east_pocket.rst
+
+The synthesis trial of the exact level-2 children made no layout, so it has
+no row above. Its record is exact_children.rst.

@@ -23,8 +23,8 @@ Liberty views are estimates.
 | Core clock at SS, 0.63 V, 100 C | 943 ps, setup slack >= 0 | +30.5 ps at SS, +258.2 ps at FF (func) | whole sign-off, run 18 |
 | Hold at SS and FF, both modes | slack >= 0 | +26.0 ps at SS, +7.0 ps at FF (func and shift) | whole sign-off, run 18 |
 | Throughput | at most 32 cycles a subcarrier | 32 | bench `test=workload`, run 18 |
-| Latency, first buffer read to LLR beat | at most 130 cycles | 122 | bench `test=workload`, run 18 |
-| Instances | about 50,000 | 41,474 synthesized, 50,595 routed | sign-off size figure and `make final`, run 17 |
+| Latency, first buffer read to LLR beat | at most 130 cycles | 126 with the exact children (122 with the window in run 18) | bench `test=workload` |
+| Instances | about 50,000 | 75,356 synthesized with the exact children; 41,474 synthesized and 50,595 routed with the window | `make synth`; sign-off size figure and `make final`, run 17 |
 | Placeable utilization, base | 51% | 51.0% routed | floorplan check, run 17 |
 | Outline | about 1.6:1, south the long edge | 203.472 x 127.170 um, 1.600 | floorplan check, run 17 |
 | Static IR drop per rail | at most 3% | 1.69% on VDD, 1.37% on VSS | whole sign-off, run 18 |
@@ -55,7 +55,7 @@ one is open. **The block is not signed off.**
 | Open item | Reason |
 |---|---|
 | `mdet:sdc:input_delay/shift`, `output_delay/shift` | The specification's limits give no port budget in the shift mode. The SDC holds every port to 3 ns of 10 ns there, as the plan states. The item stays open until the limits carry a shift entry (signoff/pending) |
-| `test_window_far_beyond_edge` | Far beyond the constellation's edge the level-2 window is not the 16 nearest children, and a bit can get a saturated LLR on a small distance gap (design review R10). The exact enumeration is not built: by estimate it would push the base revision past 51% in the frozen outline (design specification, section 3.6). The model's check is kept as a listed miss |
+| Exact children at level 2 | The 16 nearest children are now built (design specification, sections 3.3 and 4.3), and the model's check `test_window_far_beyond_edge` passes. The block synthesizes to 75,356 cells, which the frozen outline cannot hold at 51%, so the layout and sign-off figures above are those of the window (run 18) and no layout of this RTL exists |
 | Memory clock advance | Reached in run 21, whose memories lead their registers by 34.1 to 77.0 ps at SS (mean 43.6), with 1,230 hold buffers in place of 4,086. Run 21 has passed only the slack and electrical groups of the sign-off command, and the whole run on it is still to be made |
 | Surviving mutants | Five mutants survive the sign-off command's runs, and cannot be seen at the ports within the specification (design specification, section 10). The long counter run (`make long-count`) fails on one of them, the upper half of SUBCARRIERS_OUT |
 | Final drop | Not started |
@@ -77,6 +77,7 @@ and its DRC deck runs on a sample of windows of a die of this size.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Bit-exact reference model and the case generator |
 | `tests/cases/` | Records and expected LLR beats written by the model |
+| `tests/search/` | Search-unit check against the model's lists on random operands |
 | `tb/` | Self-checking testbench and the macros' simulation models |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | Flow settings and the floorplan, grid, scan and placement scripts |
@@ -97,6 +98,7 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | `make ci` | The test command, run by `.ci/run`: model test, case check, the hand-off checks against bad constraints, the sign-off command's source checks with coverage and mutants, the reset simulation, the long counter run, the flow through placement with its checks, the scan shift simulation and the equivalence proof, and the early sign-off run |
 | `make signoff` | The layout to GDS, the own checks on it, the long counter run, the hand-off views, the whole sign-off run of `VARIANT`, and that revision's threshold mix and IR drop; `RECORD=--record` renews runs/signoff.csv |
 | `make place`, `make final` | Synthesis and placement, or the whole layout to DEF, netlist and GDS, under `build/mdet/base` |
+| `make search-sim` | One search unit's lists against the model's on 4,000 random operand sets |
 | `make flow-check` | Flow and floorplan checks of the placed layout |
 | `make equivalence` | Equivalence proof of the placed netlist against the RTL |
 | `make long-count` | The testbench's long counter run (`test=long_count`) on the RTL, about 4.3 million cycles in under 20 s (runs/long_count.rst), under `build/mdet/base/long_count` |
