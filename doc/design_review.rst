@@ -200,3 +200,68 @@ Four are fixed, and one is open and listed.
        gives both labellings, selected by CTRL.labels.
      - Case ``labels`` in bench run ``test=saturate_shift``, and bench run
        ``test=regmap``.
+
+4 Review of the exact children
+==============================
+
+The new level-2 rule and its enumeration (design specification, sections
+3.3 and 3.6 as first written) were reviewed before the RTL, with only the
+requirements and that section at hand. The review implemented the section
+literally in a script of its own and compared the step-by-step enumeration
+with a brute-force search over all 64 symbols in about 458,000 cases,
+every sign of a33 included. The two agreed in every case, ties included.
+The four faults it showed are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - The lanes carry the children of four survivors at once, so
+       candidates do not arrive in the order of n. With Y4 = (56, 32),
+       a44 = 12, Y3 = (120, -128), a34 = (-16, 10) and a33 = 3, the 8th
+       place is a tie at P2 = 658. The rule keeps n = 23, and a list that
+       breaks ties by arrival keeps n = 51.
+     - Medium
+     - Each list entry holds n, and the level-2 list orders by the 25-bit
+       key (P2, n).
+     - Directed case with the review's values in the bench, and the
+       search-unit run ``make search-sim`` with a tie-rule mutant.
+   * - R15
+     - With a33 = 0 the section set F to 0 but took the quadrature order
+       from fQ, which is not 0. For c = (100, 100) the children came out
+       as k = 7 to 0 and 15 to 8, where the rule numbers them 0 to 15.
+     - Low
+     - For a33 = 0 every term is 0 and the quadrature order is q = 0 to 7.
+     - Directed case with a33 = 0 and c of both signs, and the model's
+       check of the enumeration.
+   * - R16
+     - Far beyond an edge a column is used up before the 16th step. At
+       the estimate (20, 0) with a33 = 8, column 7 is empty after step 8,
+       and a pointer that wraps takes k = 59 to 63 again.
+     - Low
+     - An empty column leaves the minimum (each pointer has a
+       used-up state).
+     - Directed cases far beyond each edge and corner, and the model's
+       check of the enumeration.
+   * - R17
+     - The engines start one cycle apart, so the last three cycles of a
+       subcarrier's children overlap the first engine of the next
+       subcarrier at the single level-2 list.
+     - Medium
+     - The children of engines 0 to 2 are delayed by 3, 2 and 1 cycles,
+       so the lanes of one subcarrier arrive aligned and the next
+       subcarrier starts clean.
+     - Bench run ``test=workload`` at one subcarrier every 32 cycles, and
+       a directed case of edge records back to back.
+
+The review also noted that children are chosen by exact distance and
+ranked by the quantized distance of section 3.2. For a33 of 2 or less a
+symbol that is not a child can have a smaller quantized distance than a
+child (a33 = 1, c = 0: k = 0 at (-7, -7) has a distance term of 0, child
+(1, 1) has 2). This follows from the rule and is not a fault.
