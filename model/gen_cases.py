@@ -10,7 +10,7 @@ import random
 import re
 import sys
 import tempfile
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 from decimal import Decimal, localcontext
 from pathlib import Path
 
@@ -231,6 +231,7 @@ CASE_SETTINGS = {
     "badorder":   (model.DEFAULT_SHIFT, 0),
     "negative":   (model.DEFAULT_SHIFT, 0),
     "labels":     (model.DEFAULT_SHIFT, 1),
+    "children":   (model.DEFAULT_SHIFT, 0),
 }
 
 
@@ -238,6 +239,7 @@ CASE_SETTINGS = {
 class Case:
     name: str
     records: list
+    notes: list = field(default_factory=list)
 
     @property
     def shift(self):
@@ -554,6 +556,309 @@ def labels_case(rng, m):
     return Case("labels", records)
 
 
+# ----------------------------------------------------------------------------
+# Directed level-2 children
+# ----------------------------------------------------------------------------
+
+# Record fields of a search unit's a44, a34, a33, z4 and z3
+UNIT_FIELDS = {
+    "A": ("R44", "R34", "R33", "z4", "z3"),
+    "B": ("Rr44", "Rr34", "Rr33", "zr4", "zr3"),
+}
+
+
+@dataclass(frozen=True)
+class UnitSetting:
+    a44: int
+    a34: tuple
+    a33: int
+    z4: tuple
+    z3: tuple
+
+    def search(self, m, children=model.euclidean_children):
+        return model.search(self.a44, self.a34, self.a33, (8 * self.z4[0], 8 * self.z4[1]),
+                            (8 * self.z3[0], 8 * self.z3[1]), m, children)
+
+
+def set_unit(record, unit, setting):
+    values = dict(record.values)
+    names = UNIT_FIELDS[unit]
+    values[names[0]] = setting.a44
+    values[names[2]] = setting.a33
+    for name, pair in ((names[1], setting.a34), (names[3], setting.z4), (names[4], setting.z3)):
+        values[name + ".re"], values[name + ".im"] = pair
+    for name in values:
+        if not model.VALUE_MIN <= values[name] <= model.VALUE_MAX:
+            raise SystemExit(f"error: {name} = {values[name]} does not fit a record")
+    return model.Record(values, record.order, record.nscale)
+
+
+def unit_result(detection, unit):
+    return detection.unit_a if unit == "A" else detection.unit_b
+
+
+def arrival(number):
+    # Cycle and lane in which level 2 produces candidate n = 16r + j
+    rank, child = divmod(number, model.CHILDREN)
+    return (model.CHILDREN * (rank // 4) + child) * 4 + rank % 4
+
+
+def arrival_search(a44, a34, a33, y4, y3, m, children=model.euclidean_children):
+    # The search with P2 ties broken by arrival in place of n
+    level1 = sorted((model.distance(model.subtract(y4, model.scale(a44, model.symbol(k)))), k)
+                    for k in range(64))[:m]
+    partials = []
+    estimates = []
+    for rank, (p1, k1) in enumerate(level1):
+        estimate = model.subtract(y3, model.multiply(a34, model.symbol(k1)))
+        estimates.append(estimate)
+        for j, k2 in enumerate(children(estimate, a33)):
+            p2 = p1 + model.distance(model.subtract(estimate, model.scale(a33, model.symbol(k2))))
+            partials.append(model.Partial(p2, model.CHILDREN * rank + j, k1, k2))
+    partials.sort(key=lambda p: (p.distance, arrival(p.number)))
+    return model.SearchResult(level1, estimates, partials[:m])
+
+
+def arrival_detect(record, m, shift):
+    # detect() looks up search() in the model at each call, so it is swapped
+    # for the length of one detection
+    saved = model.search
+    model.search = arrival_search
+    try:
+        return model.detect(record, m, shift)
+    finally:
+        model.search = saved
+
+
+def faulty_children(estimate, a33, zero_terms=True, zero_count=True, wrap=False,
+                    high_ties=False):
+    # Column-head enumeration with one rule of the engines broken: terms or
+    # order count not forced to 0 for a33 = 0, an emptied column starting
+    # again from its first place, or ties to the higher column and level
+    sign = -1 if a33 < 0 else 1
+    magnitude = abs(a33)
+
+    def term(value, index):
+        if zero_terms and a33 == 0:
+            return 0
+        return magnitude * model.level(index) ** 2 - 2 * sign * value * model.level(index)
+
+    count = sum(1 for t in range(-6, 7) if sign * estimate[1] > magnitude * t)
+    if zero_count and a33 == 0:
+        count = 0
+    terms_i = [term(estimate[0], i) for i in range(8)]
+    terms_q = [term(estimate[1], q) for q in range(8)]
+    order = model.quadrature_order(count)
+    if high_ties:
+        order = sorted(range(8), key=lambda q: (terms_q[q], -q))
+    pointers = [0] * 8
+    children = []
+    for _ in range(model.CHILDREN):
+        heads = []
+        for i in range(8):
+            if wrap or pointers[i] < 8:
+                place = order[pointers[i] % 8]
+                heads.append((terms_i[i] + terms_q[place], -i if high_ties else i))
+        _, column = min(heads)
+        column = abs(column)
+        children.append(column << 3 | order[pointers[column] % 8])
+        pointers[column] += 1
+    return children
+
+
+def column_emptied(estimate, a33):
+    # Child number at which a column gives its eighth level, or None
+    taken = [0] * 8
+    for j, k in enumerate(model.euclidean_children(estimate, a33)):
+        taken[k >> 3] += 1
+        if taken[k >> 3] == 8:
+            return j
+    return None
+
+
+# Tie at the M-th place: with M = 8 the eighth place is P2 = 658 for n = 19,
+# 23 and 51. The rule keeps n = 23 (k1 = 45, k2 = 50); a list in arrival
+# order would keep n = 51, which level 2 produces in an earlier cycle.
+TIE_SETTING = UnitSetting(12, (-16, 10), 3, (7, 4), (15, -16))
+
+# Estimates with a33 = 0, in which every child ties. Signs of c (re, im).
+ZERO_SIGNS     = ((1, 1), (-1, -1), (1, -1), (-1, 1))
+LEAD_GAIN      = 1000
+LEAD_SYMBOL    = 27
+LEAD_CORNERS   = (0, 7, 56, 63)
+
+# Estimates far beyond each edge and corner, in level units, by a33
+FAR_EDGES   = ((20, 0), (-20, 0), (0, 20), (0, -20))
+FAR_CORNERS = ((20, 20), (-20, -20), (20, -20), (-20, 20))
+FAR_DIAGONALS = (8, 64, 1000)
+
+# The last survivor's estimate far beyond the in-phase edge, on a33 = 1000,
+# so that its 16th child, after an emptied column, leads the list
+BOUNDARY_SETTING = UnitSetting(0, (992, 0), 1000, (0, 0), (1007, 993))
+
+# Ties among the children: on a lattice point, midway between levels, at the
+# grid centre, and on a negative a33, as (a33, c)
+TIE_ESTIMATES = ((200, (600, -1000)), (200, (800, -400)), (200, (0, 0)),
+                 (-100, (-300, 200)))
+
+
+def lead_setting(a33, cancelled, exact=True):
+    # Level-1 symbol LEAD_SYMBOL far ahead of the others, and c exactly
+    # `cancelled` for it, with the first small a34 that makes z3 whole. A far
+    # estimate may take a corner symbol and a rounded a34 instead.
+    for lead_symbol in (LEAD_SYMBOL,) + (() if exact else LEAD_CORNERS):
+        lead = model.symbol(lead_symbol)
+        z4 = (LEAD_GAIN * lead[0] // 8, LEAD_GAIN * lead[1] // 8)
+        candidates = [(ar, ai) for ar in range(-8, 9) for ai in range(-8, 9)]
+        if not exact:
+            reach = tuple(8 * max(-1023, min(1023, x // 8)) for x in cancelled)
+            gap = model.subtract(reach, cancelled)
+            energy = lead[0] ** 2 + lead[1] ** 2
+            candidates.append((round((gap[0] * lead[0] + gap[1] * lead[1]) / energy),
+                               round((gap[1] * lead[0] - gap[0] * lead[1]) / energy)))
+        for a34 in candidates:
+            if not all(model.VALUE_MIN <= v <= model.VALUE_MAX for v in a34):
+                continue
+            wanted = model.add(cancelled, model.multiply(a34, lead))
+            z3 = (-(-wanted[0] // 8), -(-wanted[1] // 8)) if not exact else (
+                wanted[0] // 8, wanted[1] // 8)
+            if exact and (wanted[0] % 8 or wanted[1] % 8):
+                continue
+            if all(model.VALUE_MIN <= v <= model.VALUE_MAX for v in z3):
+                return UnitSetting(LEAD_GAIN, a34, a33, z4, z3)
+    return None
+
+
+def far_setting(target, a33):
+    # The target in level units, or the largest multiple of it within the
+    # record's reach
+    for scale in range(20, 0, -1):
+        part = [t * scale // 20 for t in target]
+        setting = lead_setting(a33, (part[0] * a33, part[1] * a33), exact=a33 < 100)
+        if setting is not None:
+            return setting
+    raise SystemExit(f"error: no record field reaches {target} on a33 = {a33}")
+
+
+def channel_for(rng, unit, setting, m, accept):
+    # Other entries from random channels, until `accept` holds
+    for _ in range(2000):
+        record = set_unit(make_channel(rng, random_snr(rng, 20, 30)).record, unit, setting)
+        if accept(record):
+            return record
+    raise SystemExit(f"error: no channel gives a directed record for {setting}")
+
+
+def kept(result):
+    return sorted((p.distance, p.first, p.second) for p in result.survivors)
+
+
+def visible(unit, m, shift, fault):
+    # A record is kept if the broken rule leaves the symbols of the unit's
+    # list as they are, or changes the LLRs of the beat
+    def accept(record):
+        broken = lambda estimate, a33: faulty_children(estimate, a33, **fault)
+        right = model.detect(record, m, shift)
+        wrong = model.detect(record, m, shift, children=broken)
+        if kept(unit_result(right, unit)) == kept(unit_result(wrong, unit)):
+            return True
+        return right.stream_llrs != wrong.stream_llrs
+    return accept
+
+
+def children_case(rng, m):
+    shift = CASE_SETTINGS["children"][0]
+    records = []
+    notes = []
+
+    def add(unit, setting, accept, what, fault=None):
+        records.append(channel_for(rng, unit, setting, m, accept))
+        notes.append((unit, what, fault))
+
+    # Last survivor's children at the boundary with the next subcarrier
+    result = BOUNDARY_SETTING.search(m)
+    if max(p.number for p in result.survivors) != m * model.CHILDREN - 1:
+        raise SystemExit("error: the boundary record keeps no last child")
+    for unit in ("A", "B"):
+        add(unit, BOUNDARY_SETTING, visible(unit, m, shift, {"wrap": True}),
+            "last child of the last survivor kept", "wrap")
+
+    # Tie at the M-th place
+    result = TIE_SETTING.search(m)
+    if result.survivors[-1].number != 23 or result.survivors[-1].distance != 658:
+        raise SystemExit("error: the tie record does not keep n = 23 at P2 = 658")
+    for unit in ("A", "B"):
+        add(unit, TIE_SETTING,
+            lambda r: model.detect(r, m, shift).stream_llrs != arrival_detect(r, m, shift).stream_llrs,
+            "tie at the M-th place", "arrival")
+
+    # a33 = 0
+    for unit in ("A", "B"):
+        for signs in ZERO_SIGNS:
+            setting = lead_setting(0, (signs[0] * 3000, signs[1] * 2000))
+            if setting is None:
+                raise SystemExit(f"error: no record field reaches a33 = 0 with signs {signs}")
+            for estimate in setting.search(m).estimates:
+                if any(x * sign <= 0 for x, sign in zip(estimate, signs)):
+                    raise SystemExit(f"error: a33 = 0 estimate {estimate} lacks signs {signs}")
+            fault = {"zero_terms": False, "zero_count": False}
+            add(unit, setting, visible(unit, m, shift, fault), f"a33 = 0, signs of c {signs}",
+                "unzeroed")
+
+    # Far beyond the edges and corners
+    for a33 in FAR_DIAGONALS:
+        for target in FAR_EDGES + FAR_CORNERS:
+            setting = far_setting(target, a33)
+            for unit in ("A", "B"):
+                add(unit, setting, visible(unit, m, shift, {"wrap": True}),
+                    f"far estimate {target}, a33 = {a33}", "wrap")
+
+    # Ties among children
+    for a33, cancelled in TIE_ESTIMATES:
+        setting = lead_setting(a33, cancelled)
+        if setting is None:
+            raise SystemExit(f"error: no record field reaches c = {cancelled} on a33 = {a33}")
+        for unit in ("A", "B"):
+            add(unit, setting, visible(unit, m, shift, {"high_ties": True}),
+                f"child ties, c = {cancelled}, a33 = {a33}", "high_ties")
+    return Case("children", records, notes)
+
+
+# Broken rules that --show applies, by name
+FAULTS = {
+    "wrap":      lambda e, a: faulty_children(e, a, wrap=True),
+    "unzeroed":  lambda e, a: faulty_children(e, a, zero_terms=False, zero_count=False),
+    "high_ties": lambda e, a: faulty_children(e, a, high_ties=True),
+}
+
+
+def show_children(m):
+    # Directed unit of each record: the estimate of the rank that leads its
+    # list, the child at which a column of that rank is emptied, its level-2 list with n, and whether a broken rule or a list
+    # in arrival order changes the LLRs
+    case = children_case(random.Random(dict(CASE_BUILDERS)[children_case]), m)
+    for index, (record, (unit, what, fault)) in enumerate(zip(case.records, case.notes)):
+        detection = model.detect(record, m, case.shift)
+        result = unit_result(detection, unit)
+        a33 = record.values[UNIT_FIELDS[unit][2]]
+        rank = result.survivors[0].number // model.CHILDREN
+        emptied = column_emptied(result.estimates[rank], a33)
+        print(f"record {index}, unit {unit}: {what}")
+        print(f"  rank {rank} leads, c = {result.estimates[rank]}, a33 = {a33}, column emptied at "
+              f"child {emptied if emptied is not None else '-'}")
+        print("  level 2 (P2, n, k1, k2): " + ", ".join(
+            f"({p.distance}, {p.number}, {p.first}, {p.second})" for p in result.survivors))
+        if fault == "arrival":
+            other = arrival_detect(record, m, case.shift)
+            wrong = unit_result(other, unit)
+        else:
+            other = model.detect(record, m, case.shift, children=FAULTS[fault])
+            wrong = unit_result(other, unit)
+        changed = "changes" if kept(wrong) != kept(result) else "keeps"
+        seen = "differ" if other.stream_llrs != detection.stream_llrs else "are the same"
+        print(f"  with {fault}: list {changed} its symbols, LLRs {seen}")
+
+
 # Builder and seed of each case
 CASE_BUILDERS = (
     (workload_case, 0x4D01),
@@ -566,6 +871,7 @@ CASE_BUILDERS = (
     (badorder_case, 0x4D08),
     (negative_case, 0x4D09),
     (labels_case, 0x4D0A),
+    (children_case, 0x4D0B),
 )
 
 
@@ -635,9 +941,14 @@ def main():
     parser = argparse.ArgumentParser(description="Write the test cases in tests/cases.")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare")
+    parser.add_argument("--show-children", action="store_true",
+                        help="print the level-2 list of every children record")
     arguments = parser.parse_args()
 
     m = read_survivor_count()
+    if arguments.show_children:
+        show_children(m)
+        return
     if arguments.check:
         sys.exit(0 if check(m) else 1)
     names = generate(CASES, m)
