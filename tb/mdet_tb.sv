@@ -1631,6 +1631,7 @@ module mdet_tb;
       "edge": begin
         run_case("edge");
         run_case("negative");
+        run_case("children");
       end
       "badorder":       run_case("badorder");
       "saturate_shift": run_saturate_shift();
