@@ -593,6 +593,33 @@ the acknowledge phase begins                       falls, which the interface al
                                                    bounds that delay from above only
 =================================================  =============================================
 
+The order of level 2 is checked by the directed records of the ``children``
+case, which the edge run sends back to back at full rate. They hold a tie at
+the M-th place whose order of arrival differs from the order of n, a33 = 0
+with c of both signs, estimates far beyond each edge and corner at a33 = 8,
+64 and 1000, ties among children on a lattice point, midway between levels,
+at the grid centre and on a negative a33, and a record whose last
+survivor's 16th child is kept. A record is kept only if a broken form of its
+rule that changes the unit's list also changes the LLRs. Copies of the RTL
+with one such fault each failed the edge run, as listed in the table below
+(run record of the children case).
+
+============================================  ==============================================
+Fault in a copy of the RTL                    Records of the edge run that fail
+============================================  ==============================================
+Level-2 sorter keyed by P2 alone              Children 2 and 3 (the M-th place tie) only
+Engine pair stage ties to the higher column   Negative 5 and 10, children 4 to 11
+Column refilled past its eighth place         Edge 0 and 10, negative 5 and 10, children 4
+                                              to 11, 14, 15, 30, 31, 46 and 47
+Terms not forced to 0 at a33 = 0              Negative 10, children 4 to 11
+============================================  ==============================================
+
+With M = 8 a child after an emptied column is kept only where the clamp of
+d ties it with earlier children, so a fault that changes only those children
+shows in records 0, 1 and 44 to 47 alone. The order count at a33 = 0 only
+reorders the first column, which the list then keeps whole, so a fault there
+cannot be seen at the ports.
+
 The testbench takes E1 of a reset as the first edge at which it samples the
 input low. A zero-delay simulation samples exactly, so the case in which an
 input that changes close to an edge counts one edge later is not exercised.
