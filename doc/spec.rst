@@ -343,18 +343,19 @@ clk        clk        0.943 ns    10 ns     28 ps / 8 ps
 cfg_clk    cfg_clk    5.0 ns      10 ns     28 ps / 8 ps
 =========  =========  ==========  ========  ===============================
 
-The port budgets are the specification's and apply in the functional mode.
-They count from the mean clock arrival at the port registers, and the
-minimum outside delays are 0.
+The port budgets are the specification's. They count from the mean clock
+arrival at the port registers, and the minimum outside delays are 0. The
+budgets of each mode are given below.
 
-==========  ======  =====================================
-Ports       Clock   Outside delay, input and output
-==========  ======  =====================================
-in\_        clk     380 ps
-out\_       clk     420 ps
-reg\_       cfg_clk 2.0 ns
-scan\_      both    3.0 ns against 10 ns, shift mode only
-==========  ======  =====================================
+============  =========  ==================  ==================
+Ports         Clock      func                shift
+============  =========  ==================  ==================
+in\_          clk        380 ps              3.0 ns of 10 ns
+out\_         clk        420 ps              3.0 ns of 10 ns
+reg\_         cfg_clk    2.0 ns              3.0 ns of 10 ns
+scan_in       both       not used            3.0 ns of 10 ns
+scan_out      both       not used            3.0 ns of 10 ns
+============  =========  ==================  ==================
 
 The modes are func, with scan_en held at 0, and shift, with scan_en held at
 1 and both clocks at 10 ns. There is no separate capture mode. Each scan
