@@ -41,9 +41,9 @@ export GDS_ALLOW_EMPTY  = fake.*
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Core 238.464 x 147.42 um (4416 sites by 546 rows), 2.16 um inside the die.
-export DIE_AREA         = 0 0 242.784 151.74
-export CORE_AREA        = 2.16 2.16 240.624 149.58
+# Core 238.032 x 147.15 um (4408 sites by 545 rows), 2.16 um inside the die.
+export DIE_AREA         = 0 0 242.352 151.47
+export CORE_AREA        = 2.16 2.16 240.192 149.31
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_SETTINGS_DIR)/floorplan_settings.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS_DIR)/floorplan.tcl

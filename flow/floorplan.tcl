@@ -33,11 +33,11 @@ set stack_gap      1.44
 # Macro pins sit on M4 tracks when the origin is on this pitch.
 set m4_pitch       0.048
 
-# Words 0..4 take three west columns with their pins facing east, and words
-# 5..8 two east columns with their pins facing west. Column 0 lies on the
-# core edge.
-set west_columns {{3 4} {1 2} {0}}
-set east_columns {{7 8} {5 6}}
+# Words 0..4 take two west columns of five with their pins facing east, and
+# words 5..8 two east columns of four with their pins facing west. Each slot
+# is a word and a half, from the top down. Column 0 lies on the core edge.
+set west_columns {{{3 0} {3 1} {4 0} {4 1} {2 1}} {{0 0} {0 1} {1 0} {1 1} {2 0}}}
+set east_columns {{{7 0} {7 1} {8 0} {8 1}} {{5 0} {5 1} {6 0} {6 1}}}
 
 # ============================================================================
 # Find the macros
@@ -82,16 +82,15 @@ proc add_blockage {x0 y0 x1 y1} {
 set top_slot [snap_down [expr {$core_y1 - $ram_height}] $m4_pitch]
 set slot_pitch [expr {$ram_height + $stack_gap}]
 
-proc place_column {rams words x orientation top_slot slot_pitch} {
+proc place_column {rams slots x orientation top_slot slot_pitch} {
   set slot 0
   set lowest $top_slot
-  foreach word $words {
-    foreach half {0 1} {
-      set y [expr {$top_slot - $slot * $slot_pitch}]
-      place_fixed [dict get $rams $word $half] $x $y $orientation
-      set lowest $y
-      incr slot
-    }
+  foreach word_half $slots {
+    lassign $word_half word half
+    set y [expr {$top_slot - $slot * $slot_pitch}]
+    place_fixed [dict get $rams $word $half] $x $y $orientation
+    set lowest $y
+    incr slot
   }
   return $lowest
 }
@@ -99,9 +98,9 @@ proc place_column {rams words x orientation top_slot slot_pitch} {
 # Columns and their keep-outs, which close the channels between columns.
 set strip_top $core_y1
 set column 0
-foreach words $west_columns {
+foreach slots $west_columns {
   set x [expr {$core_x0 + $column * ($ram_width + $channel)}]
-  set lowest [place_column $rams $words $x MY $top_slot $slot_pitch]
+  set lowest [place_column $rams $slots $x MY $top_slot $slot_pitch]
   add_blockage [expr {$x - $halo}] [expr {$lowest - $halo}] \
     [expr {$x + $ram_width + $halo}] $core_y1
   set strip_top [expr {min($strip_top, $lowest - $halo)}]
@@ -110,34 +109,38 @@ foreach words $west_columns {
 }
 
 set column 0
-foreach words $east_columns {
+foreach slots $east_columns {
   set x [expr {$core_x1 - $ram_width - $column * ($ram_width + $channel)}]
-  set lowest [place_column $rams $words $x R0 $top_slot $slot_pitch]
+  set lowest [place_column $rams $slots $x R0 $top_slot $slot_pitch]
   add_blockage [expr {$x - $halo}] [expr {$lowest - $halo}] \
     [expr {$x + $ram_width + $halo}] $core_y1
   set strip_top [expr {min($strip_top, $lowest - $halo)}]
   set east_edge [expr {$x - $halo}]
+  set east_bottom [expr {$lowest - $halo}]
   incr column
 }
 
-# Output FIFO register files on the south edge, just west of the east
-# columns' keep-out, pins west. They are taller than the strip and stand
-# into the middle. The router reaches their pins from M3 and M5 tracks,
-# whose pitches share a period of 144 nm, so both banks sit on the phase of
-# that period on which the pins routed clean.
+# Output FIFO register files on the south edge, under the east columns and
+# above the out_data pins, pins west towards u_llr. The router reaches their
+# pins from M3 and M5 tracks, whose pitches share a period of 144 nm, so
+# both banks sit on the phase of that period on which the pins routed clean.
 set track_period 0.144
 set fifo_phase   0.064
 set fifo_y [expr {ceil($core_y0 / $m4_pitch - 1e-6) * $m4_pitch}]
-set fifo_x [expr {[snap_down [expr {$east_edge - $halo - $regfile_width - $fifo_phase}] $track_period] \
+set fifo_x [expr {ceil(($east_edge + $halo - $fifo_phase) / $track_period - 1e-6) * $track_period \
   + $fifo_phase}]
-set fifo_east [expr {$fifo_x + $regfile_width + $halo}]
+set fifo_west [expr {$fifo_x - $halo}]
 set bank_pitch [expr {ceil(($regfile_width + $channel) / $track_period - 1e-6) * $track_period}]
-foreach bank {1 0} {
+foreach bank {0 1} {
   place_fixed [dict get $regfiles $bank] $fifo_x $fifo_y R0
-  set fifo_west [expr {$fifo_x - $halo}]
-  set fifo_x [expr {$fifo_x - $bank_pitch}]
+  set fifo_east [expr {$fifo_x + $regfile_width + $halo}]
+  set fifo_x [expr {$fifo_x + $bank_pitch}]
 }
 set fifo_top [expr {$fifo_y + $regfile_height + $halo}]
+if {$fifo_top > $east_bottom || $fifo_east > $core_x1} {
+  utl::error FLW 905 [format "The FIFO (%.2f to %.2f um, top %.2f um) does not fit under the east columns." \
+    $fifo_west $fifo_east $fifo_top]
+}
 add_blockage $fifo_west $core_y0 $fifo_east $fifo_top
 
 utl::info FLW 910 [format "South strip %.3f um high, middle %.3f to %.3f um, FIFO %.3f to %.3f um." \
@@ -147,12 +150,13 @@ utl::info FLW 910 [format "South strip %.3f um high, middle %.3f to %.3f um, FIF
 # Regions
 # ============================================================================
 # Fences. In the south strip, under the west columns: register port and
-# registers, a free stretch for the input buffer's port registers and write
-# pipeline, and the sequencer. East of them u_llr rises from the strip into
-# the middle, beside the FIFO pins, and is sized for 4,000 more cells of its
-# mean size at the fill that counts as full, after the growth that timing
-# repair brings. u_search_a and u_combiner stand above u_llr, and u_search_b
-# over the FIFO next to the east columns, sized to a set fill. Free
+# registers, then a free stretch for the input buffer's port registers and
+# write pipeline. East of them, from the strip up, the sequencer and then
+# u_llr, as far as the FIFO pins under the east columns; u_llr is sized for
+# 4,000 more cells of its mean size at the fill that counts as full, after
+# the growth that timing repair brings. u_search_a, u_combiner and
+# u_search_b stand above them, u_search_b next to the east columns and
+# sized to a set fill. Free
 # stretches get a set width, and the other fences share the rest in
 # proportion to their cell area. Rows along the south and west edges stay
 # free for port buffers and the input port registers.
@@ -238,27 +242,33 @@ set strip_y0 [expr {$core_y0 + $edge_band}]
 lay_row $::fp_block [expr {$core_x0 + $west_band}] $west_edge $strip_y0 $strip_top \
   $region_gap $most_fill [list \
   [list reg       {u_reg_port u_regs} share] \
-  [list free      {}                  $strip_free] \
-  [list sequencer {u_sequencer}       share]]
+  [list free      {}                  $strip_free]]
 
-# u_search_b over the FIFO
+# The sequencer and u_llr from the strip up, west of the FIFO pins, as high
+# as u_llr needs and at least as high as the strip
+set llr_x1          [expr {$fifo_west - $region_gap}]
+set llr_cells       [unit_cells $::fp_block u_llr]
+set llr_area        [expr {$repair_growth * [cell_area $llr_cells]}]
+set llr_room        [expr {$llr_more_cells * $llr_area / max(1, [llength $llr_cells])}]
+set sequencer_cells [unit_cells $::fp_block u_sequencer]
+set sequencer_area  [expr {[cell_area $sequencer_cells] / $most_fill}]
+set llr_top         [expr {$strip_y0 + ($sequencer_area + ($llr_area + $llr_room) / $llr_full_fill) \
+  / ($llr_x1 - $west_edge - $region_gap)}]
+set llr_top         [expr {max($llr_top, $strip_top)}]
+set sequencer_x1    [expr {$west_edge + $sequencer_area / ($llr_top - $strip_y0)}]
+make_fence $::fp_block sequencer $west_edge $strip_y0 $sequencer_x1 $llr_top $sequencer_cells
+make_fence $::fp_block llr [expr {$sequencer_x1 + $region_gap}] $strip_y0 $llr_x1 $llr_top $llr_cells
+
+# u_search_b next to the east columns, above u_llr
+set middle_y0      [expr {$llr_top + $region_gap}]
 set search_b_cells [unit_cells $::fp_block u_search_b]
-set search_b_y0    [expr {$fifo_top + $region_gap}]
 set search_b_x1    [expr {$east_edge - $middle_free}]
 set search_b_x0    [expr {$search_b_x1 - [cell_area $search_b_cells] / $search_b_fill \
-  / ($core_y1 - $search_b_y0)}]
-make_fence $::fp_block search_b $search_b_x0 $search_b_y0 $search_b_x1 $core_y1 $search_b_cells
+  / ($core_y1 - $middle_y0)}]
+make_fence $::fp_block search_b $search_b_x0 $middle_y0 $search_b_x1 $core_y1 $search_b_cells
 
-# u_llr from the strip up, west of the FIFO
-set llr_x1    [expr {min($search_b_x0, $fifo_west) - $region_gap}]
-set llr_cells [unit_cells $::fp_block u_llr]
-set llr_area  [expr {$repair_growth * [cell_area $llr_cells]}]
-set llr_room  [expr {$llr_more_cells * $llr_area / max(1, [llength $llr_cells])}]
-set llr_top   [expr {$strip_y0 + ($llr_area + $llr_room) / $llr_full_fill / ($llr_x1 - $west_edge)}]
-make_fence $::fp_block llr $west_edge $strip_y0 $llr_x1 $llr_top $llr_cells
-
-# u_search_a and u_combiner above u_llr
-lay_row $::fp_block $west_edge [expr {$llr_x1 + $region_gap}] [expr {$llr_top + $region_gap}] $core_y1 \
+# u_search_a and u_combiner above u_llr, west of u_search_b
+lay_row $::fp_block $west_edge [expr {$search_b_x0 - $region_gap}] $middle_y0 $core_y1 \
   $region_gap $most_fill [list \
   [list free     {}           $middle_free] \
   [list search_a {u_search_a} share] \

@@ -137,14 +137,23 @@ foreach inst $rams {
 if {$outer_east > $inner_east} {
   fault macro "words 5 and 6 are not the inner east column"
 }
-# The register files stand on the south edge, east of the middle, pins west.
+# The register files stand on the south edge under the east columns, pins
+# west.
+set east_west   [$core xMax]
+set east_bottom [$core yMax]
+foreach inst $rams {
+  set box [$inst getBBox]
+  if {[expr {([$box xMin] + [$box xMax]) / 2}] < $middle_x} continue
+  set east_west   [expr {min($east_west, [$box xMin])}]
+  set east_bottom [expr {min($east_bottom, [$box yMin])}]
+}
 set fifo_west [$core xMax]
 foreach inst $regfiles {
   set box [$inst getBBox]
   set fifo_west [expr {min($fifo_west, [$box xMin])}]
   if {[$inst getOrient] ne "R0" || [$box yMin] - [$core yMin] > round($least_halo * $dbu) ||
-      [$box xMin] < $middle_x || [$box xMax] > $inner_east} {
-    fault macro "[$inst getName] is not on the south edge west of the east columns with its pins west"
+      [$box xMin] < $east_west || [$box yMax] > $east_bottom} {
+    fault macro "[$inst getName] is not on the south edge under the east columns with its pins west"
   }
 }
 

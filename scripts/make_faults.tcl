@@ -82,6 +82,16 @@ switch $::env(FAULT) {
     lassign [$inst getLocation] x y
     $inst setLocation $x [expr {$y + 1}]
   }
+  fifo_middle {
+    # An output register file moved into the middle, west of the east columns.
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+      $inst setPlacementStatus PLACED
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x - 60 * $dbu}] $y
+      break
+    }
+  }
   macro_outside {
     # A memory pushed past the core's east edge.
     set inst [ram 7 0]
