@@ -238,7 +238,7 @@ endef
 # Checks on faulty layouts
 # ============================================================================
 # Each fault breaks one rule, and the check named with it must reject it.
-FLOORPLAN_FAULTS = pin_north pin_order macro_flipped halo_open utilization region_order scan_domain outline
+FLOORPLAN_FAULTS = pin_north pin_order macro_flipped fifo_middle halo_open utilization region_order scan_domain outline
 FLOW_FAULTS      = macro_orient macro_overlap macro_offgrid macro_outside supply_open
 SC_LEFS          = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
