@@ -239,32 +239,6 @@ The sorter list updates and the per-bit minima are one-cycle loops. Their
 candidates are pre-sorted in the pipeline ahead of the loop, so the loop
 holds one compare per list entry and candidate, a rank and a select.
 
-4.3 Level 2
------------
-
-A shared term unit takes one survivor a cycle. It forms c, then the eight
-in-phase and eight quadrature terms h and the count that fixes the
-quadrature order, and loads one of four enumeration engines. Engine e takes
-survivors e and e + 4, 16 cycles each, and starts one cycle after engine
-e - 1, in cycles 0 to 3 and 16 to 19 of level 2.
-
-An engine has one column for each in-phase level i, which takes its
-quadrature levels in the common order. Each cycle it emits the column whose
-head F is smallest, the lower column on a tie, and advances that column, so
-16 cycles give the 16 children in the order of (E, k). A column holds its
-head and the F of its next place. The column taken in the previous cycle
-has its next value refilled as its new head plus the step between the two
-places of the quadrature order, through one adder an engine. A column that
-has given all eight levels holds a head above every F.
-
-The children of engines 0 to 2 are delayed by 3, 2 and 1 cycles, so that in
-every cycle the four lanes carry one subcarrier, one round and one child
-number j. Each lane forms the residuals, magnitudes and squares of its own
-child from its survivor's c and P1. The four children of a cycle come from
-four survivors, so the level-2 sorter is keyed by (P2, n) with the 7-bit
-candidate number ``n = 16r + j``. Its pre-sort orders the four lanes by P2
-alone, because their n rise with the lane.
-
 4.2 Latency
 -----------
 
@@ -297,6 +271,32 @@ The plan allows 130, so 4 cycles are held in reserve for the final drop. At
 M = 6 and 7 level 2 still runs two rounds, with the lanes of the missing
 survivors empty, and the combiner waits for the cycles it does not need, so
 the latency stays 126.
+
+4.3 Level 2
+-----------
+
+A shared term unit takes one survivor a cycle. It forms c, then the eight
+in-phase and eight quadrature terms h and the count that fixes the
+quadrature order, and loads one of four enumeration engines. Engine e takes
+survivors e and e + 4, 16 cycles each, and starts one cycle after engine
+e - 1, in cycles 0 to 3 and 16 to 19 of level 2.
+
+An engine has one column for each in-phase level i, which takes its
+quadrature levels in the common order. Each cycle it emits the column whose
+head F is smallest, the lower column on a tie, and advances that column, so
+16 cycles give the 16 children in the order of (E, k). A column holds its
+head and the F of its next place. The column taken in the previous cycle
+has its next value refilled as its new head plus the step between the two
+places of the quadrature order, through one adder an engine. A column that
+has given all eight levels holds a head above every F.
+
+The children of engines 0 to 2 are delayed by 3, 2 and 1 cycles, so that in
+every cycle the four lanes carry one subcarrier, one round and one child
+number j. Each lane forms the residuals, magnitudes and squares of its own
+child from its survivor's c and P1. The four children of a cycle come from
+four survivors, so the level-2 sorter is keyed by (P2, n) with the 7-bit
+candidate number ``n = 16r + j``. Its pre-sort orders the four lanes by P2
+alone, because their n rise with the lane.
 
 5 Memories
 ==========
@@ -459,41 +459,61 @@ Core height, rounded to 455 rows of 0.27 um      122.850 um
 Core width, 3,688 sites of 0.054 um              199.152 um
 ===============================================  ==============
 
-The frozen outline and the first floorplan are compared below.
+The exact children of section 3.3 nearly doubled the logic after the
+freeze, so the outline was derived again in the same way. A first layout of
+the new netlist on an outline sized from its synthesis area (run 24, core
+238.464 x 147.42 um) held 13,095 um2 of logic, buffers and taps after
+routing, on 25,876 um2 of placeable area (50.6%). The derivation from that
+area is given below. The macros, their halos, the channels and the FIFO's
+keep-out block the same 9,278 um2 whatever the core's size, because the
+columns hang from the core's top edge.
 
-=============================  ======================  ======================
-Figure                         First floorplan         Frozen outline
-=============================  ======================  ======================
-Die                            212.328 x 134.460 um    203.472 x 127.170 um
-Die area                       28,550 um2              25,876 um2
-Core                           208.008 x 130.140 um    199.152 x 122.850 um
-Aspect ratio of the die        1.58                    1.600
-Macro area                     7,063 um2               7,063 um2
-Placeable area                 17,805 um2              15,117 um2
-=============================  ======================  ======================
+===============================================  ==============
+Step                                             Value
+===============================================  ==============
+Placeable area at 51%, 13,095 / 0.51             25,676 um2
+Blocked by memory columns, FIFO and keep-outs    9,278 um2
+Core area needed                                 34,954 um2
+Die at 1.6:1, core 2.16 um inside on each side   (W + 4.32) = 1.6 (H + 4.32)
+Core height, rounded up to 545 rows of 0.27 um   147.150 um
+Core width, 4,408 sites of 0.054 um              238.032 um
+===============================================  ==============
 
-The final drop is laid out in the same outline, at about 55%.
+The outlines are compared below. The current outline holds the base
+revision and the final drop.
+
+=============================  ======================  ======================  ======================
+Figure                         First floorplan         First frozen outline    Current outline
+=============================  ======================  ======================  ======================
+Die                            212.328 x 134.460 um    203.472 x 127.170 um    242.352 x 151.470 um
+Die area                       28,550 um2              25,876 um2              36,709 um2
+Core                           208.008 x 130.140 um    199.152 x 122.850 um    238.032 x 147.150 um
+Aspect ratio of the die        1.58                    1.600                   1.600
+Macro area                     7,063 um2               7,063 um2               7,063 um2
+Placeable area                 17,805 um2              15,117 um2              25,748 um2
+=============================  ======================  ======================  ======================
+
+The final drop is laid out in the current outline, at about 55%.
 
 8.2 Regions
 -----------
 
 The floorplan follows the data flow. The 128-bit write bus runs from the
 south pins to the macros through one pipeline stage, and the 576-bit read is
-kept beside its readers. The buffer macros stand in columns of four at the
-west and east edges of the core, from its top edge down to a south strip of
-30 um. The plan's columns of three were made four high, which leaves five
-columns in place of six and a wider middle for the search units. The
-columns are listed below, west to east.
+kept beside its readers. The buffer macros stand in columns at the west and
+east edges of the core, hanging from its top edge. The west columns are
+five high and the east columns four, so the south strip under the west
+columns is 31.2 um high on the taller core. The columns are listed below,
+west to east.
 
-========  ======================  =============  ==========================
-Column    Words, both halves      Orientation    Pins face
-========  ======================  =============  ==========================
-West 0    0                       MY             East
-West 1    1, 2                    MY             East
-West 2    3, 4                    MY             East
-East 1    5, 6                    R0             West
-East 0    7, 8                    R0             West
-========  ======================  =============  ==========================
+========  ===========================  =============  ==========================
+Column    Words and halves             Orientation    Pins face
+========  ===========================  =============  ==========================
+West 0    3, 4, half 1 of word 2       MY             East
+West 1    0, 1, half 0 of word 2       MY             East
+East 1    5, 6                         R0             West
+East 0    7, 8                         R0             West
+========  ===========================  =============  ==========================
 
 Words 0 to 4 feed unit A and the combiner and sit at the west edge, and words
 5 to 8 feed unit B and the LLR unit at the east. Only R0 and MY are used, so
@@ -501,29 +521,22 @@ the macros' M4 pins stay on horizontal tracks. Halos are 2.16 um, and the
 channel between columns is 4.32 um, enough for each pin to drop to M5. The
 channels are blocked to placement.
 
-A column of four takes 92.88 um of the core's height with its keep-out, so
-the 33.6 um FIFO macros do not fit under a column. They stand on the south
-edge just west of the east columns' keep-out, with their pins facing west,
-and rise 5.8 um above the strip. Both lie on the 144 nm period of the M3 and
-M5 tracks, so that their pins route clean.
-
-East of the FIFO, under the east columns, lies a pocket of 39.9 x 29.9 um
-that the FIFO's keep-out and the columns' keep-outs close off from the
-middle. It holds the output slots of out_data[75] to out_data[127], whose
-pins lie below it, their port buffers, and read registers of the east
-words, among them those of word 7, whose pins face the channel between the
-east columns that opens into the pocket. No fence extends there, since a unit placed there would be split from
-the rest of it by the FIFO or a column. In run 21 the pocket holds 185 um2
-of cells, 15% of its area.
+An east column of four takes 92.88 um of the core's height with its
+keep-out, which leaves 49 um under it. The two FIFO register files stand
+there on the south edge, above the out_data pins, with their pins facing
+west towards u_llr. Both lie on the 144 nm period of the M3 and M5 tracks,
+so that their pins route clean. East of them the pocket under the east
+columns keeps about 14 um of width for the output registers of the upper
+out_data bits and their port buffers.
 
 The logic is fenced by unit during placement. The strip under the west
-columns holds u_reg_port with u_regs, a free stretch for the input port
-registers and the write pipeline, and u_sequencer. u_llr rises from the
-strip into the middle, west of the FIFO pins, and its fence is sized for
+columns holds u_reg_port with u_regs and a free stretch for the input port
+registers and the write pipeline. East of it u_sequencer and then u_llr
+rise from the strip as far as the FIFO pins, and u_llr's fence is sized for
 4,000 more cells at 70% fill, which leaves room for the final drop's
-multipliers. u_search_a and u_combiner stand above u_llr, and u_search_b
-above the FIFO, beside the east columns. The fences are lifted before the
-clock tree, so that clock and repair buffers can stand anywhere.
+multipliers. u_search_a, u_combiner and u_search_b stand above them,
+u_search_b beside the east columns. The fences are lifted before the clock
+tree, so that clock and repair buffers can stand anywhere.
 
 8.3 Pins
 --------
@@ -695,3 +708,14 @@ after the freeze: the reset synchronizers, the clk side of the register
 port, the level-2 slicer, the LLR placement and CTRL.labels. The outline,
 the pins and the macro placement did not change, and the layout was built
 again from the frozen floorplan (run 17).
+
+Design review R10 and the model's failing check then replaced the level-2
+window by the exact children (sections 3.3 and 4.3), which took the block
+from 41,474 to 75,356 synthesized cells. The outline was derived again from
+the first routed layout of that netlist (section 8.1), with the same
+scheme of macro columns by consumer, pin order along the spine and reserve
+in u_llr's fence. The freeze is declared again at the commit that holds
+this outline: the die of 242.352 x 151.470 um (36,709 um2), the core of
+238.032 x 147.150 um from (2.16, 2.16), the macro placement of section 8.2
+and the pins of section 8.3 are fixed from here on, for the base revision
+and the final drop.
