@@ -100,9 +100,11 @@ if {[llength $rams] != 18 || [llength $regfiles] != 2} {
   fault macro "found [llength $rams] memories and [llength $regfiles] register files, not 18 and 2"
 }
 
-# The strip ends where the memory columns begin.
+# The strip ends where the memory columns' keep-out begins, a halo below
+# the lowest memory, as the floorplan script places it.
 set strip_top [$core yMax]
 foreach inst $rams { set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}] }
+set strip_top [expr {$strip_top - round($least_halo * $dbu)}]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
 note [format "south strip: %.2f um high" [um [expr {$strip_top - [$core yMin]}]]]
 
