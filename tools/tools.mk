@@ -280,6 +280,32 @@ define simulate
 	exit $$status
 endef
 
+# Each run of the design file's bench in four states, with the macros'
+# models. A run passes only if the simulator exits 0 in time and the bench's
+# last line is BENCH PASS with no BENCH FAIL before it.
+MACRO_MODELS = tb/models/fakeram7_128x64.sv tb/models/fakeregfile_128x64.sv
+
+define run_bench
+	rm -rf $(BENCH_DIR)
+	mkdir -p $(BENCH_DIR)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  print("\n".join(design["files"] + design["bench"]["files"])); \
+	  open(sys.argv[2], "w").write("\n".join(design["bench"]["plusargs"]) + "\n")' \
+	  $(DESIGN_JSON) $(BENCH_DIR)/runs.txt > $(BENCH_DIR)/files.f
+	@status=0; while read -r plusargs; do \
+	  name=$$(echo $$plusargs | tr -d '+' | tr ' =' ',-'); run=0; \
+	  timeout -k 10 $(SIM_TIMEOUT) $(POPPY) sim $(SIM_OPTIONS) -f $(BENCH_DIR)/files.f $(MACRO_MODELS) \
+	    --top mdet_tb $$plusargs > $(BENCH_DIR)/$$name.log 2>&1 || run=$$?; \
+	  last=$$(grep -v -E ': warning: |^ +Time: |^$$' $(BENCH_DIR)/$$name.log | tail -1); \
+	  if [ $$run -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
+	    echo "$$plusargs: FAIL (exit $$run) $$last"; status=1; \
+	  else \
+	    echo "$$plusargs: PASS $$(grep '^FIGURE' $(BENCH_DIR)/$$name.log | tr '\n' ' ')"; \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt | tee $(BENCH_DIR)/summary.txt; \
+	! grep -q ': FAIL' $(BENCH_DIR)/summary.txt
+endef
+
 # Chains are traced from scan_in to scan_out in the netlist itself
 define run_scan_sim
 	rm -rf $(SCAN_SIM_DIR)
