@@ -8,12 +8,30 @@ VARIANT   ?= base
 BUILD_DIR ?= build/mdet/$(VARIANT)
 THREADS   ?= 6
 
-# The design's file list, or every file of another RTL folder, package first.
-ifeq ($(RTL_DIR),rtl)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# ============================================================================
+# Variants
+# ============================================================================
+# The final drop is the frozen base with the patches of eco/ applied to a
+# copy of the RTL, model, testbench and cases, so the base's own files stay
+# as they are. Its design file names the copies.
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch
+DROP_DIR    = build/mdet/drop
+DROP_SRC    = $(DROP_DIR)/src
+BASE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+ifeq ($(VARIANT),drop)
+DESIGN_JSON  = $(DROP_DIR)/design.json
+SOURCE_READY = $(STAMPS)/source.done
+RTL_FILES    = $(addprefix $(DROP_SRC)/,$(BASE_RTL))
+else ifeq ($(RTL_DIR),rtl)
+DESIGN_JSON  = design.json
+SOURCE_READY =
+RTL_FILES    = $(BASE_RTL)
 else
-RTL_FILES = $(RTL_DIR)/mdet_pkg.sv \
-            $(filter-out $(RTL_DIR)/mdet_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+DESIGN_JSON  = design.json
+SOURCE_READY =
+RTL_FILES    = $(RTL_DIR)/mdet_pkg.sv \
+               $(filter-out $(RTL_DIR)/mdet_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 endif
 
 SYNTH_DIR     = $(BUILD_DIR)/synth
@@ -24,7 +42,7 @@ PICTURE      ?= $(BUILD_DIR)/final/mdet_layout.png
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place equivalence flow-check flow-check-faults timing ci FORCE
+.PHONY: all source synth floorplan place equivalence flow-check flow-check-faults timing bench ci FORCE
 all: place
 
 # ============================================================================
@@ -40,7 +58,9 @@ $(STAMPS)/$(1).sum: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-SYNTH_INPUTS     = $(RTL_FILES) design.json constraints/func.sdc $(SYNTH_TOOL_FILES)
+SOURCE_INPUTS    = design.json signoff/pending scripts/variant_design.py $(ECO_PATCHES) \
+                   $(wildcard rtl/*.sv model/*.py model/*.rst tb/*.sv tb/models/*.sv tests/cases/*)
+SYNTH_INPUTS     = $(RTL_FILES) $(DESIGN_JSON) constraints/func.sdc $(SYNTH_TOOL_FILES)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk \
                    flow/floorplan_settings.tcl flow/floorplan.tcl flow/pins.tcl \
                    flow/scan_common.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
@@ -62,7 +82,8 @@ EQUIV_INPUTS     = $(RTL_FILES) $(BUILD_DIR)/placed.v $(EQUIV_TOOL_FILES)
 
 SETTINGS = $(THREADS) $(TOOL_VERSIONS) $(FLOW_HOME)
 
-$(eval $(call content_hash,synth,,$(SYNTH_INPUTS),$(SETTINGS)))
+$(eval $(call content_hash,source,,$(SOURCE_INPUTS),))
+$(eval $(call content_hash,synth,$(SOURCE_READY),$(SYNTH_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,floorplan,$(STAMPS)/synth.done,$(FLOORPLAN_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,place,$(STAMPS)/floorplan.done,$(PLACE_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,cts,$(STAMPS)/place.done,$(CTS_INPUTS),$(SETTINGS)))
@@ -78,6 +99,7 @@ $(eval $(call content_hash,equivalence,$(STAMPS)/place.done,$(EQUIV_INPUTS),$(SE
 # Stages
 # ============================================================================
 .PHONY: cts global-route route final picture hold-report handoff
+source:       $(STAMPS)/source.done
 synth:        $(STAMPS)/synth.done
 floorplan:    $(STAMPS)/floorplan.done
 place:        $(STAMPS)/place.done
@@ -89,6 +111,19 @@ picture:      $(STAMPS)/picture.done
 hold-report:  $(STAMPS)/hold_report.done
 handoff:      $(STAMPS)/handoff.done
 equivalence:  $(STAMPS)/equivalence.done
+
+# The copy is made afresh, and a patch that no longer applies stops the build
+$(STAMPS)/source.done: $(STAMPS)/source.sum
+	rm -rf $(DROP_SRC)
+	mkdir -p $(DROP_SRC)/signoff
+	cp -r rtl model tb tests design.json $(DROP_SRC)/
+	cp signoff/pending $(DROP_SRC)/signoff/
+	rm -rf $(DROP_SRC)/model/__pycache__
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -N --batch --no-backup-if-mismatch -r - -d $(DROP_SRC) < $$patch || exit 1; \
+	done
+	python3 scripts/variant_design.py design.json $(DROP_SRC) > $(DESIGN_JSON)
+	touch $@
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	$(run_synthesis)
@@ -136,6 +171,35 @@ $(STAMPS)/equivalence.done: $(STAMPS)/equivalence.sum
 	touch $@
 
 # ============================================================================
+# Drop cases and model
+# ============================================================================
+# The drop's model writes its cases in a scratch copy, and eco/cases.patch
+# holds their difference from the base's cases. Run after a change to the
+# model, the generator or the base's cases.
+CASES_WORK = $(DROP_DIR)/cases_work
+MODEL_ROOT = $(if $(filter drop,$(VARIANT)),$(DROP_SRC),.)
+
+.PHONY: eco-cases model-check
+
+eco-cases:
+	rm -rf $(CASES_WORK)
+	mkdir -p $(CASES_WORK)/a $(CASES_WORK)/b
+	cp -r rtl model tests $(CASES_WORK)/a/
+	cp -r rtl model tb tests $(CASES_WORK)/b/
+	rm -rf $(CASES_WORK)/b/model/__pycache__
+	for patch in eco/rtl.patch eco/model.patch eco/tb.patch; do \
+	  patch -p1 -s -N --batch --no-backup-if-mismatch -r - -d $(CASES_WORK)/b < $$patch || exit 1; \
+	done
+	cd $(CASES_WORK)/b && python3 model/gen_cases.py
+	cd $(CASES_WORK) && { diff -ruN -x README.rst a/tests/cases b/tests/cases > cases.diff; test $$? -le 1; }
+	sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/; /^diff /d' $(CASES_WORK)/cases.diff > eco/cases.patch
+
+# The model's own checks, and its cases regenerated and compared
+model-check: $(SOURCE_READY)
+	cd $(MODEL_ROOT) && python3 model/test_model.py
+	cd $(MODEL_ROOT) && python3 model/gen_cases.py --check
+
+# ============================================================================
 # Checks
 # ============================================================================
 # Run on every call, on the placed design or on CHECK_DESIGN.
@@ -167,6 +231,15 @@ scan-sim: $(if $(filter $(BUILD_DIR)/placed.v,$(SCAN_NETLIST)),place)
 
 reset-sim: $(if $(filter $(BUILD_DIR)/placed.v,$(RESET_NETLIST)),place)
 	$(run_reset_sim)
+
+# ============================================================================
+# Bench
+# ============================================================================
+# Every run of the design file's bench in the simulator, from the root.
+BENCH_DIR ?= $(BUILD_DIR)/bench
+
+bench: $(SOURCE_READY)
+	$(run_bench)
 
 # ============================================================================
 # Continuous integration

@@ -1,0 +1,36 @@
+#!/usr/bin/env python3
+# ============================================================================
+# variant_design.py
+# Design file of a variant built in a source copy
+# ============================================================================
+
+import argparse
+import json
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Write the design file of a variant whose RTL, bench, cases and "
+                    "model lie in a copy of the source tree.")
+    parser.add_argument("design", help="design file of the base")
+    parser.add_argument("source", help="folder of the copy, from the repository root")
+    arguments = parser.parse_args()
+
+    with open(arguments.design) as stream:
+        design = json.load(stream)
+    prefix = arguments.source.rstrip("/") + "/"
+
+    # Everything that the copy holds moves with it
+    design["files"] = [prefix + path for path in design["files"]]
+    design["model"] = prefix + design["model"]
+    bench = design["bench"]
+    bench["files"] = [prefix + path for path in bench["files"]]
+    bench["data"] = [prefix + path for path in bench["data"]]
+
+    json.dump(design, sys.stdout, indent=2)
+    sys.stdout.write("\n")
+
+
+if __name__ == "__main__":
+    main()
