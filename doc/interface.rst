@@ -345,3 +345,57 @@ cfg_clk reset during a register access     The access is not acknowledged; wheth
                                            takes effect in the core is free
 in_last on a beat other than the fifth     The record is dropped and counted once
 =========================================  ===================================================
+
+10 LLR scaling of the final drop
+================================
+
+The final drop of the block scales the LLRs of each transmit stream by the
+stream's noise scale from the record (section 3.1), in place of the shift
+that the base revision takes from CTRL.llr_shift. Everything else in this
+document holds for both revisions, except the latency given at the end of
+this section. This section is the one definition of the drop's format.
+
+For a bit position of ordered column c with both sets present, the LLR
+difference x is ``min1 - min0`` (Fermoy-MDET design specification, section
+3.5), and the scale s is ``nscale[order[c]]``, the noise scale of the
+stream that the column carries. Their formats and that of the product are
+given in the table below. Q notation gives the integer bits, sign included,
+and the fraction bits.
+
+==============  ===============  =====  ========  ================================
+Quantity        Format           Width  Fraction  Range
+==============  ===============  =====  ========  ================================
+Difference x    signed, Q20.0    20     0         -520,200 to +520,200
+Scale s         unsigned, UQ4.6  10     6         0 to 1023/64 (15.984), unit 64
+Product x s     signed, Q24.6    30     6         magnitude below 2^29
+LLR             signed, Q5.0     5      0         -15 to +15
+==============  ===============  =====  ========  ================================
+
+One LLR unit is 2^9 units of the difference at unit scale, so the product
+has 15 bits below the LLR's unit. The LLR is
+
+- +15 if the set for bit value 1 is empty, and -15 if the set for 0 is empty,
+  whatever the scale;
+- otherwise ``clamp((x s + 2^14) >>> 15, -15, 15)``, where ``>>>`` is the
+  arithmetic shift.
+
+Half an LLR unit is added before the floor, so a product that lies exactly
+half way between two LLR values (a tie) is rounded up, toward plus
+infinity. A tie of +2.5 gives +3 and a tie of -2.5 gives -2. The rounded
+value is then saturated to the five-bit range of -15 to +15. A scale of 0
+gives 0 for every position with both sets present. The 36.211 labelling
+negates the saturated LLR of the 802.11 bit (section 4), so there a tie of
+the 802.11 value +2.5 is placed as -3.
+
+The base revision forms ``clamp((x + 2^(S-1)) >>> S, -15, 15)`` for S from
+1 to 15, and ``clamp(x, -15, 15)`` for S = 0, where S is CTRL.llr_shift,
+and does not read the noise scales. At the unit scale of 64 the drop gives
+the base's LLR at the reset shift S = 9. In the drop, CTRL.llr_shift is
+written and read as section 7.2 gives, but it has no effect on the LLRs.
+
+The drop forms the LLRs in four more cycles than the base. Its LLR beat is
+loaded into the output register at edge 125 and transfers at edge 126, so
+the latency figure of section 5 is 126, and a record whose last beat
+transfers at edge E at an idle block gives its beat at edge E + 131.
+
+The decoder team's approval of this format is not on record.

@@ -578,11 +578,92 @@ R11, since a core reset no longer repeats a read or touches its data.
 11 Final drop
 =============
 
-The final drop scales each stream's LLRs by its inverse noise scale, with
-rounding and saturation, in u_llr. It is budgeted at about 4,000 cells and
-4 cycles, kept as a patch to the frozen RTL and testbench, laid out again in
-the frozen outline with the same pins and macro placement, and signed off as
-the drop variant.
+11.1 Function
+-------------
+
+The final drop scales each stream's LLRs by its noise scale from the
+record, with rounding and saturation, in u_llr. Its fixed-point format is
+given in section 10 of the interface specification. It was budgeted at
+about 4,000 cells and 4 cycles. Both revisions ship. The drop is kept as
+unified diffs against the frozen base in eco/, which the Makefile applies to
+a copy under ``build/mdet/drop/src`` (``VARIANT=drop``), so the base's own
+files are not changed.
+
+=================  ==================================================
+Patch              Content
+=================  ==================================================
+eco/rtl.patch      Noise scales from the record to u_llr, scale lanes
+eco/model.patch    LLR functions of the model, their checks, generator
+eco/tb.patch       Latency, the noise-scale cases in the bench, and
+                   the cases' description
+eco/cases.patch    Cases written by the drop's model (``make
+                   eco-cases``)
+=================  ==================================================
+
+11.2 Micro-architecture
+-----------------------
+
+The input buffer reads the four noise scales with the layer order from word
+7, and they follow the order through the record register and the four
+stages of the sequencer's delay line. Stage 3 is loaded at edge 99 and next
+at edge 131 at the earliest, so u_llr reads the order and the scales there
+until its last column is taken at edge 121, and keeps no copy.
+
+The minima and the 24 LLR differences are formed as in the base. Six scale
+lanes, one for each symbol bit, then take one ordered column a cycle,
+column 0 first. Each lane multiplies the 20-bit difference by the 10-bit
+scale of the column's stream, rounds and saturates in one cycle, and the
+result goes into a register of that column. Once column 3 is held, the
+stream order and the labelling form the beat as in the base. The lanes
+replace the base's 24 shift units, which is why the drop adds far fewer
+cells than its budget.
+
+The LLR part of the latency is given in the table below. The steps before
+it are those of section 4.2.
+
+==================================================  ======  =======
+Step                                                Cycles  Ends at
+==================================================  ======  =======
+Lane compare and last minima update                 2       116
+LLR difference                                      1       117
+Scale lanes, one ordered column a cycle             4       121
+Stream order, labelling, beat register              1       122
+FIFO write, FIFO read, output register              3       125
+Beat transfer at out_data                           1       126
+==================================================  ======  =======
+
+The drop spends 4 of the 8 cycles held in reserve, which leaves a latency
+of 126 against the plan's 130.
+
+11.3 Size and bench
+-------------------
+
+Both revisions were synthesized by the same script (``make synth`` and
+``make synth VARIANT=drop``), and their bench was run in the simulator
+(``make bench``) in run D1 of the run table. The figures are given in the
+table below.
+
+=============================  ==========  ==========  ==========
+Figure                         Base        Drop        Change
+=============================  ==========  ==========  ==========
+Synthesized cells              41,494      42,459      +965
+Registers                      9,721       10,081      +360
+Cell area with macros, um2     13,008.4    13,232.5    +224.1
+Bench runs passed              12 of 12    12 of 12
+Cycles a subcarrier            32          32
+Latency, cycles                122         126         +4
+=============================  ==========  ==========  ==========
+
+11.4 Layout
+-----------
+
+The drop is laid out on the base's routed database by flow/drop_layout.tcl,
+which keeps the outline, pins, macros and power grid of the base and offers
+two ways to place the logic: placed again from the base's floorplan, or the
+new and changed cells added to the routed base as an ECO.
+
+**To be completed with the layout decision:** the option taken, and the
+figures of the run that made the drop's layout.
 
 12 RTL freeze
 =============

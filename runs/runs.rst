@@ -16,6 +16,7 @@ as the worst of the two, and the DRC column gives the router's markers
 after detailed routing, or the sign-off deck's where a run says so.
 runs/signoff.csv is written by the sign-off command (``make signoff
 RECORD=--record``) and holds the figures of run 18.
+Runs of the final drop are numbered D1 on.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +215,14 @@ RECORD=--record``) and holds the figures of run 18.
      - 0
      - 7,648
      - review_fixes.rst
+   * - D1
+     - Final drop, noise-scale LLRs, as patches to the frozen base;
+       synthesis and bench only
+     - Synthesis
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - n/a
+     - drop_rtl.rst

@@ -58,7 +58,7 @@ one is open. **The block is not signed off.**
 | `test_window_far_beyond_edge` | Far beyond the constellation's edge the level-2 window is not the 16 nearest children, and a bit can get a saturated LLR on a small distance gap (design review R10). The exact enumeration is not built: by estimate it would push the base revision past 51% in the frozen outline (design specification, section 3.6). The model's check is kept as a listed miss |
 | Memory clock advance | The plan's 40 ps advance of the memory clocks over their registers was not reached (runs/outline_freeze.rst). Hold is met with 4,086 buffers |
 | Surviving mutants | Five mutants survive that cannot be seen at the ports within the specification (design specification, section 10) |
-| Final drop | Not started |
+| Final drop | The RTL, model and bench of the noise-scale LLRs are kept as patches in eco/ and pass the bench (run D1). Layout and sign-off of the drop are open |
 
 The sign-off command checks the testbench, coverage, mutants, gate-level
 runs, equivalence, crossings, timing in both modes at three corners,
@@ -99,6 +99,10 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | `make place`, `make final` | Synthesis and placement, or the whole layout to DEF, netlist and GDS, under `build/mdet/base` |
 | `make flow-check` | Flow and floorplan checks of the placed layout |
 | `make equivalence` | Equivalence proof of the placed netlist against the RTL |
+| `make bench` | Every run of the testbench in the simulator, under `build/mdet/base/bench` |
+| `make ... VARIANT=drop` | The same targets for the final drop, built from the base with the patches of `eco/` applied to a copy under `build/mdet/drop/src` |
+| `make eco-cases` | The drop's cases written again by its model into `eco/cases.patch` |
+| `make model-check` | The model's checks and the case check, on the base or (`VARIANT=drop`) on the drop |
 | `make handoff` | Hand-off views of the routed block under `build/mdet/base/handoff`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of both modes |
 
 Every stage runs again only when the content of its inputs changes.
