@@ -64,6 +64,40 @@ define run_floorplan
 	$(call logged,$(ORFS) do-1_synth do-floorplan,$(BUILD_DIR)/floorplan.log)
 endef
 
+# The drop's floorplan is the base's, read from its routed DEF by
+# flow/drop_layout.tcl onto the drop's netlist, so the stock floorplan step
+# does not run for it.
+define run_drop_floorplan
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(call logged,DROP_MODE=replace BASE_DEF=$(BASE_DEF) NETLIST=$(SYNTH_NETLIST) \
+	  SDC_FILE=constraints/func.sdc LEF_FILES="$(SC_LEFS)" LIB_FILES="$(SLOW_LIBS)" \
+	  TAP_CELL_NAME=TAPCELL_ASAP7_75t_L TIE_CELLS="TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H" \
+	  RESULT=$(LAYOUT_RESULTS)/2_floorplan.odb RESULT_SDC=$(LAYOUT_RESULTS)/2_floorplan.sdc \
+	  $(LAYPNR) -exit -threads $(THREADS) flow/drop_layout.tcl,$(BUILD_DIR)/floorplan.log)
+	grep -E 'FLW-09(11|20|83)|TAP-000' $(BUILD_DIR)/floorplan.log
+endef
+
+# The drop's ECO option: the base's routed DEF with the drop's changed logic
+# put in, placed and routed incrementally, as the routed database of the
+# stock flow, from which make final goes on.
+FILL_CELLS = $(foreach vt,L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+               DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ \
+               DECAPx10_ASAP7_75t_))
+
+define run_drop_eco
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(call logged,DROP_MODE=eco BASE_DEF=$(BASE_DEF) NETLIST=$(SYNTH_NETLIST) \
+	  BASE_NETLIST=$(BASE_NETLIST) SDC_FILE=constraints/func.sdc LEF_FILES="$(SC_LEFS)" \
+	  LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS="$(FILL_CELLS)" \
+	  RESULT=$(LAYOUT_RESULTS)/5_route.odb RESULT_SDC=$(LAYOUT_RESULTS)/5_route.sdc \
+	  $(LAYPNR) -exit -threads $(THREADS) flow/drop_layout.tcl,$(BUILD_DIR)/eco.log)
+	grep -E 'FLW-09(8|9)|DRT-0199' $(BUILD_DIR)/eco.log | tail -8
+endef
+
 define run_place
 	$(call logged,$(ORFS) do-place,$(BUILD_DIR)/place.log)
 	$(call logged,PLACED=$(PLACED) DEF=$(abspath $(BUILD_DIR))/placed.def \
@@ -166,7 +200,7 @@ define run_flow_check
 	  > $(BUILD_DIR)/checks/flow.log 2>&1 || status=1; \
 	grep -E '^(FAULT|check_flow)' $(BUILD_DIR)/checks/flow.log; \
 	DESIGN=$(CHECK_DESIGN) FLOW_CONFIG=flow/config.mk REPORT=$(BUILD_DIR)/checks/floorplan.txt \
-	  $(LAYPNR) -exit -threads $(THREADS) scripts/check_floorplan.tcl \
+	  $(FLOORPLAN_TARGETS) $(LAYPNR) -exit -threads $(THREADS) scripts/check_floorplan.tcl \
 	  > $(BUILD_DIR)/checks/floorplan.log 2>&1 || status=1; \
 	grep -v -E '^(read|generated|\[INFO)' $(BUILD_DIR)/checks/floorplan.log; \
 	exit $$status
