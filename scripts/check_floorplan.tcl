@@ -4,18 +4,23 @@
 # ============================================================================
 # Environment: DESIGN (an .odb, or a .def read with LEF_FILES), FLOW_CONFIG
 # (the flow's config.mk) and REPORT (the result file). Exits 1 on any
-# fault, and on any step that cannot run.
+# fault, and on any step that cannot run. The final drop adds
+# MOST_UTILIZATION, its own ceiling in percent, LLR_MORE_CELLS, the room
+# still asked of the llr region (0 once the drop fills it), and BASE_DEF,
+# the base's layout, whose macro places and orientations it must keep.
 
 # ============================================================================
 # Targets of the floorplan
 # ============================================================================
 set most_utilization 51.5
+if {[info exists ::env(MOST_UTILIZATION)]} { set most_utilization $::env(MOST_UTILIZATION) }
 set aspect_ratio     1.6
 set aspect_tolerance 0.05
 set most_slvt_share  32.0
 set least_halo       2.0
 set llr_full_fill    0.70
 set llr_more_cells   4000
+if {[info exists ::env(LLR_MORE_CELLS)]} { set llr_more_cells $::env(LLR_MORE_CELLS) }
 set chain_count      8
 set chain_clocks     {clk clk clk clk clk clk clk cfg_clk}
 set most_enable_load 64
@@ -146,6 +151,47 @@ foreach inst $regfiles {
       [$box xMin] < $middle_x || [$box xMax] > $inner_east} {
     fault macro "[$inst getName] is not on the south edge west of the east columns with its pins west"
   }
+}
+
+# ============================================================================
+# Macros against the base
+# ============================================================================
+# Each macro of the base's DEF, with its corner in um and its orientation,
+# must stand in the same place in this layout.
+if {[info exists ::env(BASE_DEF)]} {
+  set def_orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MX90 FE MY90}
+  set base_macros [dict create]
+  set in [open $::env(BASE_DEF) r]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} continue
+    if {[regexp {^\s*-\s+(\S+)\s+(fake\S+)\s+\+\s+(?:FIXED|FIRM|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} \
+           $line -> name master x y orient]} {
+      dict set base_macros $name [list [expr {double($x) / $def_units}] \
+        [expr {double($y) / $def_units}] [dict get $def_orients $orient]]
+    }
+  }
+  close $in
+  if {[dict size $base_macros] != 20} {
+    fault macro "the base's DEF holds [dict size $base_macros] placed macros, not 20"
+  }
+  set kept 0
+  dict for {name place} $base_macros {
+    lassign $place x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fault macro "$name of the base is missing"
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs([um $inst_x] - $x) > 0.0005 || abs([um $inst_y] - $y) > 0.0005 ||
+        [$inst getOrient] ne $orient} {
+      fault macro [format "%s at (%.3f %.3f) %s, the base's at (%.3f %.3f) %s" $name \
+        [um $inst_x] [um $inst_y] [$inst getOrient] $x $y $orient]
+      continue
+    }
+    incr kept
+  }
+  note "macros as in the base: $kept of [dict size $base_macros]"
 }
 
 # ============================================================================
