@@ -3,10 +3,10 @@
 # Sign-off configuration of the mdet block
 # ============================================================================
 
-include = "signoff/mdet.limits.toml"
+include = ["signoff/mdet.limits.toml", "signoff/mdet-$variant.toml"]
 name    = "mdet-$variant"
-design  = "design.json"
 
+# base, or drop for the final drop
 [vars]
 variant = "base"
 
