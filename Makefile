@@ -17,9 +17,16 @@ THREADS   ?= 6
 ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch
 DROP_DIR    = build/mdet/drop
 DROP_SRC    = $(DROP_DIR)/src
+BASE_DEF    = build/mdet/base/final/mdet.def
+BASE_NETLIST = build/mdet/base/synth/mdet.v
+DROP_MODE  ?= replace
 BASE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+ROUTED = $(STAMPS)/route.done
 ifeq ($(VARIANT),drop)
+ifeq ($(DROP_MODE),eco)
+ROUTED = $(STAMPS)/eco.done
+endif
 DESIGN_JSON  = $(DROP_DIR)/design.json
 SOURCE_READY = $(STAMPS)/source.done
 RTL_FILES    = $(addprefix $(DROP_SRC)/,$(BASE_RTL))
@@ -64,6 +71,15 @@ SYNTH_INPUTS     = $(RTL_FILES) $(DESIGN_JSON) constraints/func.sdc $(SYNTH_TOOL
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk \
                    flow/floorplan_settings.tcl flow/floorplan.tcl flow/pins.tcl \
                    flow/scan_common.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
+# The drop's floorplan check: its own utilization ceiling, no room left to
+# ask of the llr region, and the base's macro places
+ifeq ($(VARIANT),drop)
+FLOORPLAN_INPUTS  += $(BASE_DEF) flow/drop_layout.tcl
+FLOORPLAN_TARGETS  = MOST_UTILIZATION=55.5 LLR_MORE_CELLS=0 BASE_DEF=$(BASE_DEF)
+endif
+ECO_INPUTS       = $(SYNTH_NETLIST) $(BASE_NETLIST) $(BASE_DEF) constraints/func.sdc flow/config.mk \
+                   flow/drop_layout.tcl flow/drop_eco.tcl flow/scan_common.tcl \
+                   flow/scan_stitch.tcl flow/parasitics.tcl
 PLACE_INPUTS     = $(LAYOUT_RESULTS)/2_floorplan.odb flow/scan_common.tcl \
                    flow/scan_stitch.tcl flow/place_settings.tcl flow/regions.tcl \
                    $(PLACE_TOOL_FILES)
@@ -89,7 +105,8 @@ $(eval $(call content_hash,place,$(STAMPS)/floorplan.done,$(PLACE_INPUTS),$(SETT
 $(eval $(call content_hash,cts,$(STAMPS)/place.done,$(CTS_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,global_route,$(STAMPS)/cts.done,$(GRT_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,route,$(STAMPS)/global_route.done,$(ROUTE_INPUTS),$(SETTINGS)))
-$(eval $(call content_hash,final,$(STAMPS)/route.done,$(FINAL_INPUTS),$(SETTINGS)))
+$(eval $(call content_hash,eco,$(STAMPS)/synth.done,$(ECO_INPUTS),$(SETTINGS)))
+$(eval $(call content_hash,final,$(ROUTED),$(FINAL_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,picture,$(STAMPS)/final.done,$(PICTURE_INPUTS),$(SETTINGS) $(PICTURE)))
 $(eval $(call content_hash,hold_report,$(STAMPS)/final.done,$(HOLD_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,handoff,$(STAMPS)/final.done,$(HANDOFF_INPUTS),$(SETTINGS)))
@@ -98,8 +115,9 @@ $(eval $(call content_hash,equivalence,$(STAMPS)/place.done,$(EQUIV_INPUTS),$(SE
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: cts global-route route final picture hold-report handoff
+.PHONY: cts global-route route eco final picture hold-report handoff
 source:       $(STAMPS)/source.done
+eco:          $(STAMPS)/eco.done
 synth:        $(STAMPS)/synth.done
 floorplan:    $(STAMPS)/floorplan.done
 place:        $(STAMPS)/place.done
@@ -130,7 +148,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	touch $@
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
-	$(run_floorplan)
+	$(if $(filter drop,$(VARIANT)),$(run_drop_floorplan),$(run_floorplan))
 	touch $@
 
 $(STAMPS)/place.done: $(STAMPS)/place.sum
@@ -147,6 +165,11 @@ $(STAMPS)/global_route.done: $(STAMPS)/global_route.sum
 
 $(STAMPS)/route.done: $(STAMPS)/route.sum
 	$(run_route)
+	touch $@
+
+# DROP_MODE=eco takes the drop's routed layout from the ECO on the base's
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum
+	$(run_drop_eco)
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum
@@ -270,12 +293,23 @@ FINAL_DIR   = $(BUILD_DIR)/final
 FINAL_ODB   = $(LAYOUT_RESULTS)/6_final.odb
 RECORD     ?=
 
-.PHONY: signoff
-signoff: final
+# Both revisions are signed off, the base first, since the final drop is
+# laid out from the base's routed layout. signoff-variant runs the steps
+# for the VARIANT given.
+.PHONY: signoff signoff-variant signoff-drop
+signoff:
+	$(MAKE) VARIANT=base signoff-variant
+	$(MAKE) signoff-drop
+
+signoff-drop:
+	$(MAKE) VARIANT=drop signoff-variant
+
+signoff-variant: final
 	$(MAKE) flow-check CHECK_DESIGN=$(FINAL_ODB)
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/mdet.v SCAN_SIM_DIR=$(BUILD_DIR)/scan_sim_final
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim RESET_NETLIST=$(FINAL_DIR)/mdet.v RESET_SIM_DIR=$(BUILD_DIR)/reset_sim_final
+	$(MAKE) bench
 	$(MAKE) hold-report
 	$(MAKE) handoff
-	signoff run signoff/mdet.toml -j 4 $(RECORD) --out $(SIGNOFF_OUT)/mdet-base
+	signoff run signoff/mdet.toml -D variant=$(VARIANT) -j 4 $(RECORD) --out $(SIGNOFF_OUT)/mdet-$(VARIANT)
