@@ -224,7 +224,10 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
 }
 
+# A DEF carries wires but no routing guides, so the base is routed globally
+# first. The detailed router then keeps the wires that match their guides.
 remove_fillers
+global_route
 global_route -start_incremental
 
 set eco_count 0
@@ -458,6 +461,20 @@ foreach net [$block getNets] {
 utl::info FLW 990 "ECO: $rerouted nets routed again."
 
 global_route -end_incremental
+set markers_file [file join [file dirname $::env(RESULT)] eco_route_drc.rpt]
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -save_guide_updates
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -save_guide_updates -output_drc $markers_file
+
+# Markers left by the router end the ECO
+set markers 0
+if {[file exists $markers_file]} {
+  set in [open $markers_file r]
+  foreach line [split [read $in] \n] {
+    if {[string match "violation type*" [string trim $line]]} { incr markers }
+  }
+  close $in
+}
+if {$markers > 0} {
+  utl::error FLW 991 "ECO: the router left $markers markers ($markers_file)."
+}
 filler_placement $::env(FILL_CELLS)
