@@ -267,14 +267,17 @@ bench: $(SOURCE_READY)
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# Model and cases, the sign-off command's source checks with mutants, the
-# flow through placement with its checks and equivalence proof, and the
-# sign-off command's early run on the placed layout.
+# Model and cases of both revisions and the drop's bench, the sign-off
+# command's source checks with mutants, the flow through placement with its
+# checks and equivalence proof, and the sign-off command's early run on the
+# placed layout.
 SIGNOFF_OUT = build/signoff
 
 ci:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
+	$(MAKE) VARIANT=drop model-check
+	$(MAKE) VARIANT=drop bench
 	signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci
 	$(MAKE) reset-sim
 	$(MAKE) place

@@ -657,10 +657,25 @@ Latency, cycles                122         126         +4
 11.4 Layout
 -----------
 
-The drop is laid out on the base's routed database by flow/drop_layout.tcl,
-which keeps the outline, pins, macros and power grid of the base and offers
-two ways to place the logic: placed again from the base's floorplan, or the
-new and changed cells added to the routed base as an ECO.
+The drop is laid out on the base's routed layout by flow/drop_layout.tcl.
+It reads the outline, rows, tracks, pins, macros, keep-outs and power grid
+from the base's DEF, never places them again, and stops if any of them
+differs at its end. It offers two ways to place the logic, which
+``DROP_MODE`` selects:
+
+- ``replace``, the default: the drop's netlist is put on the base's
+  floorplan with fences for its own cells, then placed, given a clock tree
+  and routed again by the flow's steps;
+- ``eco``: only the logic whose function the drop changes (all of u_llr,
+  the new registers, and what read removed registers) is built from the
+  drop's netlist into the base's routed layout, logic left without loads is
+  removed, the scan chains are stitched again, the new cells are placed
+  among the locked old ones, and only nets whose connections changed are
+  routed again.
+
+The trials of both options are runs D2 and D3 of the run table. The floorplan
+check holds the macros' places and orientations to the base's DEF, and the
+sign-off's frozen check holds pins, pin order and outline.
 
 **To be completed with the layout decision:** the option taken, and the
 figures of the run that made the drop's layout.

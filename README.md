@@ -58,7 +58,7 @@ one is open. **The block is not signed off.**
 | `test_window_far_beyond_edge` | Far beyond the constellation's edge the level-2 window is not the 16 nearest children, and a bit can get a saturated LLR on a small distance gap (design review R10). The exact enumeration is not built: by estimate it would push the base revision past 51% in the frozen outline (design specification, section 3.6). The model's check is kept as a listed miss |
 | Memory clock advance | The plan's 40 ps advance of the memory clocks over their registers was not reached (runs/outline_freeze.rst). Hold is met with 4,086 buffers |
 | Surviving mutants | Five mutants survive that cannot be seen at the ports within the specification (design specification, section 10) |
-| Final drop | The RTL, model and bench of the noise-scale LLRs are kept as patches in eco/ and pass the bench (run D1). Layout and sign-off of the drop are open |
+| Final drop | The RTL, model and bench of the noise-scale LLRs are kept as patches in eco/ and pass the bench (run D1). A layout trial placed again on the base's floorplan reached GDS at 53.1% (run D2). The choice of layout and the drop's sign-off are open |
 
 The sign-off command checks the testbench, coverage, mutants, gate-level
 runs, equivalence, crossings, timing in both modes at three corners,
@@ -94,13 +94,15 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model test, case check, the sign-off command's source checks with coverage and mutants, the reset simulation, the flow through placement with its checks, the scan shift simulation and the equivalence proof, and the early sign-off run |
-| `make signoff` | The layout to GDS, the own checks on it, the hand-off views, and the whole sign-off run, in about an hour; `RECORD=--record` renews runs/signoff.csv |
+| `make ci` | The test command, run by `.ci/run`: model test and case check of both revisions, the drop's bench, the sign-off command's source checks with coverage and mutants, the reset simulation, the flow through placement with its checks, the scan shift simulation and the equivalence proof, and the early sign-off run |
+| `make signoff` | For the base and then the final drop: the layout to GDS, the own checks on it, the bench, the hand-off views, and the whole sign-off run, in about an hour each; `RECORD=--record` renews runs/signoff.csv |
+| `make signoff-drop` | The same for the final drop alone, from the base's routed layout |
 | `make place`, `make final` | Synthesis and placement, or the whole layout to DEF, netlist and GDS, under `build/mdet/base` |
 | `make flow-check` | Flow and floorplan checks of the placed layout |
 | `make equivalence` | Equivalence proof of the placed netlist against the RTL |
 | `make bench` | Every run of the testbench in the simulator, under `build/mdet/base/bench` |
-| `make ... VARIANT=drop` | The same targets for the final drop, built from the base with the patches of `eco/` applied to a copy under `build/mdet/drop/src` |
+| `make ... VARIANT=drop` | The same targets for the final drop, built from the base with the patches of `eco/` applied to a copy under `build/mdet/drop/src`, and laid out on the base's routed layout |
+| `make eco VARIANT=drop DROP_MODE=eco` | The drop's routed layout by ECO on the base's, from which `make final` goes on |
 | `make eco-cases` | The drop's cases written again by its model into `eco/cases.patch` |
 | `make model-check` | The model's checks and the case check, on the base or (`VARIANT=drop`) on the drop |
 | `make handoff` | Hand-off views of the routed block under `build/mdet/base/handoff`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of both modes |
