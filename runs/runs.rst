@@ -226,3 +226,24 @@ Runs of the final drop are numbered D1 on.
      - not routed
      - n/a
      - drop_rtl.rst
+   * - D2
+     - Final drop placed again on the base's floorplan, read from the base's
+       routed DEF (flow's own reports)
+     - Final
+     - +19.8
+     - 0
+     - +8.5
+     - 4 at global route
+     - 0
+     - 8,026
+     - drop_layout.rst
+   * - D3
+     - Final drop by ECO into the base's routed layout
+     - Detailed route, not closed
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 379,033
+     - n/a
+     - drop_layout.rst
