@@ -8,14 +8,41 @@ VARIANT   ?= base
 BUILD_DIR ?= build/mdet/$(VARIANT)
 THREADS   ?= 6
 
-# The design's file list, or every file of another RTL folder, package first.
-ifeq ($(RTL_DIR),rtl)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# ============================================================================
+# Variants
+# ============================================================================
+# The final drop is the frozen base with the patches of eco/ applied to a
+# copy of the RTL, model, testbench and cases, so the base's own files stay
+# as they are. Its design file names the copies.
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch
+DROP_DIR    = build/mdet/drop
+DROP_SRC    = $(DROP_DIR)/src
+BASE_DEF    = build/mdet/base/final/mdet.def
+BASE_NETLIST = build/mdet/base/synth/mdet.v
+DROP_MODE  ?= replace
+BASE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+ROUTED = $(STAMPS)/route.done
+ifeq ($(VARIANT),drop)
+ifeq ($(DROP_MODE),eco)
+ROUTED = $(STAMPS)/eco.done
+endif
+DESIGN_JSON  = $(DROP_DIR)/design.json
+SOURCE_READY = $(STAMPS)/source.done
+RTL_FILES    = $(addprefix $(DROP_SRC)/,$(BASE_RTL))
+BENCH_TB     = $(DROP_SRC)/tb/mdet_tb.sv
+else ifeq ($(RTL_DIR),rtl)
+DESIGN_JSON  = design.json
+SOURCE_READY =
+RTL_FILES    = $(BASE_RTL)
 else
-RTL_FILES = $(RTL_DIR)/mdet_pkg.sv \
-            $(filter-out $(RTL_DIR)/mdet_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+DESIGN_JSON  = design.json
+SOURCE_READY =
+RTL_FILES    = $(RTL_DIR)/mdet_pkg.sv \
+               $(filter-out $(RTL_DIR)/mdet_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 endif
 
+BENCH_TB     ?= tb/mdet_tb.sv
 SYNTH_DIR     = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/mdet.v
 STAMPS        = $(BUILD_DIR)/stamps
@@ -24,7 +51,7 @@ PICTURE      ?= $(BUILD_DIR)/final/mdet_layout.png
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place equivalence flow-check flow-check-faults handoff-check-faults timing ci FORCE
+.PHONY: all source synth floorplan place equivalence flow-check flow-check-faults handoff-check-faults timing bench ci FORCE
 all: place
 
 # ============================================================================
@@ -40,10 +67,21 @@ $(STAMPS)/$(1).sum: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-SYNTH_INPUTS     = $(RTL_FILES) design.json constraints/func.sdc $(SYNTH_TOOL_FILES)
+SOURCE_INPUTS    = design.json signoff/pending scripts/variant_design.py $(ECO_PATCHES) \
+                   $(wildcard rtl/*.sv model/*.py model/*.rst tb/*.sv tb/models/*.sv tests/cases/*)
+SYNTH_INPUTS     = $(RTL_FILES) $(DESIGN_JSON) constraints/func.sdc $(SYNTH_TOOL_FILES)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk \
                    flow/floorplan_settings.tcl flow/floorplan.tcl flow/pins.tcl \
                    flow/scan_common.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
+# The drop's floorplan check: its own utilization ceiling, no room left to
+# ask of the llr region, and the base's macro places
+ifeq ($(VARIANT),drop)
+FLOORPLAN_INPUTS  += $(BASE_DEF) flow/drop_layout.tcl
+FLOORPLAN_TARGETS  = MOST_UTILIZATION=55.5 LLR_MORE_CELLS=0 BASE_DEF=$(BASE_DEF)
+endif
+ECO_INPUTS       = $(SYNTH_NETLIST) $(BASE_NETLIST) $(BASE_DEF) constraints/func.sdc flow/config.mk \
+                   flow/drop_layout.tcl flow/drop_eco.tcl flow/scan_common.tcl \
+                   flow/scan_stitch.tcl flow/parasitics.tcl
 PLACE_INPUTS     = $(LAYOUT_RESULTS)/2_floorplan.odb flow/scan_common.tcl \
                    flow/scan_stitch.tcl flow/place_settings.tcl flow/regions.tcl \
                    $(PLACE_TOOL_FILES)
@@ -65,13 +103,15 @@ EQUIV_INPUTS     = $(RTL_FILES) $(BUILD_DIR)/placed.v $(EQUIV_TOOL_FILES)
 
 SETTINGS = $(THREADS) $(TOOL_VERSIONS) $(FLOW_HOME)
 
-$(eval $(call content_hash,synth,,$(SYNTH_INPUTS),$(SETTINGS)))
+$(eval $(call content_hash,source,,$(SOURCE_INPUTS),))
+$(eval $(call content_hash,synth,$(SOURCE_READY),$(SYNTH_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,floorplan,$(STAMPS)/synth.done,$(FLOORPLAN_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,place,$(STAMPS)/floorplan.done,$(PLACE_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,cts,$(STAMPS)/place.done,$(CTS_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,global_route,$(STAMPS)/cts.done,$(GRT_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,route,$(STAMPS)/global_route.done,$(ROUTE_INPUTS),$(SETTINGS)))
-$(eval $(call content_hash,final,$(STAMPS)/route.done,$(FINAL_INPUTS),$(SETTINGS)))
+$(eval $(call content_hash,eco,$(STAMPS)/synth.done,$(ECO_INPUTS),$(SETTINGS)))
+$(eval $(call content_hash,final,$(ROUTED),$(FINAL_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,picture,$(STAMPS)/final.done,$(PICTURE_INPUTS),$(SETTINGS) $(PICTURE)))
 $(eval $(call content_hash,hold_report,$(STAMPS)/final.done,$(HOLD_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,handoff,$(STAMPS)/final.done,$(HANDOFF_INPUTS),$(SETTINGS)))
@@ -80,7 +120,9 @@ $(eval $(call content_hash,equivalence,$(STAMPS)/place.done,$(EQUIV_INPUTS),$(SE
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: cts global-route route final picture hold-report handoff
+.PHONY: cts global-route route eco final picture hold-report handoff
+source:       $(STAMPS)/source.done
+eco:          $(STAMPS)/eco.done
 synth:        $(STAMPS)/synth.done
 floorplan:    $(STAMPS)/floorplan.done
 place:        $(STAMPS)/place.done
@@ -93,12 +135,25 @@ hold-report:  $(STAMPS)/hold_report.done
 handoff:      $(STAMPS)/handoff.done
 equivalence:  $(STAMPS)/equivalence.done
 
+# The copy is made afresh, and a patch that no longer applies stops the build
+$(STAMPS)/source.done: $(STAMPS)/source.sum
+	rm -rf $(DROP_SRC)
+	mkdir -p $(DROP_SRC)/signoff
+	cp -r rtl model tb tests design.json $(DROP_SRC)/
+	cp signoff/pending $(DROP_SRC)/signoff/
+	rm -rf $(DROP_SRC)/model/__pycache__
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -N --batch --no-backup-if-mismatch -r - -d $(DROP_SRC) < $$patch || exit 1; \
+	done
+	python3 scripts/variant_design.py design.json $(DROP_SRC) > $(DESIGN_JSON)
+	touch $@
+
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	$(run_synthesis)
 	touch $@
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
-	$(run_floorplan)
+	$(if $(filter drop,$(VARIANT)),$(run_drop_floorplan),$(run_floorplan))
 	touch $@
 
 $(STAMPS)/place.done: $(STAMPS)/place.sum
@@ -115,6 +170,11 @@ $(STAMPS)/global_route.done: $(STAMPS)/global_route.sum
 
 $(STAMPS)/route.done: $(STAMPS)/route.sum
 	$(run_route)
+	touch $@
+
+# DROP_MODE=eco takes the drop's routed layout from the ECO on the base's
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum
+	$(run_drop_eco)
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum
@@ -137,6 +197,35 @@ $(STAMPS)/handoff.done: $(STAMPS)/handoff.sum
 $(STAMPS)/equivalence.done: $(STAMPS)/equivalence.sum
 	$(run_equivalence)
 	touch $@
+
+# ============================================================================
+# Drop cases and model
+# ============================================================================
+# The drop's model writes its cases in a scratch copy, and eco/cases.patch
+# holds their difference from the base's cases. Run after a change to the
+# model, the generator or the base's cases.
+CASES_WORK = $(DROP_DIR)/cases_work
+MODEL_ROOT = $(if $(filter drop,$(VARIANT)),$(DROP_SRC),.)
+
+.PHONY: eco-cases model-check
+
+eco-cases:
+	rm -rf $(CASES_WORK)
+	mkdir -p $(CASES_WORK)/a $(CASES_WORK)/b
+	cp -r rtl model tests $(CASES_WORK)/a/
+	cp -r rtl model tb tests $(CASES_WORK)/b/
+	rm -rf $(CASES_WORK)/b/model/__pycache__
+	for patch in eco/rtl.patch eco/model.patch eco/tb.patch; do \
+	  patch -p1 -s -N --batch --no-backup-if-mismatch -r - -d $(CASES_WORK)/b < $$patch || exit 1; \
+	done
+	cd $(CASES_WORK)/b && python3 model/gen_cases.py
+	cd $(CASES_WORK) && { diff -ruN -x README.rst a/tests/cases b/tests/cases > cases.diff; test $$? -le 1; }
+	sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/; /^diff /d' $(CASES_WORK)/cases.diff > eco/cases.patch
+
+# The model's own checks, and its cases regenerated and compared
+model-check: $(SOURCE_READY)
+	cd $(MODEL_ROOT) && python3 model/test_model.py
+	cd $(MODEL_ROOT) && python3 model/gen_cases.py --check
 
 # ============================================================================
 # Checks
@@ -206,27 +295,37 @@ reset-sim: $(if $(filter $(BUILD_DIR)/placed.v,$(RESET_NETLIST)),place)
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 LONG_SIM_DIR ?= $(BUILD_DIR)/long_count
 
-long-count:
-	$(call run_bench,long_count,$(LONG_SIM_DIR))
+long-count: $(SOURCE_READY)
+	$(call run_bench_test,long_count,$(LONG_SIM_DIR))
 
 search-sim:
 	$(run_search_sim)
 
 # ============================================================================
+# Bench
+# ============================================================================
+# Every run of the design file's bench in the simulator, from the root.
+BENCH_DIR ?= $(BUILD_DIR)/bench
+
+bench: $(SOURCE_READY)
+	$(run_bench)
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
-# Model and cases, the sign-off command's source checks with mutants, the
-# reset and long counter runs, the flow through placement with its checks
-
-# search unit against the model, the flow through placement with its checks
-# and equivalence proof, and the sign-off command's early run on the placed
-# layout.
+# Model and cases of both revisions, the hand-off checks against bad
+# constraints, the drop's bench, the sign-off command's source checks with
+# mutants, the reset and long counter runs, the search unit against the
+# model, the flow through placement with its checks and equivalence proof,
+# and the sign-off command's early run on the placed layout.
 SIGNOFF_OUT = build/signoff
 
 ci:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
+	$(MAKE) VARIANT=drop model-check
 	$(MAKE) handoff-check-faults
+	$(MAKE) VARIANT=drop bench
 	signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci
 	$(MAKE) reset-sim
 	$(MAKE) long-count
@@ -242,18 +341,30 @@ ci:
 # ============================================================================
 # The layout to GDS, the project's own checks on the routed layout and its
 # netlist, the whole sign-off run of VARIANT, and that revision's threshold
-# mix and IR drop. Outside CI, as it takes about an hour; RECORD=--record
-# renews runs/signoff.csv.
+# mix and IR drop. Outside CI, as it takes about an hour a revision;
+# RECORD=--record renews runs/signoff.csv.
 FINAL_DIR   = $(BUILD_DIR)/final
 FINAL_ODB   = $(LAYOUT_RESULTS)/6_final.odb
 RECORD     ?=
 
-.PHONY: signoff
-signoff: final
+# Both revisions are signed off, the base first, since the final drop is
+# laid out from the base's routed layout, and then tabulated side by side.
+# signoff-variant runs the steps for the VARIANT given.
+.PHONY: signoff signoff-variant signoff-drop
+signoff:
+	$(MAKE) VARIANT=base signoff-variant
+	$(MAKE) signoff-drop
+	$(MAKE) revision-table
+
+signoff-drop:
+	$(MAKE) VARIANT=drop signoff-variant
+
+signoff-variant: final
 	$(MAKE) flow-check CHECK_DESIGN=$(FINAL_ODB)
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/mdet.v SCAN_SIM_DIR=$(BUILD_DIR)/scan_sim_final
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim RESET_NETLIST=$(FINAL_DIR)/mdet.v RESET_SIM_DIR=$(BUILD_DIR)/reset_sim_final
+	$(MAKE) bench
 	$(MAKE) long-count
 	$(MAKE) hold-report
 	$(MAKE) handoff

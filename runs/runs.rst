@@ -16,6 +16,7 @@ as the worst of the two, and the DRC column gives the router's markers
 after detailed routing, or the sign-off deck's where a run says so.
 runs/signoff.csv is written by the sign-off command (``make signoff
 RECORD=--record``) and holds the figures of run 18.
+Runs of the final drop are numbered D1 on.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +269,38 @@ RECORD=--record``) and holds the figures of run 18.
      - 0
      - 7,484 (floorplan check)
      - south_east_pocket.rst
+   * - D1
+     - Final drop, noise-scale LLRs, as patches to the frozen base;
+       synthesis and bench only
+     - Synthesis
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - n/a
+     - drop_rtl.rst
+   * - D2
+     - Final drop placed again on the base's floorplan, read from the base's
+       routed DEF (flow's own reports)
+     - Final
+     - +19.8
+     - 0
+     - +8.5
+     - 4 at global route
+     - 0
+     - 8,026
+     - drop_layout.rst
+   * - D3
+     - Final drop by ECO into the base's routed layout
+     - Detailed route, not closed
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 379,033
+     - n/a
+     - drop_layout.rst
 
 The synthesis trial of the exact level-2 children made no layout, so it has
 no row above. Its record is exact_children.rst.

@@ -58,7 +58,7 @@ one is open. **The block is not signed off.**
 | Exact children at level 2 | The 16 nearest children are now built (design specification, sections 3.3 and 4.3), and the model's check `test_window_far_beyond_edge` passes. The block synthesizes to 75,356 cells, which the frozen outline cannot hold at 51%, so the layout and sign-off figures above are those of the window (run 18) and no layout of this RTL exists |
 | Memory clock advance | Reached in run 21, whose memories lead their registers by 34.1 to 77.0 ps at SS (mean 43.6), with 1,230 hold buffers in place of 4,086. Run 21 has passed only the slack and electrical groups of the sign-off command, and the whole run on it is still to be made |
 | Surviving mutants | Five mutants survive the sign-off command's runs, and cannot be seen at the ports within the specification (design specification, section 10). The long counter run (`make long-count`) fails on one of them, the upper half of SUBCARRIERS_OUT |
-| Final drop | Not started |
+| Final drop | The RTL, model and bench of the noise-scale LLRs are kept as patches in eco/ and pass the bench (run D1). A layout trial placed again on the base's floorplan reached GDS at 53.1% (run D2). The choice of layout and the drop's sign-off are open |
 
 The sign-off command checks the testbench, coverage, mutants, gate-level
 runs, equivalence, crossings, timing in both modes at three corners,
@@ -95,13 +95,19 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model test, case check, the hand-off checks against bad constraints, the sign-off command's source checks with coverage and mutants, the reset simulation, the long counter run, the flow through placement with its checks, the scan shift simulation and the equivalence proof, and the early sign-off run |
-| `make signoff` | The layout to GDS, the own checks on it, the long counter run, the hand-off views, the whole sign-off run of `VARIANT`, and that revision's threshold mix and IR drop; `RECORD=--record` renews runs/signoff.csv |
+| `make ci` | The test command, run by `.ci/run`: model test and case check of both revisions, the hand-off checks against bad constraints, the drop's bench, the sign-off command's source checks with coverage and mutants, the reset simulation, the long counter run, the search unit against the model, the flow through placement with its checks, the scan shift simulation and the equivalence proof, and the early sign-off run |
+| `make signoff` | For the base and then the final drop: the layout to GDS, the own checks on it, the bench, the long counter run, the hand-off views, the whole sign-off run, and each revision's threshold mix and IR drop, in about an hour each; `RECORD=--record` renews runs/signoff.csv |
+| `make signoff-drop` | The same for the final drop alone, from the base's routed layout |
 | `make place`, `make final` | Synthesis and placement, or the whole layout to DEF, netlist and GDS, under `build/mdet/base` |
 | `make search-sim` | One search unit's lists against the model's on 4,000 random operand sets |
 | `make flow-check` | Flow and floorplan checks of the placed layout |
 | `make equivalence` | Equivalence proof of the placed netlist against the RTL |
 | `make long-count` | The testbench's long counter run (`test=long_count`) on the RTL, about 4.3 million cycles in under 20 s (runs/long_count.rst), under `build/mdet/base/long_count` |
+| `make bench` | Every run of the testbench in the simulator, under `build/mdet/base/bench` |
+| `make ... VARIANT=drop` | The same targets for the final drop, built from the base with the patches of `eco/` applied to a copy under `build/mdet/drop/src`, and laid out on the base's routed layout |
+| `make eco VARIANT=drop DROP_MODE=eco` | The drop's routed layout by ECO on the base's, from which `make final` goes on |
+| `make eco-cases` | The drop's cases written again by its model into `eco/cases.patch` |
+| `make model-check` | The model's checks and the case check, on the base or (`VARIANT=drop`) on the drop |
 | `make handoff` | Hand-off views of the routed block under `build/mdet/base/handoff`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and a stand-alone SDC of each mode and corner; the tables of the integration notes under `handoff_figures` |
 | `make revision-table` | Threshold mix and IR drop of the base and drop revisions from their final DEF and sign-off reports |
 
