@@ -1,8 +1,8 @@
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -29,7 +29,8 @@
- Design 3.2, scaling and distance       ``Record.receive``, ``quantize``, ``distance``
- Design 3.3, search unit and window     ``search``, ``window_start``, ``window_children``
+@@ -30,7 +30,8 @@
+ Design 3.3, search unit and children   ``search``, ``euclidean_children``,
+                                        ``enumerated_children``
  Design 3.4, combiner                   ``detect``
 -Design 3.5, LLRs and stream order      ``llr_value``, ``stream_order``
 +Design 3.5, LLRs and stream order      ``stream_order``
@@ -10,9 +10,9 @@
  Interface 3, record                    ``pack_record``, ``unpack_record``
  Interface 4, bit labelling             ``LABELLINGS``, ``place_bits``
  Interface 4, LLR beat                  ``pack_llrs``, ``pack_beat``, ``beat_llrs``
-@@ -45,6 +46,10 @@
- labelling. ``euclidean_children`` replaces the window with the 16 symbols
- nearest the estimate. It serves the window study only.
+@@ -51,6 +52,10 @@
+ window of earlier revisions, which the window study and the selection of the
+ edge and negative records still use.
  
 +In the final drop ``llr_value`` scales each difference by the noise scale of
 +the column's stream, which ``column_scales`` looks up. The shift argument of
@@ -50,16 +50,16 @@
  
      record = model.Record(values, order, tuple(nscale))
      return Channel(record, symbols, snr_quarter_db)
-@@ -231,6 +232,8 @@
-     "badorder":   (model.DEFAULT_SHIFT, 0),
+@@ -232,6 +233,8 @@
      "negative":   (model.DEFAULT_SHIFT, 0),
      "labels":     (model.DEFAULT_SHIFT, 1),
+     "children":   (model.DEFAULT_SHIFT, 0),
 +    "scale":      (model.DEFAULT_SHIFT, 0),
 +    "scale_labels": (0, 1),
  }
  
  
-@@ -391,14 +394,15 @@
+@@ -395,14 +398,15 @@
      return model.Record(values, order, channel.record.nscale), symbols[strong]
  
  
@@ -78,7 +78,7 @@
                  clamped = True
      return empty, clamped
  
-@@ -408,7 +412,7 @@
+@@ -412,7 +416,7 @@
      records = []
      while len(records) < 16:
          record = make_channel(rng, random_snr(rng, 35, 40)).record
@@ -87,8 +87,8 @@
              records.append(record)
      return Case("saturate", records)
  
-@@ -552,6 +556,94 @@
-     return Case("labels", records)
+@@ -859,6 +863,94 @@
+         print(f"  with {fault}: list {changed} its symbols, LLRs {seen}")
  
  
 +# ----------------------------------------------------------------------------
@@ -182,12 +182,12 @@
  # Builder and seed of each case
  CASE_BUILDERS = (
      (workload_case, 0x4D01),
-@@ -564,6 +656,8 @@
-     (badorder_case, 0x4D08),
+@@ -872,6 +964,8 @@
      (negative_case, 0x4D09),
      (labels_case, 0x4D0A),
-+    (scale_case, 0x4D0B),
-+    (scale_labels_case, 0x4D0B),
+     (children_case, 0x4D0B),
++    (scale_case, 0x4D0C),
++    (scale_labels_case, 0x4D0C),
  )
  
  
@@ -201,7 +201,7 @@
  
  # ----------------------------------------------------------------------------
  # Record fields
-@@ -286,17 +287,24 @@
+@@ -339,17 +340,24 @@
      stream_llrs: list
  
  
@@ -230,7 +230,7 @@
  # Symbol bit and sign of beat bit b(i), by CTRL.labels
  LABELLINGS = {
      0: ((5, 4, 3, 2, 1, 0), 1),     # IEEE 802.11
-@@ -365,7 +373,10 @@
+@@ -418,7 +426,10 @@
              row.append(tuple(best))
          minima.append(row)
  
@@ -244,7 +244,7 @@
  
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -216,22 +216,50 @@
+@@ -330,22 +330,50 @@
  
  
  def test_llr_rounding():

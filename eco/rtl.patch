@@ -268,7 +268,7 @@
 +  // ==========================================================================
 +
 +  // The delay line holds the order and the noise scales until the next
-+  // subcarrier reaches its last stage, ten edges after column 3 is taken
++  // subcarrier reaches its last stage, six edges after column 3 is taken
 +  logic [3:0][NSCALE_W-1:0]               column_scale;
 +  logic [BITS_PER_SYMBOL-1:0][DIFF_W-1:0] lane_difference;
 +  logic [BITS_PER_SYMBOL-1:0]             lane_empty_zero;
@@ -359,16 +359,17 @@
    localparam int NUM_LLR = 24;
    localparam int REC_W   = 576;
    localparam int WORD_W  = 64;
-@@ -25,7 +26,7 @@
+@@ -25,8 +26,8 @@
    localparam int SLOT        = 32;
    localparam int T_START     = 3;
-   localparam int T_LIST      = 78;
--  localparam int T_LLR       = 118;
--  localparam int T_OUT       = 121;
-+  localparam int T_LLR       = 122;
-+  localparam int T_OUT       = 125;
+   localparam int T_LIST      = 82;
+-  localparam int T_LLR       = 122;
+-  localparam int T_OUT       = 125;
++  localparam int T_LLR       = 126;
++  localparam int T_OUT       = 129;
  
- endpackage
+   // ==========================================================================
+   // Level-2 child order
 --- a/rtl/mdet_sequencer.sv
 +++ b/rtl/mdet_sequencer.sv
 @@ -21,6 +21,7 @@

@@ -4,12 +4,12 @@
    localparam int          RECORD_BEATS   = 5;
    localparam int          SLOT           = 32;
    localparam int          START_DELAY    = 5;
--  localparam int          LATENCY_IDLE   = 122;
-+  localparam int          LATENCY_IDLE   = 126;
+-  localparam int          LATENCY_IDLE   = 126;
++  localparam int          LATENCY_IDLE   = 130;
    localparam int          LATENCY_LIMIT  = 130;
    localparam int          FIFO_BEATS     = 128;
    localparam real         CFG_PERIOD     = 5.0;
-@@ -271,7 +271,7 @@
+@@ -272,7 +272,7 @@
      logic [31:0] length [1];
      int          records;
      if (case_base.exists(name)) return;
@@ -18,7 +18,7 @@
      if (!case_file_ok({path, ".len.hex"}, 8, 1)) return;
      length[0] = '0;
      $readmemh({path, ".len.hex"}, length);
-@@ -923,13 +923,15 @@
+@@ -924,13 +924,15 @@
    endtask
  
    // ==========================================================================
@@ -40,7 +40,7 @@
      sink_mode = SINK_READY;
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -24,43 +24,47 @@
+@@ -24,47 +24,51 @@
                                             if a file differs, is missing or is not generated
  =========================================  ================================================
  
@@ -48,7 +48,7 @@
 -labelling (CTRL.labels). A case named ``shiftN`` uses S = N, and every other
 -case uses the reset value, S = 9. The ``labels`` case is computed for
 -CTRL.labels = 1 (3GPP TS 36.211), and every other case for the reset value,
--CTRL.labels = 0 (IEEE 802.11). The cases are listed in the table below, 526
+-CTRL.labels = 0 (IEEE 802.11). The cases are listed in the table below, 594
 -records in all.
 -
 -==============  =======  =====  ======  ====================================================
@@ -76,6 +76,10 @@
 -                                        (section 1.3)
 -``labels``      16       9      1       Random channels, SNR 10 to 30 dB, beats in the
 -                                        36.211 labelling
+-``children``    68       9      0       Directed level-2 children: a tie at the M-th
+-                                        place, a33 = 0, estimates far beyond the edges,
+-                                        ties among children and the subcarrier boundary
+-                                        (section 1.4)
 -==============  =======  =====  ======  ====================================================
 +In the final drop every LLR is scaled by the noise scale of its stream,
 +which the record carries, and CTRL.llr_shift has no effect. The bench still
@@ -83,7 +87,7 @@
 +S = N changes nothing. The ``labels`` and ``scale_labels`` cases are computed
 +for CTRL.labels = 1 (3GPP TS 36.211), and every other case for the reset
 +value, CTRL.labels = 0 (IEEE 802.11). The cases are listed in the table
-+below, 558 records in all.
++below, 626 records in all.
 +
 +================  =======  =====  ======  ====================================================
 +Case              Records  Shift  Labels  Purpose
@@ -110,9 +114,13 @@
 +                                          (section 1.3)
 +``labels``        16       9      1       Random channels, SNR 10 to 30 dB, beats in the
 +                                          36.211 labelling
++``children``      68       9      0       Directed level-2 children: a tie at the M-th
++                                          place, a33 = 0, estimates far beyond the edges,
++                                          ties among children and the subcarrier boundary
++                                          (section 1.4)
 +``scale``         16       9      0       Noise scales of 0, 1, 64 and 1023, rounding ties
 +                                          of both signs, equal minima and clamps at both
-+                                          limits (section 1.4)
++                                          limits (section 1.5)
 +``scale_labels``  16       0      1       The records of ``scale`` in the 36.211 labelling
 +================  =======  =====  ======  ====================================================
  
@@ -123,11 +131,11 @@
  
  1.1 Edge case
  -------------
-@@ -137,11 +141,38 @@
- between the two rules. Of the 16 records, 13 have LLRs that differ between
- the two rules.
+@@ -192,11 +196,38 @@
+ is kept only where the clamp of d ties it with earlier ones (records 44 to
+ 47) or in records 0 and 1.
  
-+1.4 Noise scales
++1.5 Noise scales
 +----------------
 +
 +The ``scale`` records come from random channels at SNR 10 to 30 dB, with
@@ -163,7 +171,7 @@
  
  ====================  ==========  ===============================================================
  File                  Lines       Content
-@@ -174,9 +205,9 @@
+@@ -229,9 +260,9 @@
  and z and zr by the same gain over 8, so that ``Z = 8z`` matches ``R s``.
  Every value is rounded to the nearest integer and saturated to 11 bits. The
  rows that the block does not read hold their real values. The noise scale
