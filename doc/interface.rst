@@ -394,8 +394,9 @@ the base's LLR at the reset shift S = 9. In the drop, CTRL.llr_shift is
 written and read as section 7.2 gives, but it has no effect on the LLRs.
 
 The drop forms the LLRs in four more cycles than the base. Its LLR beat is
-loaded into the output register at edge 125 and transfers at edge 126, so
-the latency figure of section 5 is 126, and a record whose last beat
-transfers at edge E at an idle block gives its beat at edge E + 131.
+loaded into the output register at edge 129 and transfers at edge 130, so
+the latency figure of section 5 is 130, the plan's limit, and a record whose
+last beat transfers at edge E at an idle block gives its beat at edge
+E + 135.
 
 The decoder team's approval of this format is not on record.

@@ -703,7 +703,7 @@ The input buffer reads the four noise scales with the layer order from word
 7, and they follow the order through the record register and the four
 stages of the sequencer's delay line. Stage 3 is loaded at edge 99 and next
 at edge 131 at the earliest, so u_llr reads the order and the scales there
-until its last column is taken at edge 121, and keeps no copy.
+until its last column is taken at edge 125, and keeps no copy.
 
 The minima and the 24 LLR differences are formed as in the base. Six scale
 lanes, one for each symbol bit, then take one ordered column a cycle,
@@ -720,34 +720,34 @@ it are those of section 4.2.
 ==================================================  ======  =======
 Step                                                Cycles  Ends at
 ==================================================  ======  =======
-Lane compare and last minima update                 2       116
-LLR difference                                      1       117
-Scale lanes, one ordered column a cycle             4       121
-Stream order, labelling, beat register              1       122
-FIFO write, FIFO read, output register              3       125
-Beat transfer at out_data                           1       126
+Lane compare and last minima update                 2       120
+LLR difference                                      1       121
+Scale lanes, one ordered column a cycle             4       125
+Stream order, labelling, beat register              1       126
+FIFO write, FIFO read, output register              3       129
+Beat transfer at out_data                           1       130
 ==================================================  ======  =======
 
-The drop spends 4 of the 8 cycles held in reserve, which leaves a latency
-of 126 against the plan's 130.
+The drop spends the 4 cycles that the base holds in reserve, so its latency
+is 130, the plan's limit.
 
 11.3 Size and bench
 -------------------
 
 Both revisions were synthesized by the same script (``make synth`` and
 ``make synth VARIANT=drop``), and their bench was run in the simulator
-(``make bench``) in run D1 of the run table. The figures are given in the
+(``make bench``) in run D4 of the run table. The figures are given in the
 table below.
 
 =============================  ==========  ==========  ==========
 Figure                         Base        Drop        Change
 =============================  ==========  ==========  ==========
-Synthesized cells              41,494      42,459      +965
-Registers                      9,721       10,081      +360
-Cell area with macros, um2     13,008.4    13,232.5    +224.1
+Synthesized cells              75,356      76,761      +1,405
+Registers                      15,923      16,283      +360
+Cell area with macros, um2     17,750.0    17,994.4    +244.4
 Bench runs passed              12 of 12    12 of 12
 Cycles a subcarrier            32          32
-Latency, cycles                122         126         +4
+Latency, cycles                126         130         +4
 =============================  ==========  ==========  ==========
 
 11.4 Layout

@@ -301,6 +301,17 @@ Runs of the final drop are numbered D1 on.
      - 379,033
      - n/a
      - drop_layout.rst
+   * - D4
+     - Final drop rebased onto the exact-children base, latency 130;
+       synthesis and bench only
+     - Synthesis
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - n/a
+     - drop_rtl.rst
 
 The synthesis trial of the exact level-2 children made no layout, so it has
 no row above. Its record is exact_children.rst.

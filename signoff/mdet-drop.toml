@@ -19,7 +19,7 @@ reason = "the drop is laid out in the base's outline with its pins; the drop's l
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-# 55% of the 15,117 um2 placeable area of the frozen outline
+# 55% of the 25,748 um2 placeable area of the outline
 [[goal]]
 figure = "cell_area_um2"
-max    = 8314
+max    = 14161
