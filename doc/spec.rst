@@ -773,8 +773,28 @@ The trials of both options are runs D2 and D3 of the run table. The floorplan
 check holds the macros' places and orientations to the base's DEF, and the
 sign-off's frozen check holds pins, pin order and outline.
 
-**To be completed with the layout decision:** the option taken, and the
-figures of the run that made the drop's layout.
+The drop is laid out by the ``replace`` option. The ECO trial (run D3) did
+not route clean, and its repair resized 17,482 cells of a base that was to
+be kept, so it saved none of the base's layout. Placing the logic again
+reached GDS with no router marker on both bases (runs D2 and D5). The
+figures of run D5, the drop's layout on the base with the exact children,
+are given in the table below.
+
+=================================  ================
+Figure                             Run D5
+=================================  ================
+Worst setup slack, sign-off, SS    +20.7 ps
+Worst hold slack, sign-off, FF     +8.2 ps
+Router markers after detailed      0
+route
+Cells, logic, buffers and taps     89,100
+Cell area                          13,461 um2
+Placeable utilization              52.3% of 25,748 um2
+Macros as in the base              20 of 20
+=================================  ================
+
+The drop's ceiling is 55.5% in the floorplan check and 55% (14,161 um2) in
+the sign-off's goal.
 
 12 RTL freeze
 =============

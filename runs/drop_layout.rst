@@ -1,11 +1,16 @@
 .. ==========================================================================
 .. drop_layout.rst
-.. Runs D2 and D3: layout trials of the final drop
+.. Runs D2, D3 and D5: layouts of the final drop
 .. ==========================================================================
 
-==========================================
-Runs D2 and D3: layout trials of the drop
-==========================================
+================================================
+Runs D2, D3 and D5: layouts of the final drop
+================================================
+
+Runs D2 and D3 tried both options on the window base (sections 1 to 4).
+The logic is now placed again on the base's floorplan, and run D5 made the
+drop's layout that way on the base with the exact children (sections 5 to
+7).
 
 1 Start
 =======
@@ -118,3 +123,121 @@ and flow checks, the placed netlist's equivalence proof and the sign-off's
 bench (16 of 16 items) and frozen (3 of 3 items: pins, pin order and
 outline) groups, and through no other sign-off group. The choice between
 the two options is open.
+
+5 Decision
+==========
+
+The drop is laid out by placing its logic again on the base's floorplan
+(``DROP_MODE=replace``). The ECO trial of run D3 did not route clean, and
+its repair resized 17,482 cells of a base whose cells were marked not to be
+touched, so the routed base would not have been kept in any case. The
+replace option reached GDS with no router marker in run D2 and again in
+run D5. The ECO option stays in flow/drop_layout.tcl but made no layout of
+record.
+
+6 Run D5: the drop on the exact-children base
+=============================================
+
+6.1 Start
+---------
+
+The base's build of commit f60c044, routed on the outline of 242.352 x
+151.47 um, was copied with its stamps into this build folder as
+``build/mdet/base``, and its routed DEF was the start. The drop's netlist is
+that of run D4. ``make final VARIANT=drop THREADS=6`` ran
+flow/drop_layout.tcl and then the stock steps from placement to GDS, with the
+base's hooks, among them the chain restitch in tree order and the memory
+clock taps. No script was changed for the new outline: flow/floorplan.tcl of
+the base put the FIFO under the east columns and u_llr from the sequencer to
+the FIFO pins, and each macro where the DEF had it. The floorplan log gives::
+
+  [INFO FLW-0911] Region llr: (60.96 7.56) (199.29 33.36), 10663 cells, fill 43%.
+  [INFO FLW-0920] Scan swap: 16275 flops replaced, 8 synchronizer flops kept.
+  [INFO FLW-0983] Drop layout (replace): 417 macro, pin and keep-out shapes and
+  158516 grid shapes as in the base.
+
+The clock tree step stitched the chains again in tree order (16,267 links,
+560 across clock nets after, from 10,056), and moved the memory clock taps
+in six passes, against three for the base. The memories are clocked from
+24.6 ps before to 25.5 ps after their targets, where the base's lie from
+11.9 ps before to 17.2 ps after. The steps took 7 minutes 47 seconds.
+
+6.2 Figures
+-----------
+
+The flow's figures of the drop are given below beside those of the base's
+build of the same commit, from the final report of each (setup at the slow
+corner, hold the worst of both corners), the clock tree report and the
+floorplan check.
+
+=================================  ==================  ==================
+Figure                             Base, f60c044       Drop, run D5
+=================================  ==================  ==================
+Worst setup slack, flow            +23.3 ps            +14.4 ps
+Total negative slack               0                   0
+Worst hold slack, flow             +9.7 ps             +8.6 ps
+Global route overflow, final       2                   0
+Router markers after detailed      0                   0
+route
+Cells, logic, buffers and taps     86,086              89,100
+Timing repair buffers              4,545               5,652
+Cell area                          13,077 um2          13,461 um2
+Placeable utilization              50.8%               52.3%
+clk insertion delay at SS, mean    298.1 ps            299.0 ps
+Macros as in the base              all                 20 of 20
+=================================  ==================  ==================
+
+The sign-off command's frozen, slack and electrical groups were run on the
+drop (``signoff run signoff/mdet.toml -D variant=drop --only
+frozen,slack,electrical -j 4``, 16 minutes 29 seconds)::
+
+  PASS  frozen       3 of 3 items passed, 284 s
+  PASS  electrical   13 of 13 items passed, 978 s
+  PASS  slack        36 of 36 items passed, 983 s
+  figures: period_ns=0.943 setup_slack_ns=0.020744 hold_slack_ns=0.008181
+  SIGNOFF PARTIAL mdet-drop (not signed off): 3 passed
+
+The worst setup slack, +20.7 ps, is at SS in the functional mode, and the
+worst hold slack, +8.2 ps, at FF. Against the base's DEF the frozen check
+counts 16,069 cells added, 13,055 removed and 41,835 resized, and 103,056
+nets routed again, while pins, pin order and outline are kept.
+
+6.3 Checks
+----------
+
+The flow check and the floorplan check passed on the routed drop
+(``make flow-check VARIANT=drop`` on its 6_final.odb)::
+
+  macros as in the base: 20 of 20
+  placeable utilization: 52.3% (at most 55.5%)
+  check_flow: PASS
+  check_floorplan: PASS
+
+The equivalence check proved the drop's placed netlist equal to the drop's
+RTL (``make equivalence VARIANT=drop``, 58 s)::
+
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
+  mode replace, with registers free
+
+The floorplan check of the drop's placed layout, which still has its
+fences, failed with three faults::
+
+  FAULT region: search_a lies outside its row
+  FAULT region: combiner lies outside its row
+  FAULT region: search_b lies outside its row
+
+The base's placed layout of the same commit fails with the same three
+faults (``make flow-check``). The check takes the strip's top at the lowest
+memory's edge (35.52 um), while flow/floorplan.tcl starts the middle row at
+34.44 um, above the columns' keep-out. The fault comes from the base's
+outline, and this run does not change the check. The placed drop's llr
+region holds 1,737 um2 of cells in 3,569 um2 (48.7%), and the check asks no
+further room of it (``LLR_MORE_CELLS=0``).
+
+7 Not run
+=========
+
+The whole sign-off run, the scan shift and reset simulations of the drop's
+routed netlist, the hold report, the hand-off views and the layout picture
+were not made for run D5. The sign-off figures of the base on this outline
+are not given here, since its whole run was not made in this build.

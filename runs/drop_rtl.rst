@@ -42,15 +42,15 @@ Drop (build/mdet/drop/synth/synth.log)::
 The cells of the units that the drop touches are compared below, summed
 over each module's instances in the logs.
 
-==========================  =====  =====  ======
-Unit                        Base   Drop   Change
-==========================  =====  =====  ======
-u_llr with its submodules   8,435  9,172  +737
-u_sequencer                 1,609  1,928  +319
-u_input_buffer              2,218  2,381  +163
-Clock gates                 802    880    +78
-Whole block                 41,494 42,459 +965
-==========================  =====  =====  ======
+==========================  ======  ======  ======
+Unit                        Base    Drop    Change
+==========================  ======  ======  ======
+u_llr with its submodules   8,435   9,172   +737
+u_sequencer                 1,609   1,928   +319
+u_input_buffer              2,218   2,381   +163
+Clock gates                 802     880     +78
+Whole block                 41,494  42,459  +965
+==========================  ======  ======  ======
 
 The budget was about 4,000 cells. Six scale lanes shared over the four
 ordered columns replace the base's 24 shift units, and the 240 flip-flops
@@ -156,7 +156,7 @@ Unit                        Base    Drop    Change
 u_llr with its submodules   9,748   10,710  +962
 u_sequencer                 1,614   1,930   +316
 u_input_buffer              2,279   2,430   +151
-Clock gates                 91      95      +4
+Clock gate cells            91      95      +4
 Whole block                 75,356  76,761  +1,405
 ==========================  ======  ======  ======
 

@@ -312,6 +312,18 @@ Runs of the final drop are numbered D1 on.
      - not routed
      - n/a
      - drop_rtl.rst
+   * - D5
+     - Final drop placed again on the floorplan of the exact-children base,
+       read from its routed DEF; sign-off frozen, slack and electrical
+       groups
+     - Sign-off
+     - +20.7
+     - 0
+     - +8.2
+     - 0 at global route
+     - 0
+     - 13,461 (floorplan check)
+     - drop_layout.rst
 
 The synthesis trial of the exact level-2 children made no layout, so it has
 no row above. Its record is exact_children.rst.

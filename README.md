@@ -58,7 +58,7 @@ one is open. **The block is not signed off.**
 | Exact children at level 2 | The 16 nearest children are now built (design specification, sections 3.3 and 4.3), and the model's check `test_window_far_beyond_edge` passes. The block synthesizes to 75,356 cells, which the frozen outline cannot hold at 51%, so the layout and sign-off figures above are those of the window (run 18) and no layout of this RTL exists |
 | Memory clock advance | Reached in run 21, whose memories lead their registers by 34.1 to 77.0 ps at SS (mean 43.6), with 1,230 hold buffers in place of 4,086. Run 21 has passed only the slack and electrical groups of the sign-off command, and the whole run on it is still to be made |
 | Surviving mutants | Five mutants survive the sign-off command's runs, and cannot be seen at the ports within the specification (design specification, section 10). The long counter run (`make long-count`) fails on one of them, the upper half of SUBCARRIERS_OUT |
-| Final drop | The RTL, model and bench of the noise-scale LLRs are kept as patches in eco/ and pass the bench (run D1). A layout trial placed again on the base's floorplan reached GDS at 53.1% (run D2). The choice of layout and the drop's sign-off are open |
+| Final drop | The RTL, model and bench of the noise-scale LLRs are kept as patches in eco/ against this base and pass the bench at a latency of 130 (run D4). Its logic is placed again on the base's floorplan, which reached GDS at 52.3% with setup and hold met in the sign-off command's slack and electrical groups (run D5). The drop's whole sign-off run is still to be made |
 
 The sign-off command checks the testbench, coverage, mutants, gate-level
 runs, equivalence, crossings, timing in both modes at three corners,
