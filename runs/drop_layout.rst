@@ -237,7 +237,9 @@ further room of it (``LLR_MORE_CELLS=0``).
 7 Not run
 =========
 
-The whole sign-off run, the scan shift and reset simulations of the drop's
-routed netlist, the hold report, the hand-off views and the layout picture
-were not made for run D5. The sign-off figures of the base on this outline
+The scan shift simulation of the drop's routed netlist shifted all 8 chains
+(16,275 of 16,275 scan flops, 2,316 on each clk chain and 63 on the cfg_clk
+chain), and its four-state reset simulation passed 4 of 4 outputs, as did
+that of the drop's RTL. The whole sign-off run, the hold report, the
+hand-off views and the layout picture were not made for run D5. The sign-off figures of the base on this outline
 are not given here, since its whole run was not made in this build.

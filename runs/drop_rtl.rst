@@ -192,5 +192,15 @@ so that run repeats the base's.
 -----------
 
 The sign-off command's bench in Verilator, its coverage and mutants and the
-gate-level runs were not run on the drop in D4. No check was seen to fail
-in this run, and no check was run on a broken input.
+gate-level runs were not run on the drop in D4.
+
+6.5 Checks seen to fail
+-----------------------
+
+The drop's bench was run on the base's RTL, with a design file that names
+the base's RTL and the drop's bench and keeps the workload and
+saturate_shift runs. Both runs failed, with 401 and 116 errors, among
+them::
+
+  BENCH FAIL at 168.326 ns: latency of workload record 0 at an idle buffer is
+  126 cycles, the interface specification gives 130
