@@ -687,11 +687,127 @@ R11, since a core reset no longer repeats a read or touches its data.
 11 Final drop
 =============
 
-The final drop scales each stream's LLRs by its inverse noise scale, with
-rounding and saturation, in u_llr. It is budgeted at about 4,000 cells and
-4 cycles, kept as a patch to the frozen RTL and testbench, laid out again in
-the frozen outline with the same pins and macro placement, and signed off as
-the drop variant.
+11.1 Function
+-------------
+
+The final drop scales each stream's LLRs by its noise scale from the
+record, with rounding and saturation, in u_llr. Its fixed-point format is
+given in section 10 of the interface specification. It was budgeted at
+about 4,000 cells and 4 cycles. Both revisions ship. The drop is kept as
+unified diffs against the frozen base in eco/, which the Makefile applies to
+a copy under ``build/mdet/drop/src`` (``VARIANT=drop``), so the base's own
+files are not changed.
+
+=================  ==================================================
+Patch              Content
+=================  ==================================================
+eco/rtl.patch      Noise scales from the record to u_llr, scale lanes
+eco/model.patch    LLR functions of the model, their checks, generator
+eco/tb.patch       Latency, the noise-scale cases in the bench, and
+                   the cases' description
+eco/cases.patch    Cases written by the drop's model (``make
+                   eco-cases``)
+=================  ==================================================
+
+11.2 Micro-architecture
+-----------------------
+
+The input buffer reads the four noise scales with the layer order from word
+7, and they follow the order through the record register and the four
+stages of the sequencer's delay line. Stage 3 is loaded at edge 99 and next
+at edge 131 at the earliest, so u_llr reads the order and the scales there
+until its last column is taken at edge 125, and keeps no copy.
+
+The minima and the 24 LLR differences are formed as in the base. Six scale
+lanes, one for each symbol bit, then take one ordered column a cycle,
+column 0 first. Each lane multiplies the 20-bit difference by the 10-bit
+scale of the column's stream, rounds and saturates in one cycle, and the
+result goes into a register of that column. Once column 3 is held, the
+stream order and the labelling form the beat as in the base. The lanes
+replace the base's 24 shift units, which is why the drop adds far fewer
+cells than its budget.
+
+The LLR part of the latency is given in the table below. The steps before
+it are those of section 4.2.
+
+==================================================  ======  =======
+Step                                                Cycles  Ends at
+==================================================  ======  =======
+Lane compare and last minima update                 2       120
+LLR difference                                      1       121
+Scale lanes, one ordered column a cycle             4       125
+Stream order, labelling, beat register              1       126
+FIFO write, FIFO read, output register              3       129
+Beat transfer at out_data                           1       130
+==================================================  ======  =======
+
+The drop spends the 4 cycles that the base holds in reserve, so its latency
+is 130, the plan's limit.
+
+11.3 Size and bench
+-------------------
+
+Both revisions were synthesized by the same script (``make synth`` and
+``make synth VARIANT=drop``), and their bench was run in the simulator
+(``make bench``) in run D4 of the run table. The figures are given in the
+table below.
+
+=============================  ==========  ==========  ==========
+Figure                         Base        Drop        Change
+=============================  ==========  ==========  ==========
+Synthesized cells              75,356      76,761      +1,405
+Registers                      15,923      16,283      +360
+Cell area with macros, um2     17,750.0    17,994.4    +244.4
+Bench runs passed              12 of 12    12 of 12
+Cycles a subcarrier            32          32
+Latency, cycles                126         130         +4
+=============================  ==========  ==========  ==========
+
+11.4 Layout
+-----------
+
+The drop is laid out on the base's routed layout by flow/drop_layout.tcl.
+It reads the outline, rows, tracks, pins, macros, keep-outs and power grid
+from the base's DEF, never places them again, and stops if any of them
+differs at its end. It offers two ways to place the logic, which
+``DROP_MODE`` selects:
+
+- ``replace``, the default: the drop's netlist is put on the base's
+  floorplan with fences for its own cells, then placed, given a clock tree
+  and routed again by the flow's steps;
+- ``eco``: only the logic whose function the drop changes (all of u_llr,
+  the new registers, and what read removed registers) is built from the
+  drop's netlist into the base's routed layout, logic left without loads is
+  removed, the scan chains are stitched again, the new cells are placed
+  among the locked old ones, and only nets whose connections changed are
+  routed again.
+
+The trials of both options are runs D2 and D3 of the run table. The floorplan
+check holds the macros' places and orientations to the base's DEF, and the
+sign-off's frozen check holds pins, pin order and outline.
+
+The drop is laid out by the ``replace`` option. The ECO trial (run D3) did
+not route clean, and its repair resized 17,482 cells of a base that was to
+be kept, so it saved none of the base's layout. Placing the logic again
+reached GDS with no router marker on both bases (runs D2 and D5). The
+figures of run D5, the drop's layout on the base with the exact children,
+are given in the table below.
+
+=================================  ================
+Figure                             Run D5
+=================================  ================
+Worst setup slack, sign-off, SS    +20.7 ps
+Worst hold slack, sign-off, FF     +8.2 ps
+Router markers after detailed      0
+route
+Cells, logic, buffers and taps     89,100
+Cell area                          13,461 um2
+Placeable utilization              52.3% of 25,748 um2
+Macros as in the base              20 of 20
+=================================  ================
+
+The drop's ceiling is 55.5% in the floorplan check and 55% (14,161 um2) in
+the sign-off's goal.
 
 12 RTL freeze
 =============

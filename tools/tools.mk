@@ -64,6 +64,40 @@ define run_floorplan
 	$(call logged,$(ORFS) do-1_synth do-floorplan,$(BUILD_DIR)/floorplan.log)
 endef
 
+# The drop's floorplan is the base's, read from its routed DEF by
+# flow/drop_layout.tcl onto the drop's netlist, so the stock floorplan step
+# does not run for it.
+define run_drop_floorplan
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(call logged,DROP_MODE=replace BASE_DEF=$(BASE_DEF) NETLIST=$(SYNTH_NETLIST) \
+	  SDC_FILE=constraints/func.sdc LEF_FILES="$(SC_LEFS)" LIB_FILES="$(SLOW_LIBS)" \
+	  TAP_CELL_NAME=TAPCELL_ASAP7_75t_L TIE_CELLS="TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H" \
+	  RESULT=$(LAYOUT_RESULTS)/2_floorplan.odb RESULT_SDC=$(LAYOUT_RESULTS)/2_floorplan.sdc \
+	  $(LAYPNR) -exit -threads $(THREADS) flow/drop_layout.tcl,$(BUILD_DIR)/floorplan.log)
+	grep -E 'FLW-09(11|20|83)|TAP-000' $(BUILD_DIR)/floorplan.log
+endef
+
+# The drop's ECO option: the base's routed DEF with the drop's changed logic
+# put in, placed and routed incrementally, as the routed database of the
+# stock flow, from which make final goes on.
+FILL_CELLS = $(foreach vt,L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+               DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ \
+               DECAPx10_ASAP7_75t_))
+
+define run_drop_eco
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(call logged,DROP_MODE=eco BASE_DEF=$(BASE_DEF) NETLIST=$(SYNTH_NETLIST) \
+	  BASE_NETLIST=$(BASE_NETLIST) SDC_FILE=constraints/func.sdc LEF_FILES="$(SC_LEFS)" \
+	  LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS="$(FILL_CELLS)" \
+	  RESULT=$(LAYOUT_RESULTS)/5_route.odb RESULT_SDC=$(LAYOUT_RESULTS)/5_route.sdc \
+	  $(LAYPNR) -exit -threads $(THREADS) flow/drop_layout.tcl,$(BUILD_DIR)/eco.log)
+	grep -E 'FLW-09(8|9)|DRT-0199' $(BUILD_DIR)/eco.log | tail -8
+endef
+
 define run_place
 	$(call logged,$(ORFS) do-place,$(BUILD_DIR)/place.log)
 	$(call logged,PLACED=$(PLACED) DEF=$(abspath $(BUILD_DIR))/placed.def \
@@ -197,7 +231,7 @@ define run_flow_check
 	  > $(BUILD_DIR)/checks/flow.log 2>&1 || status=1; \
 	grep -E '^(FAULT|check_flow)' $(BUILD_DIR)/checks/flow.log; \
 	DESIGN=$(CHECK_DESIGN) FLOW_CONFIG=flow/config.mk REPORT=$(BUILD_DIR)/checks/floorplan.txt \
-	  $(LAYPNR) -exit -threads $(THREADS) scripts/check_floorplan.tcl \
+	  $(FLOORPLAN_TARGETS) $(LAYPNR) -exit -threads $(THREADS) scripts/check_floorplan.tcl \
 	  > $(BUILD_DIR)/checks/floorplan.log 2>&1 || status=1; \
 	grep -v -E '^(read|generated|\[INFO)' $(BUILD_DIR)/checks/floorplan.log; \
 	exit $$status
@@ -311,6 +345,32 @@ define simulate
 	exit $$status
 endef
 
+# Each run of the design file's bench in four states, with the macros'
+# models. A run passes only if the simulator exits 0 in time and the bench's
+# last line is BENCH PASS with no BENCH FAIL before it.
+MACRO_MODELS = tb/models/fakeram7_128x64.sv tb/models/fakeregfile_128x64.sv
+
+define run_bench
+	rm -rf $(BENCH_DIR)
+	mkdir -p $(BENCH_DIR)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  print("\n".join(design["files"] + design["bench"]["files"])); \
+	  open(sys.argv[2], "w").write("\n".join(design["bench"]["plusargs"]) + "\n")' \
+	  $(DESIGN_JSON) $(BENCH_DIR)/runs.txt > $(BENCH_DIR)/files.f
+	@status=0; while read -r plusargs; do \
+	  name=$$(echo $$plusargs | tr -d '+' | tr ' =' ',-'); run=0; \
+	  timeout -k 10 $(SIM_TIMEOUT) $(POPPY) sim $(SIM_OPTIONS) -f $(BENCH_DIR)/files.f $(MACRO_MODELS) \
+	    --top mdet_tb $$plusargs > $(BENCH_DIR)/$$name.log 2>&1 || run=$$?; \
+	  last=$$(grep -v -E ': warning: |^ +Time: |^$$' $(BENCH_DIR)/$$name.log | tail -1); \
+	  if [ $$run -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
+	    echo "$$plusargs: FAIL (exit $$run) $$last"; status=1; \
+	  else \
+	    echo "$$plusargs: PASS $$(grep '^FIGURE' $(BENCH_DIR)/$$name.log | tr '\n' ' ')"; \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt | tee $(BENCH_DIR)/summary.txt; \
+	! grep -q ': FAIL' $(BENCH_DIR)/summary.txt
+endef
+
 # Chains are traced from scan_in to scan_out in the netlist itself
 define run_scan_sim
 	rm -rf $(SCAN_SIM_DIR)
@@ -347,14 +407,15 @@ define run_reset_sim
 	  tests/reset/reset_tb.sv --top reset_tb)
 endef
 
-# $(1) run of the block's own bench and $(2) its folder, on the RTL or on the
-# folder that RTL_DIR names. It passes only if the simulator exits 0 in
-# time, no line reports a failure and the log ends on the bench's pass line.
-define run_bench
+# $(1) run of the block's own bench and $(2) its folder, on the RTL, on the
+# folder that RTL_DIR names or on the drop's copy. It passes only if the
+# simulator exits 0 in time, no line reports a failure and the log ends on
+# the bench's pass line.
+define run_bench_test
 	rm -rf $(2)
 	mkdir -p $(2)
 	@status=0; start=$$(date +%s); \
-	timeout -k 10 $(SIM_TIMEOUT) $(POPPY) sim $(SIM_OPTIONS) $(RTL_FILES) $(OWN_MODELS) tb/mdet_tb.sv \
+	timeout -k 10 $(SIM_TIMEOUT) $(POPPY) sim $(SIM_OPTIONS) $(RTL_FILES) $(OWN_MODELS) $(BENCH_TB) \
 	  --top mdet_tb +test=$(1) +period_ns=$(BENCH_PERIOD) > $(2)/run.log 2>&1 || status=$$?; \
 	grep -v -E ': warning: |^ +Time: |^bench: loaded ' $(2)/run.log | tail -40; \
 	if [ $$status -eq 124 ]; then echo "time-out after $(SIM_TIMEOUT) s"; fi; \
