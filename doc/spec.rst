@@ -419,13 +419,22 @@ synthesizes to 41,474 cells, and the routed count is 50,595 with the 20
 macros, without fill (run 17).
 
 The exact children of section 3.3 replace the window in the level-2
-datapath of section 4.3. The block synthesis of that RTL (``make synth``,
-not a numbered run) gives 75,356 cells and 20 macros, with a standard-cell
-area of 11,008 um^2 against 6,266 um^2 for the window. Each search unit
-holds four engines of about 2,560 cells with their survivor contexts, a
-term unit of about 1,900, four lanes of about 890 and about 4,000 cells of
-cancellation, delays, pre-sort and control. The frozen outline of section 8 was sized for the window at
-51%, so it cannot hold this RTL, and no layout of it has been made.
+datapath of section 4.3. The block synthesis of that RTL (``make synth``)
+gives 75,356 cells and 20 macros, with a standard-cell area of 11,008 um2
+against 6,266 um2 for the window. Each search unit holds four engines of
+about 2,560 cells with their survivor contexts, a term unit of about 1,900,
+four lanes of about 890 and about 4,000 cells of cancellation, delays,
+pre-sort and control. The routed layout on the outline of section 8.1 holds
+86,086 cells with the taps and 20 macros, without fill (run 27).
+
+The block is therefore about 70% above the requirements' estimate of
+50,000 instances. The engines are the cost of the exact rule: one child a
+cycle needs an 8-way minimum of 20-bit values and a column update in every
+engine, and four engines a unit are needed for four children a cycle. The
+specification's cell ceiling of 100,000 holds. M stays 8. A smaller M was
+not synthesized with the exact children; level 2 keeps its four engines and
+lanes at any M (section 4.2), so it would save only part of the lists and
+the combiner.
 
 8 Floorplan
 ===========
