@@ -81,11 +81,10 @@ that change only at a load brought the block to 75,356.
 4 Not done
 ==========
 
-No layout was made. The frozen outline was sized for 41,474 cells at 51%.
-``make place`` on this netlist stops in global placement, because the
-combiner's region has no free row area left, after the floorplan gives a
-design utilization of 74% with the macros. Routing, equivalence, scan and
-the layout groups of the sign-off command were therefore not run, and
-``make ci`` fails at its placement step on this revision. M = 6 was checked
-with cases generated for it in a scratch copy (workload, edge and
+No layout was made in this trial. The frozen outline was sized for 41,474
+cells at 51%, and ``make place`` on this netlist stopped in global
+placement, because the combiner's region had no free row area left. The
+outline was then derived again from a first layout of this netlist, and
+the layout signed off, as runs 25 to 27 (outline_exact.rst). M = 6 was
+checked with cases generated for it in a scratch copy (workload, edge and
 saturate_shift runs pass, latency 126). M = 7 was not run.

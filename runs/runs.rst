@@ -269,6 +269,50 @@ Runs of the final drop are numbered D1 on.
      - 0
      - 7,484 (floorplan check)
      - south_east_pocket.rst
+   * - 24
+     - Whole sign-off of the window base (run 18's flow) under the
+       specification's limits with shift-mode budgets
+     - Sign-off
+     - +30.5
+     - 0
+     - +7.0
+     - 0
+     - 0 (deck, 55 windows)
+     - 7,648
+     - outline_exact.rst
+   * - 25
+     - Exact children, first layout on an outline sized from synthesis
+       (core 238.464 x 147.42 um), west columns of five
+     - Final
+     - +19.4 (flow)
+     - 0
+     - met (flow)
+     - 1 at global route
+     - 0
+     - 13,095 (floorplan check)
+     - outline_exact.rst
+   * - 26
+     - Outline derived from run 25 at 51% and 1.6:1, FIFO under the east
+       columns
+     - Final
+     - +23.3 (flow)
+     - 0
+     - +9.7 (flow)
+     - 2 at global route
+     - 0
+     - 13,077 (floorplan check)
+     - outline_exact.rst
+   * - 27
+     - Whole sign-off of run 26's layout, rebuilt at 6 threads from a
+       clean checkout of commit f60c044
+     - Sign-off
+     - +28.6
+     - 0
+     - +8.9
+     - 2 at global route
+     - 0 (deck)
+     - 13,077 (floorplan check)
+     - outline_exact.rst
    * - D1
      - Final drop, noise-scale LLRs, as patches to the frozen base;
        synthesis and bench only
@@ -325,5 +369,6 @@ Runs of the final drop are numbered D1 on.
      - 13,461 (floorplan check)
      - drop_layout.rst
 
-The synthesis trial of the exact level-2 children made no layout, so it has
-no row above. Its record is exact_children.rst.
+The synthesis trial of the exact level-2 children made no layout. Its
+record is exact_children.rst, and runs 25 to 27 lay that RTL out. Runs D1
+to D5 are the final drop's.
