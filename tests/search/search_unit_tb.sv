@@ -75,7 +75,17 @@ module search_unit_tb;
   // Stimulus
   // ==========================================================================
 
-  // Starts 32 cycles apart, and one in four up to 8 cycles later
+  // Operands between starts
+  task automatic scramble_operands();
+    for (int i = 0; i < 8; i++) begin
+      operand[i] <= VAL_W'($urandom);
+    end
+  endtask
+
+  // Starts 32 cycles apart, and one in four up to 8 cycles later. The
+  // operands are random in every cycle but the start cycle, so a unit that
+  // reads them at any other edge gives a wrong list, which the block's
+  // distribution register would hide.
   initial begin
     operand = '0;
     repeat (4) @(posedge clk);
@@ -83,13 +93,18 @@ module search_unit_tb;
     repeat (4) @(posedge clk);
     #0;
     for (int n = 0; n < count; n++) begin
+      int gap;
       for (int i = 0; i < 8; i++) begin
         operand[7-i] <= operands[n][8*12-2-12*i -: VAL_W];
       end
       start <= 1'b1;
       @(posedge clk);
       start <= 1'b0;
-      repeat (SLOT - 1 + (($urandom % 4 == 0) ? $urandom % 9 : 0)) @(posedge clk);
+      gap = SLOT - 1 + (($urandom % 4 == 0) ? $urandom % 9 : 0);
+      repeat (gap) begin
+        scramble_operands();
+        @(posedge clk);
+      end
     end
     repeat (4 * SLOT) @(posedge clk);
     finish();
