@@ -130,6 +130,7 @@ module mdet_tb;
   int           src_valid_pct = 100;
   int           src_gap_left = 0;
   longint       paced_next   = 0;
+  int           paced_period = SLOT;
 
   // Sink
   int           sink_mode    = SINK_READY;
@@ -157,6 +158,7 @@ module mdet_tb;
   bit           spacing_on   = 1'b0;
   longint       spacing_prev = -1;
   longint       spacing_first = -1;
+  int           spacing_expected = SLOT;
   int           spacing_beats = 0;
 
   // Core port checks
@@ -418,7 +420,7 @@ module mdet_tb;
     last  = src_last.pop_front();
     first = src_first.pop_front();
     tag   = src_tag.pop_front();
-    if (first) paced_next = edge_count + SLOT;
+    if (first) paced_next = edge_count + paced_period;
     frame_beats++;
     if (in_last) begin
       if (frame_beats == RECORD_BEATS && tag >= 0) begin
@@ -474,8 +476,9 @@ module mdet_tb;
     end
     seq_expected++;
     if (spacing_on) begin
-      if (spacing_prev >= 0 && edge_count - spacing_prev != SLOT)
-        fail($sformatf("LLR beats %0d cycles apart, expected %0d", edge_count - spacing_prev, SLOT));
+      if (spacing_prev >= 0 && edge_count - spacing_prev != spacing_expected)
+        fail($sformatf("LLR beats %0d cycles apart, expected %0d", edge_count - spacing_prev,
+                       spacing_expected));
       if (spacing_prev < 0) spacing_first = edge_count;
       spacing_prev = edge_count;
       spacing_beats++;
@@ -857,7 +860,7 @@ module mdet_tb;
   endtask
 
   // ==========================================================================
-  // Run: source of one record a slot, in blocks
+  // Run: paced source in blocks, and a sweep of start spacings
   // ==========================================================================
 
   task automatic paced_block(input int first, input int count);
@@ -882,6 +885,16 @@ module mdet_tb;
     paced_block(0, 150);
     wait_clk(300);
     paced_block(150, 300);
+    wait_clk(300);
+
+    // Sweep of start spacings
+    for (int period = SLOT + 1; period <= SLOT + 13; period++) begin
+      paced_period     = period;
+      spacing_expected = period;
+      paced_block(450 + 6 * (period - SLOT - 1), 6);
+    end
+    paced_period     = SLOT;
+    spacing_expected = SLOT;
     wait_clk(300);
   endtask
 
