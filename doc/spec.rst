@@ -615,7 +615,9 @@ own scripts cover what the command does not measure:
 - the clock report, which gives insertion delay, skew and the advance of
   each memory clock at the slow and fast corners;
 - the long counter run of the testbench (``test=long_count``), described
-  below.
+  below;
+- the search-unit check, which compares one unit's lists with the model's
+  on random operands that are valid in the start cycle only.
 
 The block is flat, so timing across a hierarchy of partitions does not
 apply. The mutants that survive the testbench, and what was found about
@@ -631,8 +633,9 @@ Upper half of SUBCARRIERS_OUT not counting         Shows only after 65,536 beats
 FIFO register-file write clock inverted            All write inputs come from rising-edge
                                                    registers and no read meets a write address,
                                                    so a zero-delay simulation cannot tell it
-Unit B's level-2 operand captured off the start    The operand register that feeds it holds for
-cycle                                              32 cycles, so the value is the same
+Unit B's Y3 real-part register loading in every    The distribution register holds the record
+cycle but the start cycle                          until transfer at every legal start spacing.
+                                                   The search-unit check fails on it
 Register port accepting a request while the        The synchronized acknowledge is low whenever
 synchronized acknowledge is high                   a request can arrive with clk running
 Register port dropping its crossing request as     reg_ack then falls sooner after reg_req
@@ -654,6 +657,22 @@ after a clear of RECORDS_IN at 0x1FFFF, and SUBCARRIERS_OUT must reach
 and each value must lie between the bench's counts at the request and at
 the acknowledge. Bits 18 to 31 of the two counters never rise, and the wrap
 at 2^32, which would take about 1.4 x 10^11 cycles, is not reached.
+
+Unit B's Y3 survivor follows from the schedule. A start in cycle s loads the
+capture registers at its edge, and transfer copies them into the level-2 set
+at the edge that ends cycle s + 32. The mutant's register instead holds the
+value of cycle s + 31 at that edge. With scan_en at 0 the sequencer loads
+the distribution register only in reset or one cycle before a start, and its
+slot counter puts the next start in cycle s + 32 or later, whatever the
+spacing of the input beats. The register therefore holds the same record
+from cycle s to at least s + 31, and both forms transfer the same value. A
+difference needs a start 31 cycles or less after the previous one, and a
+core reset between start and transfer clears the level-1 issue, so no
+transfer follows it. The rate run sweeps the start spacing from 33 to 45
+cycles, six records each, with every LLR and the beat spacing checked. It
+passes on a copy of the RTL with the mutant, as the eleven other runs do,
+and the search-unit check fails on that copy with 3,446 of 4,000 lists wrong
+(run record of the operand capture).
 
 The order of level 2 is checked by the directed records of the ``children``
 case, which the edge run sends back to back at full rate. They hold a tie at
