@@ -83,7 +83,17 @@ Latency, cycles per subcarrier      122, 32                   126, 32
 Mutants caught, all / control       27 of 30 / 18 of 20       28 of 30 / 19 of 20
 ==================================  ========================  ========================
 
-Slacks are in ps. Of the 2,247 hold buffers, 38 sit on scan inputs, where
+Slacks are in ps. After detailed placement, with ideal clocks and estimated
+wires, the worst setup slack at SS was -33.8 ps (TNS -132.6 ps) with the
+exact children, against -2.8 ps (TNS -8.8 ps) for the window in run 24. The
+repair after the clock tree closed it. The worst routed path at SS now runs
+inside a level-2 engine, from a column head to the child register (engine 0
+of unit B, +28.6 ps), the engine's one-cycle step of the design
+specification, section 4.3. At the clock
+tree the memories lead the mean arrival of their registers by 22.9 to 51.9
+ps at SS (mean 40.3), the plan's 40 ps of design review R8.
+
+Of the 2,247 hold buffers, 38 sit on scan inputs, where
 run 18 had 2,536, because the chains are stitched again in clock-tree order
 (scan_tree_order.rst). The worst VSS drop is at the memory of word 7 in the
 north-east corner. The DRC deck ran on 80 of the die's 400 windows with no
