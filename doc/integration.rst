@@ -42,22 +42,23 @@ Every measured figure of this document is in this section. The tables are
 those that ``make handoff`` writes to handoff_figures/integration_tables.rst
 and ``make revision-table`` to revisions.rst, so they can be refreshed from
 a new layout. Unless a table says otherwise, its figures come from ``make
-handoff`` on the layout of run 17.
-Run 18 took the same layout through the whole sign-off and ended SIGNOFF
-OPEN, on the shift-mode port budgets alone. The final drop has no layout
-yet, so it has no figures here.
+handoff`` on the base's layout in run 28, the release run, a clean rebuild
+of commit fe81edc. That layout's final DEF is the same file as that of run
+27, which went through the whole sign-off and ended SIGNOFF PASS, and run
+27's hand-off wrote the same tables. The final drop's figures are kept
+apart in sections 2.7 and 2.8.
 
 2.1 Outline and signal pins
 ---------------------------
 
-The outline is 203.472 x 127.170 um, with an aspect ratio of 1.600. The
+The outline is 242.352 x 151.470 um, with an aspect ratio of 1.600. The
 signal pins by edge are given below. Positions are pin centres along the
 edge, from the south-west corner.
 
 =====  ====  ======  ================  ==============
 Edge   Pins  Layers  Centres, um       Pitch, um
 =====  ====  ======  ================  ==============
-south  263   M5      2.556 to 200.940  0.720 to 0.768
+south  263   M5      2.604 to 239.724  0.864 to 0.912
 west   92    M4      2.316 to 30.012   0.288 to 0.336
 north  0
 east   0
@@ -69,15 +70,15 @@ south edge and south to north on the west edge.
 =====  ===============  =====  =====  =========  ========
 Edge   Pins in order    Count  Layer  First, um  Last, um
 =====  ===============  =====  =====  =========  ========
-south  in_data[0:127]   128    M5     2.556      98.700
-south  in_valid         1      M5     99.468     99.468
-south  in_last          1      M5     100.236    100.236
-south  in_ready         1      M5     100.956    100.956
-south  rst_n            1      M5     101.724    101.724
-south  clk              1      M5     102.492    102.492
-south  out_ready        1      M5     103.260    103.260
-south  out_valid        1      M5     104.028    104.028
-south  out_data[0:127]  128    M5     104.748    200.940
+south  in_data[0:127]   128    M5     2.604      117.564
+south  in_valid         1      M5     118.476    118.476
+south  in_last          1      M5     119.388    119.388
+south  in_ready         1      M5     120.252    120.252
+south  rst_n            1      M5     121.164    121.164
+south  clk              1      M5     122.076    122.076
+south  out_ready        1      M5     122.988    122.988
+south  out_valid        1      M5     123.900    123.900
+south  out_data[0:127]  128    M5     124.812    239.724
 west   cfg_clk          1      M4     2.316      2.316
 west   cfg_rst_n        1      M4     2.604      2.604
 west   reg_req          1      M4     2.940      2.940
@@ -102,10 +103,10 @@ axis.
 ===  =====  ==========  ======  =========  =========  =================  ================
 Net  Layer  Direction   Straps  Width, um  Pitch, um  Centres, um        Extent, um
 ===  =====  ==========  ======  =========  =========  =================  ================
-VDD  M8     horizontal  6       1.600      21.600     13.201 to 121.201  2.160 to 201.312
-VDD  M9     vertical    9       1.600      21.600     16.960 to 189.760  2.151 to 125.019
-VSS  M8     horizontal  6       1.600      21.600     7.417 to 115.417   2.160 to 201.360
-VSS  M9     vertical    10      1.600      21.600     6.160 to 200.560   2.151 to 125.019
+VDD  M8     horizontal  7       1.600      21.600     13.201 to 142.801  2.160 to 240.192
+VDD  M9     vertical    11      1.600      21.600     16.960 to 232.960  2.151 to 149.319
+VSS  M8     horizontal  7       1.600      21.600     7.417 to 137.017   2.160 to 240.192
+VSS  M9     vertical    11      1.600      21.600     6.160 to 222.160   2.151 to 149.319
 ===  =====  ==========  ======  =========  =========  =================  ================
 
 2.3 Clock arrival
@@ -119,10 +120,10 @@ and late means.
 =======  ======  =========  ============  ==============  ========  =============  ==========
 Clock    Corner  Registers  Earliest, ps  Early mean, ps  Mean, ps  Late mean, ps  Latest, ps
 =======  ======  =========  ============  ==============  ========  =============  ==========
-clk      SS      9654       210.0         224.5           242.9     261.4          282.9
-clk      FF      9654       113.9         125.6           135.3     145.0          160.6
-cfg_clk  SS      67         88.5          90.3            98.9      107.5          109.0
-cfg_clk  FF      67         48.1          48.7            53.0      57.3           57.9
+clk      SS      15856      236.0         247.2           267.9     288.7          301.1
+clk      FF      15856      134.5         141.5           152.8     164.1          173.9
+cfg_clk  SS      67         81.1          83.0            90.7      98.3           100.3
+cfg_clk  FF      67         43.7          45.1            49.1      53.1           53.7
 =======  ======  =========  ============  ==============  ========  =============  ==========
 
 2.4 Port slack
@@ -136,32 +137,32 @@ the functional mode.
 ====================================  ==================  ===================  =================  ==================
 Ports                                 Setup, project, ps  Setup, hand-off, ps  Hold, project, ps  Hold, hand-off, ps
 ====================================  ==================  ===================  =================  ==================
-in_data, in_valid, in_last            256.7               256.8                12.9               13.1
-in_ready                              228.9               214.0                74.9               67.1
-out_ready                             68.3                68.3                 29.7               29.9
-out_data, out_valid                   155.4               140.5                23.2               18.9
-reg_req, reg_we, reg_addr, reg_wdata  2855.1              2855.5               11.6               11.7
-reg_rdata, reg_ack                    2733.9              2733.5               33.8               33.9
-scan_in                               6776.9              6776.9               11.5               11.6
-scan_out                              6634.3              6625.4               43.8               39.5
+in_data, in_valid, in_last            205.4               205.5                16.6               16.7
+in_ready                              139.3               123.2                66.4               61.2
+out_ready                             93.0                93.1                 32.4               32.6
+out_data, out_valid                   192.2               176.1                25.7               20.5
+reg_req, reg_we, reg_addr, reg_wdata  2863.8              2863.3               9.1                9.3
+reg_rdata, reg_ack                    2798.6              2789.0               49.0               41.1
+scan_in                               6773.2              6773.3               13.1               13.4
+scan_out                              6615.1              6599.0               62.8               55.0
 ====================================  ==================  ===================  =================  ==================
 
 2.5 Scan chains
 ---------------
 
 The chains of the routed netlist are given below, from the flow's stitch
-list.
+list. The shift simulation of that netlist in run 28 passed all eight.
 
 =====  =======  ======  ==========  ===========
 Chain  Clock    Length  Input       Output
 =====  =======  ======  ==========  ===========
-0      clk      1378    scan_in[0]  scan_out[0]
-1      clk      1379    scan_in[1]  scan_out[1]
-2      clk      1378    scan_in[2]  scan_out[2]
-3      clk      1379    scan_in[3]  scan_out[3]
-4      clk      1378    scan_in[4]  scan_out[4]
-5      clk      1379    scan_in[5]  scan_out[5]
-6      clk      1379    scan_in[6]  scan_out[6]
+0      clk      2264    scan_in[0]  scan_out[0]
+1      clk      2265    scan_in[1]  scan_out[1]
+2      clk      2264    scan_in[2]  scan_out[2]
+3      clk      2265    scan_in[3]  scan_out[3]
+4      clk      2264    scan_in[4]  scan_out[4]
+5      clk      2265    scan_in[5]  scan_out[5]
+6      clk      2265    scan_in[6]  scan_out[6]
 7      cfg_clk  63      scan_in[7]  scan_out[7]
 =====  =======  ======  ==========  ===========
 
@@ -169,32 +170,73 @@ Chain  Clock    Length  Input       Output
 -----------------------------
 
 The cells of each revision by threshold flavour are given below, from the
-final DEF. Taps are counted with the LVT cells, as in the floorplan check,
-so the cell area is that of sign-off plus the taps.
+final DEF of run 27, which is the same file as that of run 28. Taps are
+counted with the LVT cells, as in the floorplan check, so the cell area is
+that of sign-off plus the taps.
 
-========  ==============  ======  ========  =========  =======
-Revision  Flavour         Cells   Cells, %  Area, um2  Area, %
-========  ==============  ======  ========  =========  =======
-base      LVT             48,202  95.3      7,470.7    96.9
-base      SLVT            2,373   4.7       237.3      3.1
-base      Cells           50,575  100.0     7,708.0    100.0
-base      Fill and decap  60,380            7,409.2
-base      Macros          20                7,062.5
-========  ==============  ======  ========  =========  =======
+========  ==============  =======  ========  =========  =======
+Revision  Flavour         Cells    Cells, %  Area, um2  Area, %
+========  ==============  =======  ========  =========  =======
+base      LVT             76,283   88.6      12,080.7   92.4
+base      SLVT            9,803    11.4      996.3      7.6
+base      Cells           86,086   100.0     13,077.0   100.0
+base      Fill and decap  105,029            12,670.5
+base      Macros          20                 7,062.5
+========  ==============  =======  ========  =========  =======
 
-The static IR drop of each rail is given below. It comes from sign-off's
-ir check run alone on the run 17 layout (``signoff run --only ir``, hence
-the verdict PARTIAL), which gave the figures of the whole run 18 again.
-The power is that of the workload at the typical corner, 112.3 mW in run
-18, with 1.5 mW taken for every macro. The worst place is the instance
-with the largest drop, at its position.
+The static IR drop of each rail is given below, from the ir check of run
+27's whole sign-off run. The power is that of the workload at the typical
+corner, 130.4 mW in run 27, with 1.5 mW taken for every macro. The worst
+place is the instance with the largest drop, at its position. On VDD it is
+a buffer memory of the west columns, and on VSS the memory of word 7 in the
+north-east corner.
 
-========  ===  =======  ========  ====  =================================================================  =======
-Revision  Net  Drop, %  Drop, mV  Item  Worst place, um                                                    Verdict
-========  ===  =======  ========  ====  =================================================================  =======
-base      VDD  1.69     11.9      pass  u_input_buffer.g_half[1].g_word[3].u_sram.u_macro (10.52, 91.152)  PARTIAL
-base      VSS  1.37     9.6       pass  u_output_fifo.g_bank[0].u_regfile.u_macro (142.196, 18.72)         PARTIAL
-========  ===  =======  ========  ====  =================================================================  =======
+========  ===  =======  ========  ====  ====================================================================  =======
+Revision  Net  Drop, %  Drop, mV  Item  Worst place, um                                                       Verdict
+========  ===  =======  ========  ====  ====================================================================  =======
+base      VDD  1.71     11.9      pass  u_input_buffer.g_half[0].g_word[4].u_sram.u_macro (10.52, 92.4)       PASS
+base      VSS  1.90     13.3      pass  u_input_buffer.g_half[0].g_word[7].u_sram.u_macro (231.832, 138.096)  PASS
+========  ===  =======  ========  ====  ====================================================================  =======
+
+2.7 Final drop, layout of run D5
+--------------------------------
+
+The final drop is laid out by placing its logic again on the base's
+floorplan, read from the base's routed DEF (section 10). Its layout of
+record so far is run D5, which went through the flow's reports and the
+sign-off's frozen, slack and electrical groups (SIGNOFF PARTIAL, 3 of 3
+groups passed), not the whole sign-off. Its figures are given below beside
+the base's of run 27.
+
+=================================  ==============  ==============
+Figure                             Base, run 27    Drop, run D5
+=================================  ==============  ==============
+Worst setup slack, func SS         +28.6 ps        +20.7 ps
+Worst hold slack, FF               +8.9 ps         +8.2 ps
+Cells, logic, buffers and taps     86,086          89,100
+Cell area, floorplan check         13,077 um2      13,461 um2
+Placeable utilization              50.8%           52.3%
+Flops on each clk chain            2,264 or 2,265  2,316
+Flops on the cfg_clk chain         63              63
+Macros as in the base              20 of 20        20 of 20
+=================================  ==============  ==============
+
+The drop's chain lengths come from the shift simulation of its routed
+netlist in run D5, which shifted all eight chains.
+
+2.8 Final drop hand-off figures, not yet filled
+-----------------------------------------------
+
+This section is to hold the drop's own clock arrival, port slack,
+threshold mix and IR drop, in the tables of sections 2.3, 2.4 and 2.6. They
+come from the release run's drop hand-off, which ``make handoff
+VARIANT=drop`` writes in run 28 to the drop's
+handoff_figures/integration_tables.rst, and from the drop's rows of the
+revision table after its whole sign-off run. Those files had not been
+written when this revision of the notes was made, so no drop figure of
+this kind stands here. The base's figures of sections 2.3, 2.4 and 2.6 do
+not apply to the drop, whose cells, clock tree and timing views are its
+own.
 
 3 Abstract
 ==========
@@ -306,11 +348,12 @@ checked for any path, file read, environment access, helper of the
 sign-off command or delay that is not plain. Each is then timed on the
 routed block, and its port slack is compared with that under the project's
 SDC. ``make handoff`` fails if the hand-off SDC gives any group of ports
-more than 5 ps more slack. On the run 17 layout inputs agree within 0.4 ps
-(section 2.4). Outputs show up to 15 ps less slack under the hand-off SDC,
-because the project's reference register shares the clock tree with the
-launching flops, and the shared part cancels there but not against a plain
-delay.
+more than 5 ps more slack. In run 28 the inputs agree within 0.6 ps in
+both modes and corners, and the hand-off SDC gives no group more than
+0.3 ps more slack. Outputs show up to 16.2 ps less slack under the hand-off
+SDC at SS and up to 7.9 ps less at FF (section 2.4), because the project's
+reference register shares the clock tree with the launching flops, and the
+shared part cancels there but not against a plain delay.
 
 The timing views are written from the functional hand-off SDC of their
 corner without the driving cell, which the top supplies. The views leave
@@ -363,28 +406,37 @@ LLRs are formed are the ones used, so a change of CTRL.labels while
 subcarriers are in flight can apply to any of them. The top should change
 it only while the block is idle.
 
-The final drop scales each stream's LLRs by the inverse noise scale of its
-record (the nscale fields, which the base ignores), with rounding and
-saturation. Its LLR format is defined in the Fermoy-MDET interface
-specification, final drop LLR format. What is known so far is that the drop
-keeps the ports and the beat of 128 bits, and that its scaling is budgeted
-at 4 cycles (Fermoy-MDET design specification, section 11).
+The base forms each LLR from its distance difference by the shift in
+CTRL.llr_shift (CTRL bits 11 to 8, reset value 9), with rounding and
+saturation, and ignores the record's nscale fields. The final drop scales
+each stream's LLRs by the inverse noise scale of its record instead, with
+rounding and saturation to the same range of -15 to +15. In the drop
+CTRL.llr_shift can still be written and read, but it has no effect on the
+LLRs. At the unit scale of 64 the drop gives the base's LLR at the reset
+shift. The drop's format is defined in the Fermoy-MDET interface
+specification, section 10. Both revisions keep the ports, the beat of 128
+bits and the places of the LLRs in it, and the drop takes 4 more cycles to
+the beat (section 10).
 
 8 Scan
 ======
 
-The block has eight chains, listed in section 2.5, each in one clock
-domain, so no lock-up latch is needed. Chains 0 to 6 shift on clk and chain
-7 on cfg_clk, both at 10 ns. scan_en at 1 selects the shift, and holds
+The block has eight chains, listed in section 2.5 for the base and in
+section 2.7 for the final drop, each in one clock domain, so no lock-up
+latch is needed. Chains 0 to 6 shift on clk and chain 7 on cfg_clk, both
+at 10 ns. scan_en at 1 selects the shift, and holds
 every clock gate open. The tester drives every input and strobes every
 output 3 ns from its clock edge. No chain inverts, so a bit appears at
-scan_out unchanged after as many shift cycles as the chain has flops. The flops of the reset synchronizers are on
-no chain.
+scan_out unchanged after as many shift cycles as the chain has flops. The
+clk chains of the drop are longer than those of the base, so the shift
+counts of the tester differ between revisions. The flops of the reset
+synchronizers are on no chain.
 
 In functional use scan_en and every scan_in must be held at 0, and each
 scan_out is then 0, because it is gated by scan_en. The chains were
-checked by a shift simulation of the netlist (Fermoy-MDET scan shift
-test). No test pattern was generated for the block.
+checked by a shift simulation of the routed netlist (Fermoy-MDET scan shift
+test), in run 28 for the base and in run D5 for the drop. No test pattern
+was generated for either revision.
 
 9 Power
 =======
@@ -412,8 +464,8 @@ whole length, so the block's figure in section 2.6 covers only the drop
 from the M9 straps down to the cells. The drop of the top's grid, from its
 own sources to the block's M9 straps, adds to it. To keep the sum within
 3%, the top's grid may drop at most 3% less the block's figure, at the
-block's power of section 2.6. With the figures of run 18 that leaves 1.31%
-on VDD and 1.63% on VSS.
+block's power of section 2.6. With the figures of run 27 that leaves 1.29%
+on VDD and 1.10% on VSS.
 
 A top that feeds the straps at points, such as bumps, also moves current
 along the M9 straps inside the block, which the ideal feed of sign-off does
@@ -423,25 +475,39 @@ straps.
 10 Base and final drop
 ======================
 
-The final drop is built from the base by a patch to the frozen RTL, and is
-laid out again in the same outline with the same pins and macro placement.
-The differences planned in the Fermoy-MDET design specification, section
-11, are given below. The drop's measured figures will stand in section 2
-once it is routed and signed off.
+Both revisions ship. The final drop is built from the base by patches to
+the frozen RTL (Fermoy-MDET design specification, section 11), and is laid
+out by placing its logic again on the base's floorplan, which it reads from
+the base's routed DEF. The outline, rows, tracks, pins, macros, keep-outs
+and power grid are taken over and never placed again. In run D5 the drop's
+layout script found all 417 macro, pin and keep-out shapes and all 158,516
+grid shapes as in the base, and the sign-off's frozen check passed on the
+pins, the pin order and the outline. The top can therefore place either
+revision in the same site. The differences are
+given below.
 
 ========================  =================================  =================================
 Item                      Base                               Final drop
 ========================  =================================  =================================
-LLRs                      Unscaled                           Scaled by each stream's inverse
-                                                             noise scale, rounded and saturated
+LLRs                      Shifted by CTRL.llr_shift,         Scaled by each stream's inverse
+                          rounded and saturated              noise scale, rounded and saturated
 Record fields read        nscale ignored                     nscale read
-Latency to the LLR beat   122 cycles (limit 130)             Up to 4 cycles more, by budget
-Cells                     41,474 synthesized                 About 4,000 more, by budget
-Placeable utilization     51.0%                              About 55%, by plan
-Outline, pins, macros     As in section 2                    Unchanged
-Abstract, supply pins     As in sections 2 and 3             Unchanged by plan, to be measured
-Timing views, SDC         As in sections 2.3 and 5           New, from the drop's layout
+CTRL.llr_shift            Sets the shift                     Read and written, no effect
+Latency to the LLR beat   126 cycles                         130 cycles, the plan's limit
+Synthesized cells         75,356                             76,761 (+1,405)
+Layout figures            Sections 2.1 to 2.6                Section 2.7, hand-off in 2.8
+Scan chains               Section 2.5                        Longer clk chains, section 2.7
+Outline, pins, macros     As in section 2                    Unchanged, checked in run D5
+Supply pins               As in section 2.2                  Unchanged, grid taken from the base
+Timing views, SDC         As in sections 2.3 and 5           The drop's own
 ========================  =================================  =================================
+
+The latency counts edges from the capture of the record's read address to
+the beat's transfer, as the Fermoy-MDET interface specification, section 5,
+defines it. At an idle block a record whose last beat transfers at edge E
+gives its LLR beat at edge E + 131 in the base and E + 135 in the drop. The
+synthesized counts are those of ``make synth`` for each revision with the
+same script, in run D4.
 
 The revision table of section 2.6 is written by ``make revision-table``
 for every revision named in REVISIONS (base and drop by default), and by
@@ -451,14 +517,21 @@ revision's final DEF or sign-off report is missing.
 11 Not checked
 ==============
 
-The following were not run for these notes:
+The following were not run or not read for these notes:
 
-- The LEF abstract was not compared with the GDS by a tool, and no top has
-  been routed against it.
+- The LEF abstract was not compared with the GDS by a tool, the drop's
+  abstract was not compared with the base's, and no top has been routed
+  against either.
 - The timing views were not compared with flat timing of the netlist and
   its SPEF at a top.
 - No top grid was built, so the join on M9 and the drop of section 9.2 are
   untried.
 - The views and hand-off SDC exist at SS and FF only. There is no typical
   view.
-- The final drop has no layout, so none of its figures is measured.
+- The drop's hand-off figures and its threshold mix and IR drop (section
+  2.8) were not yet written, and the drop has not been through the whole
+  sign-off. Its figures in section 2.7 come from the flow's reports and
+  three sign-off groups of run D5.
+- The verdict of run 28's sign-off was not read. The threshold mix and IR
+  drop of section 2.6 are those of run 27, whose final DEF is the same file.
+- The decoder team's approval of the drop's LLR format is not on record.
