@@ -224,19 +224,42 @@ Macros as in the base              20 of 20        20 of 20
 The drop's chain lengths come from the shift simulation of its routed
 netlist in run D5, which shifted all eight chains.
 
-2.8 Final drop hand-off figures, not yet filled
------------------------------------------------
+2.8 Final drop hand-off figures
+-------------------------------
 
-This section is to hold the drop's own clock arrival, port slack,
-threshold mix and IR drop, in the tables of sections 2.3, 2.4 and 2.6. They
-come from the release run's drop hand-off, which ``make handoff
-VARIANT=drop`` writes in run 28 to the drop's
-handoff_figures/integration_tables.rst, and from the drop's rows of the
-revision table after its whole sign-off run. Those files had not been
-written when this revision of the notes was made, so no drop figure of
-this kind stands here. The base's figures of sections 2.3, 2.4 and 2.6 do
-not apply to the drop, whose cells, clock tree and timing views are its
-own.
+The drop's own clock arrival and port slack come from ``make handoff
+VARIANT=drop`` in run D6, the release run's drop, on its routed layout. The
+clock arrival at the registers is given below.
+
+=======  ======  =========  ============  ==============  ========  =============  ==========
+Clock    Corner  Registers  Earliest, ps  Early mean, ps  Mean, ps  Late mean, ps  Latest, ps
+=======  ======  =========  ============  ==============  ========  =============  ==========
+clk      SS      16216      240.8         250.8           271.2     291.5          305.7
+clk      FF      16216      134.2         142.4           153.3     164.2          175.5
+cfg_clk  SS      67         92.8          94.6            103.7     112.9          113.7
+cfg_clk  FF      67         49.7          50.9            55.4      59.9           61.1
+=======  ======  =========  ============  ==============  ========  =============  ==========
+
+The port slack of the project's SDC and of the drop's hand-off SDC, timed
+on the drop's layout, is given below.
+
+====================================  ==================  ===================  =================  ==================
+Ports                                 Setup, project, ps  Setup, hand-off, ps  Hold, project, ps  Hold, hand-off, ps
+====================================  ==================  ===================  =================  ==================
+in_data, in_valid, in_last            238.7               238.0                11.3               11.7
+in_ready                              155.0               132.1                55.2               47.2
+out_ready                             94.9                94.2                 21.9               22.3
+out_data, out_valid                   168.3               145.5                22.9               19.0
+reg_req, reg_we, reg_addr, reg_wdata  2856.4              2855.8               9.7                9.6
+reg_rdata, reg_ack                    2791.6              2790.9               34.3               34.1
+scan_in                               6721.1              6720.4               12.2               12.1
+scan_out                              6557.0              6547.6               46.0               45.8
+====================================  ==================  ===================  =================  ==================
+
+The drop's threshold mix and IR drop are in section 2.6 once its whole
+sign-off run has written them (run D6). The base's figures of sections 2.3,
+2.4 and 2.6 do not apply to the drop, whose cells, clock tree and timing
+views are its own.
 
 3 Abstract
 ==========
