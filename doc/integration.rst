@@ -256,8 +256,33 @@ scan_in                               6721.1              6720.4               1
 scan_out                              6557.0              6547.6               46.0               45.8
 ====================================  ==================  ===================  =================  ==================
 
-The drop's threshold mix and IR drop are in section 2.6 once its whole
-sign-off run has written them (run D6). The base's figures of sections 2.3,
+The threshold mix and IR drop of both revisions from the release run (runs
+28 and D6), as ``make revision-table`` wrote them, are given below.
+
+========  ==============  =======  ========  =========  =======
+Revision  Flavour         Cells    Cells, %  Area, um2  Area, %
+========  ==============  =======  ========  =========  =======
+base      LVT             76,283   88.6      12,080.7   92.4
+base      SLVT            9,803    11.4      996.3      7.6
+base      Cells           86,086   100.0     13,077.0   100.0
+base      Fill and decap  105,029            12,670.5
+base      Macros          20                 7,062.5
+drop      LVT             72,886   81.8      11,754.2   87.3
+drop      SLVT            16,214   18.2      1,707.1    12.7
+drop      Cells           89,100   100.0     13,461.3   100.0
+drop      Fill and decap  105,666            12,286.3
+drop      Macros          20                 7,062.5
+========  ==============  =======  ========  =========  =======
+
+========  ===  =======  ========  ====  ====================================================================  =======
+Revision  Net  Drop, %  Drop, mV  Item  Worst place, um                                                       Verdict
+========  ===  =======  ========  ====  ====================================================================  =======
+base      VDD  1.71     11.9      pass  u_input_buffer.g_half[0].g_word[4].u_sram.u_macro (10.52, 92.4)       PASS
+base      VSS  1.90     13.3      pass  u_input_buffer.g_half[0].g_word[7].u_sram.u_macro (231.832, 138.096)  PASS
+drop      VDD  1.71     11.9      pass  u_input_buffer.g_half[0].g_word[4].u_sram.u_macro (10.52, 92.4)       PASS
+drop      VSS  1.90     13.3      pass  u_input_buffer.g_half[0].g_word[7].u_sram.u_macro (231.832, 138.096)  PASS
+========  ===  =======  ========  ====  ====================================================================  =======
+ The base's figures of sections 2.3,
 2.4 and 2.6 do not apply to the drop, whose cells, clock tree and timing
 views are its own.
 

@@ -313,6 +313,17 @@ Runs of the final drop are numbered D1 on.
      - 0 (deck)
      - 13,077 (floorplan check)
      - outline_exact.rst
+   * - 28
+     - Release 1.0, base: run 27's layout rebuilt from a clean checkout of
+       commit fe81edc, whole sign-off
+     - Sign-off
+     - +28.6
+     - 0
+     - +8.9
+     - 2 at global route
+     - 0 (deck, 160 of 400 windows with seed 2)
+     - 13,077 (floorplan check)
+     - release_1_0.rst
    * - D1
      - Final drop, noise-scale LLRs, as patches to the frozen base;
        synthesis and bench only
@@ -368,6 +379,17 @@ Runs of the final drop are numbered D1 on.
      - 0
      - 13,461 (floorplan check)
      - drop_layout.rst
+   * - D6
+     - Release 1.0, final drop: placed again on run 28's layout, whole
+       sign-off
+     - Sign-off
+     - +20.7
+     - 0
+     - +8.2
+     - 0 at global route
+     - 0 (deck, 160 of 400 windows with seed 2)
+     - 13,461 (floorplan check)
+     - release_1_0.rst
 
 The synthesis trial of the exact level-2 children made no layout. Its
 record is exact_children.rst, and runs 25 to 27 lay that RTL out. Runs D1

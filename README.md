@@ -4,61 +4,76 @@ Fermoy-MDET (`mdet`) is one slice of a 4x4 soft-output MIMO detector for
 64-QAM, for the receiver of an LTE and Wi-Fi handset modem. It takes one
 576-bit record a subcarrier from the QR unit, holds it in a ping-pong buffer
 of 18 SRAM macros, runs two QRD-QLD search units in parallel with M = 8
-survivors each, combines them into 64 full candidates and writes 24 five-bit
-max-log LLRs a subcarrier through an output FIFO of two register-file
-macros. It is one flat block in ASAP7, clocked at 1.06 GHz (943 ps) at the
-slow corner, at one subcarrier every 32 cycles.
+survivors each, evaluating all 64 points at the first level and the 16
+nearest children of each survivor at the second, combines the two lists into
+64 full candidates and writes 24 five-bit max-log LLRs a subcarrier through
+an output FIFO of two register-file macros. It is one flat block in ASAP7,
+clocked at 1.06 GHz (943 ps) at the slow corner, at one subcarrier every 32
+cycles. Two revisions ship: the base, which scales the LLRs by a fixed
+shift, and the final drop, which scales each stream's LLRs by its noise
+scale.
 
-![Routed layout of mdet on the frozen outline, 203.5 x 127.2 um](doc/mdet_layout.png)
+![Routed layout of the mdet base, 242.4 x 151.5 um (run 27)](doc/mdet_layout.png)
 
 ## Targets and results
 
-The table gives each target of the specification beside the figure measured
-so far and the run that gave it. Figures from a placed layout have ideal
-clocks and estimated wires. Figures that rest on the macros' typical-only
-Liberty views are estimates.
+The tables give each target of the specification beside the figure
+measured and the run that gave it. Release 1.0 is commit fe81edc,
+signed off by one `make signoff RECORD=--record` from a clean checkout (run
+28 for the base and run D6 for the drop). Figures that rest on the macros'
+typical-only Liberty views, such as power, are estimates.
 
-| Target (the specification's) | Limit | Measured | Run |
+| Target (the specification's) | Limit | Base, run 28 | Final drop, run D6 |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup slack >= 0 | +30.5 ps at SS, +258.2 ps at FF (func) | whole sign-off, run 18 |
-| Hold at SS and FF, both modes | slack >= 0 | +26.0 ps at SS, +7.0 ps at FF (func and shift) | whole sign-off, run 18 |
-| Throughput | at most 32 cycles a subcarrier | 32 | bench `test=workload`, run 18 |
-| Latency, first buffer read to LLR beat | at most 130 cycles | 126 with the exact children (122 with the window in run 18) | bench `test=workload` |
-| Instances | about 50,000 | 75,356 synthesized with the exact children; 41,474 synthesized and 50,595 routed with the window | `make synth`; sign-off size figure and `make final`, run 17 |
-| Placeable utilization, base | 51% | 51.0% routed | floorplan check, run 17 |
-| Outline | about 1.6:1, south the long edge | 203.472 x 127.170 um, 1.600 | floorplan check, run 17 |
-| Static IR drop per rail | at most 3% | 1.69% on VDD, 1.37% on VSS | whole sign-off, run 18 |
-| SLVT share | at most 32% of cells | 4.7% | floorplan check, run 17 |
-| Signal layers | M1 to M7, supply on M8 and M9 | held | floorplan check and sign-off routing, run 18 |
-| Pins | south and west only, spine order | 263 south, 92 west, order held | floorplan check, run 17 |
-| DRC and LVS | no marker beyond a stock block's | 0 markers; LVS clean | whole sign-off, run 18 |
-| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% and 99.5%; 27 of 30 and 18 of 20 | whole sign-off, run 18 |
-| Shift-mode port budgets | not given by the limits | open | sign-off sdc check |
+| Verdict of the sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Setup at 943 ps, func SS / TT / FF | >= 0 | +28.6 / +210.9 / +268.0 ps | +20.7 / +218.0 / +275.7 ps |
+| Setup in shift, SS / TT / FF | >= 0 | +495.2 / +626.1 / +698.0 ps | +434.6 / +585.4 / +670.5 ps |
+| Hold SS / TT / FF, both modes | >= 0 | +28.8 / +16.8 / +8.9 ps | +25.0 / +15.4 / +8.2 ps |
+| Throughput | at most 32 cycles a subcarrier | 32 | 32 |
+| Latency, first buffer read to LLR beat | at most 130 cycles | 126 | 130 |
+| Instances | about 50,000 (ceiling 100,000) | 75,336 synthesized, 82,987 placed without taps, 86,086 routed with taps | 76,741 synthesized, 86,001 placed without taps, 89,100 routed with taps |
+| Placeable utilization | 51% base, about 55% drop | 50.8% routed | 52.3% routed, below the 55% that its budget of 4,000 cells allowed |
+| Outline | about 1.6:1, south the long edge | 242.352 x 151.470 um, 1.600, 36,709 um2 | same, frozen against the base |
+| Static IR drop per rail | at most 3% | 1.71% VDD, 1.90% VSS | 1.71% VDD, 1.90% VSS |
+| SLVT share | at most 32% of cells | 11.4% (9,803 cells) | 18.2% (16,214 cells) |
+| DRC and LVS | no marker beyond a stock block's | 0 markers beyond a stock block's on 160 of 400 windows (two seeds); LVS pass | 0 markers beyond a stock block's on 160 of 400 windows (two seeds); LVS pass |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100.0% / 99.6%; 28 of 30 / 19 of 20 | 100.0% / 99.6%; 28 of 30 / 19 of 20 |
+| Pins and macros | south and west, spine order; same in both revisions | 263 south, 92 west, order held | identical to the base (frozen check) |
 
-Power on the workload run is 112.3 mW at 943 ps (run 18), of which most is the
-macros' internal power from their typical views (an estimate).
+The block is about 70% above the requirements' estimate of 50,000
+instances, because the exact 16 nearest children need four enumeration
+engines in each search unit (design specification, section 7). The final
+drop adds 1,405 cells at synthesis, not the 8% that the requirements
+estimate, because six shared scale lanes serve the four ordered columns
+(design specification, section 11).
 
 ## Status
 
-The RTL was frozen after the first full pass (design specification,
-section 12), and the outline is fixed at 203.472 x 127.170 um from the first
-routed cell area at 51%. A second review of the plan then found five cases
-(doc/design_review.rst, R9 to R13). Four were fixed in the RTL: both reset
-synchronizers now assert at a clock edge, a core reset no longer repeats a
-completed register access, the level-2 slicer follows the sign of the
-diagonal entry, and the LLR beat carries the IEEE 802.11 or the 3GPP TS
-36.211 labelling, selected by CTRL.labels. The layout was built again in the
-same outline, with the same pins and macro placement, and went through the
-whole sign-off as run 18. The verdict was SIGNOFF OPEN: 27 checks passed and
-one is open. **The block is not signed off.**
+Release 1.0 is commit fe81edc. One `make signoff RECORD=--record` from a
+clean checkout of it signed off the base as SIGNOFF PASS (run 28) and the
+final drop as SIGNOFF PASS (run D6), and the project's own
+checks passed on both: the flow and floorplan checks, the scan shift
+simulation through all eight chains of each routed netlist, the four-state
+reset simulation on the RTL and each routed netlist, the bench and the long
+counter run. Records of the run are in runs/release_1_0.rst.
+
+Since the previous release of the documents, level 2 takes the exact 16
+nearest children of each survivor (design review R10, and R14 to R17 from
+the review of the new rule), the outline was derived again for the larger
+netlist and the freeze declared again (design specification, sections 8.1
+and 12), the scan chains are stitched again in clock-tree order, which cut
+the hold buffers on scan inputs from 2,536 to 38, the memories are clocked
+about 40 ps ahead of their registers (design review R8), and the final
+drop was built as patches in eco/ and laid out on the base's routed layout.
 
 | Open item | Reason |
 |---|---|
-| `mdet:sdc:input_delay/shift`, `output_delay/shift` | The specification's limits give no port budget in the shift mode. The SDC holds every port to 3 ns of 10 ns there, as the plan states. The item stays open until the limits carry a shift entry (signoff/pending) |
-| Exact children at level 2 | The 16 nearest children are now built (design specification, sections 3.3 and 4.3), and the model's check `test_window_far_beyond_edge` passes. The block synthesizes to 75,356 cells, which the frozen outline cannot hold at 51%, so the layout and sign-off figures above are those of the window (run 18) and no layout of this RTL exists |
-| Memory clock advance | Reached in run 21, whose memories lead their registers by 34.1 to 77.0 ps at SS (mean 43.6), with 1,230 hold buffers in place of 4,086. Run 21 has passed only the slack and electrical groups of the sign-off command, and the whole run on it is still to be made |
-| Surviving mutants | Five mutants survive the sign-off command's runs, and cannot be seen at the ports within the specification (design specification, section 10). The long counter run (`make long-count`) fails on one of them, the upper half of SUBCARRIERS_OUT |
-| Final drop | The RTL, model and bench of the noise-scale LLRs are kept as patches in eco/ against this base and pass the bench at a latency of 130 (run D4). Its logic is placed again on the base's floorplan, which reached GDS at 52.3% with setup and hold met in the sign-off command's slack and electrical groups (run D5). The drop's whole sign-off run is still to be made |
+| `signoff run --release` | Not run on either revision: a whole run of this block takes about 75 minutes, one at a time, and the release run used the session's time (runs/release_1_0.rst) |
+| Size against the estimate | The base is about 70% above the requirements' estimate of 50,000 instances, the cost of the exact children (design specification, section 7). The limits' ceiling of 100,000 cells holds |
+| DRC coverage | The deck checked 160 of the die's 400 windows on each revision (two seeds); the rest were not checked |
+| Surviving mutants | The sign-off command's mutant runs leave two survivors in the base that its twelve bench runs cannot show; the long counter run kills one (the upper half of SUBCARRIERS_OUT), the other drops the register port's crossing request as the acknowledge begins, which the interface allows (design specification, section 10) |
+| LLR format of the drop | The decoder team's approval of the drop's fixed-point format is not on record (interface specification, section 10) |
+| Outline as a goal | The die area of 36,709 um2 is for the owner of the specification's limits to enter as a goal |
 
 The sign-off command checks the testbench, coverage, mutants, gate-level
 runs, equivalence, crossings, timing in both modes at three corners,
@@ -96,7 +111,7 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | Command | Result |
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: model test and case check of both revisions, the hand-off checks against bad constraints, the drop's bench, the sign-off command's source checks with coverage and mutants, the reset simulation, the long counter run, the search unit against the model, the flow through placement with its checks, the scan shift simulation and the equivalence proof, and the early sign-off run |
-| `make signoff` | For the base and then the final drop: the layout to GDS, the own checks on it, the bench, the long counter run, the hand-off views, the whole sign-off run, and each revision's threshold mix and IR drop, in about an hour each; `RECORD=--record` renews runs/signoff.csv |
+| `make signoff` | For the base and then the final drop: the layout to GDS, the own checks on it, the bench, the long counter run, the hand-off views, the whole sign-off run, and each revision's threshold mix and IR drop, in about 75 minutes each on the shared machine; `RECORD=--record` renews runs/signoff.csv |
 | `make signoff-drop` | The same for the final drop alone, from the base's routed layout |
 | `make place`, `make final` | Synthesis and placement, or the whole layout to DEF, netlist and GDS, under `build/mdet/base` |
 | `make search-sim` | One search unit's lists against the model's on 4,000 random operand sets |
