@@ -282,8 +282,8 @@ base      VSS  1.90     13.3      pass  u_input_buffer.g_half[0].g_word[7].u_sra
 drop      VDD  1.71     11.9      pass  u_input_buffer.g_half[0].g_word[4].u_sram.u_macro (10.52, 92.4)       PASS
 drop      VSS  1.90     13.3      pass  u_input_buffer.g_half[0].g_word[7].u_sram.u_macro (231.832, 138.096)  PASS
 ========  ===  =======  ========  ====  ====================================================================  =======
- The base's figures of sections 2.3,
-2.4 and 2.6 do not apply to the drop, whose cells, clock tree and timing
+
+The base's figures of sections 2.3, 2.4 and 2.6 do not apply to the drop, whose cells, clock tree and timing
 views are its own.
 
 3 Abstract
