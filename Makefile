@@ -350,7 +350,7 @@ RECORD     ?=
 # Both revisions are signed off, the base first, since the final drop is
 # laid out from the base's routed layout, and then tabulated side by side.
 # signoff-variant runs the steps for the VARIANT given.
-.PHONY: signoff signoff-variant signoff-drop
+.PHONY: signoff signoff-variant signoff-drop release release-variant
 signoff:
 	$(MAKE) VARIANT=base signoff-variant
 	$(MAKE) signoff-drop
@@ -370,6 +370,16 @@ signoff-variant: final
 	$(MAKE) handoff
 	signoff run signoff/mdet.toml -D variant=$(VARIANT) -j 4 $(RECORD) --out $(SIGNOFF_OUT)/mdet-$(VARIANT)
 	$(MAKE) revision-table REVISIONS=$(VARIANT) REVISION_TABLE=$(BUILD_DIR)/revision.rst
+
+# The release bars of the sign-off command on both revisions, after
+# make signoff: nothing may be open. Each revision's run has a folder of its
+# own beside the plain run's, so that both reports stay.
+release:
+	$(MAKE) VARIANT=base release-variant
+	$(MAKE) VARIANT=drop release-variant
+
+release-variant: final
+	signoff run signoff/mdet.toml -D variant=$(VARIANT) -j 4 --release --out $(SIGNOFF_OUT)/release-$(VARIANT)
 
 # ============================================================================
 # Revisions
