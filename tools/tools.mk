@@ -15,6 +15,7 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version
 SYNTH_TOOL_FILES = tools/synth.tcl
 PLACE_TOOL_FILES = tools/placed_views.tcl
 EQUIV_TOOL_FILES = tools/eqcheck.yaml
+ROUTED_TOOL_FILES = tools/routed_netlist.tcl
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
@@ -252,12 +253,17 @@ endef
 # ============================================================================
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real build folder with its inputs one folder below.
-EQ_DIR = $(realpath $(BUILD_DIR))/eqcheck
+# EQ_NETLIST is the netlist proved against the RTL, and EQ_FOLDER the
+# job's folder: the placed netlist by default, the routed one for
+# equivalence-final.
+EQ_NETLIST ?= $(BUILD_DIR)/placed.v
+EQ_FOLDER  ?= eqcheck
+EQ_DIR      = $(realpath $(BUILD_DIR))/$(EQ_FOLDER)
 
 define run_equivalence
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	cp $(BUILD_DIR)/placed.v $(EQ_DIR)/in/net.v
+	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	$(call logged,$(GATESYN) ref --top mdet --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) \
 	  --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings \
@@ -266,6 +272,12 @@ define run_equivalence
 	    -e "s|THREADS|$(THREADS)|" -e '/^#/d' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	status=$$?; tail -3 run.log; exit $$status
+endef
+
+# Netlist of the routed layout, without scan outputs, taps, fill and decap
+define run_routed_netlist
+	$(call logged,FINAL=$(LAYOUT_RESULTS)/6_final.odb NETLIST=$(FINAL_DIR)/mdet_equiv.v \
+	  $(LAYPNR) -exit -threads $(THREADS) tools/routed_netlist.tcl,$(BUILD_DIR)/routed_netlist.log)
 endef
 
 # ============================================================================
