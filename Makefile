@@ -51,7 +51,7 @@ PICTURE      ?= $(BUILD_DIR)/final/mdet_layout.png
 
 include tools/tools.mk
 
-.PHONY: all source synth floorplan place equivalence flow-check flow-check-faults handoff-check-faults timing bench ci FORCE
+.PHONY: all source synth floorplan place equivalence equivalence-final flow-check flow-check-faults handoff-check-faults timing bench ci FORCE
 all: place
 
 # ============================================================================
@@ -100,6 +100,7 @@ HANDOFF_INPUTS   = $(LAYOUT_RESULTS)/6_final.odb $(FINAL_DIR)/mdet.gds constrain
                    scripts/handoff_sdc.py scripts/check_handoff_sdc.py scripts/compare_port_slack.py \
                    scripts/integration_tables.py
 EQUIV_INPUTS     = $(RTL_FILES) $(BUILD_DIR)/placed.v $(EQUIV_TOOL_FILES)
+EQUIV_FINAL_INPUTS = $(RTL_FILES) $(LAYOUT_RESULTS)/6_final.odb $(EQUIV_TOOL_FILES) $(ROUTED_TOOL_FILES)
 
 SETTINGS = $(THREADS) $(TOOL_VERSIONS) $(FLOW_HOME)
 
@@ -116,6 +117,7 @@ $(eval $(call content_hash,picture,$(STAMPS)/final.done,$(PICTURE_INPUTS),$(SETT
 $(eval $(call content_hash,hold_report,$(STAMPS)/final.done,$(HOLD_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,handoff,$(STAMPS)/final.done,$(HANDOFF_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,equivalence,$(STAMPS)/place.done,$(EQUIV_INPUTS),$(SETTINGS)))
+$(eval $(call content_hash,equivalence_final,$(STAMPS)/final.done,$(EQUIV_FINAL_INPUTS),$(SETTINGS)))
 
 # ============================================================================
 # Stages
@@ -134,6 +136,7 @@ picture:      $(STAMPS)/picture.done
 hold-report:  $(STAMPS)/hold_report.done
 handoff:      $(STAMPS)/handoff.done
 equivalence:  $(STAMPS)/equivalence.done
+equivalence-final: $(STAMPS)/equivalence_final.done
 
 # The copy is made afresh, and a patch that no longer applies stops the build
 $(STAMPS)/source.done: $(STAMPS)/source.sum
@@ -195,6 +198,15 @@ $(STAMPS)/handoff.done: $(STAMPS)/handoff.sum
 	touch $@
 
 $(STAMPS)/equivalence.done: $(STAMPS)/equivalence.sum
+	$(run_equivalence)
+	touch $@
+
+# The same proof for the routed netlist: clock tree, hold buffers and every
+# repair after placement included
+$(STAMPS)/equivalence_final.done: EQ_NETLIST = $(FINAL_DIR)/mdet_equiv.v
+$(STAMPS)/equivalence_final.done: EQ_FOLDER = eqcheck_final
+$(STAMPS)/equivalence_final.done: $(STAMPS)/equivalence_final.sum
+	$(run_routed_netlist)
 	$(run_equivalence)
 	touch $@
 
@@ -361,6 +373,7 @@ signoff-drop:
 
 signoff-variant: final
 	$(MAKE) flow-check CHECK_DESIGN=$(FINAL_ODB)
+	$(MAKE) equivalence-final
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/mdet.v SCAN_SIM_DIR=$(BUILD_DIR)/scan_sim_final
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim RESET_NETLIST=$(FINAL_DIR)/mdet.v RESET_SIM_DIR=$(BUILD_DIR)/reset_sim_final

@@ -24,7 +24,9 @@ mdet.lef               Abstract with the outline, pins and obstructions
 mdet_ss.lib            Timing view at SS (0.63 V, 100 C), library mdet_ss
 mdet_ff.lib            Timing view at FF, library mdet_ff
 mdet.v                 Routed netlist
-mdet.spef              Extracted parasitics of the routed netlist
+mdet.spef              Extracted parasitics of the routed netlist (the
+                       kit's extraction rules have one corner, so this one
+                       file serves SS, TT and FF, as in sign-off)
 mdet_func_ss.sdc       Functional constraints at SS, with plain port delays
 mdet_func_ff.sdc       Functional constraints at FF
 mdet_shift_ss.sdc      Scan shift constraints at SS
@@ -198,15 +200,15 @@ base      VDD  1.71     11.9      pass  u_input_buffer.g_half[0].g_word[4].u_sra
 base      VSS  1.90     13.3      pass  u_input_buffer.g_half[0].g_word[7].u_sram.u_macro (231.832, 138.096)  PASS
 ========  ===  =======  ========  ====  ====================================================================  =======
 
-2.7 Final drop, layout of run D5
---------------------------------
+2.7 Final drop, layout of runs D5 and D6
+----------------------------------------
 
 The final drop is laid out by placing its logic again on the base's
-floorplan, read from the base's routed DEF (section 10). Its layout of
-record so far is run D5, which went through the flow's reports and the
-sign-off's frozen, slack and electrical groups (SIGNOFF PARTIAL, 3 of 3
-groups passed), not the whole sign-off. Its figures are given below beside
-the base's of run 27.
+floorplan, read from the base's routed DEF (section 10). Its layout was
+first made in run D5, and the release run's drop, run D6, made the same
+final DEF (same checksum) and went through the whole sign-off with SIGNOFF
+PASS. The figures below come from run D5's flow reports and its shift
+simulation, beside the base's of run 27, whose final DEF is that of run 28.
 
 =================================  ==============  ==============
 Figure                             Base, run 27    Drop, run D5
@@ -545,7 +547,7 @@ Latency to the LLR beat   126 cycles                         130 cycles, the pla
 Synthesized cells         75,356                             76,761 (+1,405)
 Layout figures            Sections 2.1 to 2.6                Section 2.7, hand-off in 2.8
 Scan chains               Section 2.5                        Longer clk chains, section 2.7
-Outline, pins, macros     As in section 2                    Unchanged, checked in run D5
+Outline, pins, macros     As in section 2                    Unchanged, checked in D5 and D6
 Supply pins               As in section 2.2                  Unchanged, grid taken from the base
 Timing views, SDC         As in sections 2.3 and 5           The drop's own
 ========================  =================================  =================================
@@ -576,10 +578,4 @@ The following were not run or not read for these notes:
   untried.
 - The views and hand-off SDC exist at SS and FF only. There is no typical
   view.
-- The drop's hand-off figures and its threshold mix and IR drop (section
-  2.8) were not yet written, and the drop has not been through the whole
-  sign-off. Its figures in section 2.7 come from the flow's reports and
-  three sign-off groups of run D5.
-- The verdict of run 28's sign-off was not read. The threshold mix and IR
-  drop of section 2.6 are those of run 27, whose final DEF is the same file.
 - The decoder team's approval of the drop's LLR format is not on record.
