@@ -47,8 +47,11 @@ a new layout. Unless a table says otherwise, its figures come from ``make
 handoff`` on the base's layout in run 28, the release run, a clean rebuild
 of commit fe81edc. That layout's final DEF is the same file as that of run
 27, which went through the whole sign-off and ended SIGNOFF PASS, and run
-27's hand-off wrote the same tables. The final drop's figures are kept
-apart in sections 2.7 and 2.8.
+27's hand-off wrote the same tables. The sign-off command's release bars
+passed on the same files of both revisions (runs 29 and D7), and a clean
+checkout of commit ca549e1 built both layouts again to the same files (runs
+30 and D8). The final drop's figures are kept apart in sections 2.7 and
+2.8.
 
 2.1 Outline and signal pins
 ---------------------------

@@ -605,8 +605,9 @@ own scripts cover what the command does not measure:
 - the floorplan check: placeable utilization and the density of each fence,
   keep-outs, pin sides and order, macro orientation, the SLVT share, scan
   chains and routing layers;
-- the equivalence proof of the placed netlist against the RTL, with scan_en
-  held at 0;
+- the equivalence proofs of the placed netlist (``make equivalence``) and of
+  the routed netlist (``make equivalence-final``) against the RTL, with
+  scan_en held at 0;
 - the scan shift simulation, which shifts a pattern through each of the
   eight chains of a netlist and checks it at scan_out after exactly the
   chain's length;
@@ -618,6 +619,16 @@ own scripts cover what the command does not measure:
   below;
 - the search-unit check, which compares one unit's lists with the model's
   on random operands that are valid in the start cycle only.
+
+The sign-off command's comparison of the RTL with the synthesized netlist
+is not a full proof on this block: in the release runs it decided 61 of
+49,556 compare points of the base (registers of the combiner: row_a and the
+lanes' distances) and 744 of 50,636 of the final drop (registers spread over
+the LLR columns, the level-2 term units and engines and the combiner) by
+20,000 random cycles (runs 29 and D7, release record). The project's proofs
+of the placed and the routed netlist against the RTL are complete for both
+revisions (runs 30 and D8), and a routed netlist of one revision against
+the other's RTL fails the proof.
 
 The block is flat, so timing across a hierarchy of partitions does not
 apply. The mutants that survive the testbench, and what was found about

@@ -15,7 +15,7 @@ From run 2 on, the flow's slacks are taken with both corners loaded, hold
 as the worst of the two, and the DRC column gives the router's markers
 after detailed routing, or the sign-off deck's where a run says so.
 runs/signoff.csv is written by the sign-off command (``make signoff
-RECORD=--record``) and holds the figures of run 18.
+RECORD=--record``) and holds the figures of runs 28 and D6.
 Runs of the final drop are numbered D1 on.
 
 .. list-table::
@@ -321,7 +321,28 @@ Runs of the final drop are numbered D1 on.
      - 0
      - +8.9
      - 2 at global route
-     - 0 (deck, 160 of 400 windows with seed 2)
+     - 0 (deck, 80 of 400 windows; 139 with seed 2)
+     - 13,077 (floorplan check)
+     - release_1_0.rst
+   * - 29
+     - Release bars (``make release``) on run 28's files, commit ca549e1
+     - Sign-off
+     - +28.6
+     - 0
+     - +8.9
+     - 2 at global route
+     - 0 (deck, 262 of 400 windows with seeds 1 to 7)
+     - 13,077 (floorplan check)
+     - release_1_0.rst
+   * - 30
+     - Clean checkout of ca549e1: both layouts again (same DEF) and the
+       project's checks, routed netlists proved against the RTL
+     - Final
+     - not timed
+     - not timed
+     - not timed
+     - 2 at global route
+     - not run
      - 13,077 (floorplan check)
      - release_1_0.rst
    * - D1
@@ -387,10 +408,32 @@ Runs of the final drop are numbered D1 on.
      - 0
      - +8.2
      - 0 at global route
-     - 0 (deck, 160 of 400 windows with seed 2)
+     - 0 (deck, 80 of 400 windows; 142 with seed 2)
+     - 13,461 (floorplan check)
+     - release_1_0.rst
+   * - D7
+     - Release bars (``make release``) on run D6's files, commit ca549e1
+     - Sign-off
+     - +20.7
+     - 0
+     - +8.2
+     - 0 at global route
+     - 0 (deck, 262 of 400 windows with seeds 1 to 7)
+     - 13,461 (floorplan check)
+     - release_1_0.rst
+   * - D8
+     - Clean checkout of ca549e1: the drop's layout again (same DEF) and
+       the project's checks, routed netlist proved against the RTL
+     - Final
+     - not timed
+     - not timed
+     - not timed
+     - 0 at global route
+     - not run
      - 13,461 (floorplan check)
      - release_1_0.rst
 
 The synthesis trial of the exact level-2 children made no layout. Its
 record is exact_children.rst, and runs 25 to 27 lay that RTL out. Runs D1
-to D5 are the final drop's.
+to D8 are the final drop's. Runs 29 and D7 read the same files as runs 28
+and D6, and runs 30 and D8 rebuilt them (release_1_0.rst).

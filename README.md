@@ -18,14 +18,17 @@ scale.
 ## Targets and results
 
 The tables give each target of the specification beside the figure
-measured and the run that gave it. Release 1.0 is commit fe81edc,
-signed off by one `make signoff RECORD=--record` from a clean checkout (run
-28 for the base and run D6 for the drop). Figures that rest on the macros'
+measured and the run that gave it. Release 1.0 is commit 8e7ac2e. Both
+revisions passed the sign-off command's release bars (`make release`, run 29
+for the base and run D7 for the drop) on the layouts that one `make signoff
+RECORD=--record` from a clean checkout had built and signed off (runs 28 and
+D6); the layouts have not changed since, and a clean checkout built them
+again to the same files (runs 30 and D8). Figures that rest on the macros'
 typical-only Liberty views, such as power, are estimates.
 
-| Target (the specification's) | Limit | Base, run 28 | Final drop, run D6 |
+| Target (the specification's) | Limit | Base, runs 28 and 29 | Final drop, runs D6 and D7 |
 |---|---|---|---|
-| Verdict of the sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Verdict of the sign-off command | SIGNOFF PASS | SIGNOFF PASS (run 28); with the release bars SIGNOFF PASS, 29 passed (run 29) | SIGNOFF PASS (run D6); with the release bars SIGNOFF PASS, 30 passed (run D7) |
 | Setup at 943 ps, func SS / TT / FF | >= 0 | +28.6 / +210.9 / +268.0 ps | +20.7 / +218.0 / +275.7 ps |
 | Setup in shift, SS / TT / FF | >= 0 | +495.2 / +626.1 / +698.0 ps | +434.6 / +585.4 / +670.5 ps |
 | Hold SS / TT / FF, both modes | >= 0 | +28.8 / +16.8 / +8.9 ps | +25.0 / +15.4 / +8.2 ps |
@@ -36,7 +39,7 @@ typical-only Liberty views, such as power, are estimates.
 | Outline | about 1.6:1, south the long edge | 242.352 x 151.470 um, 1.600, 36,709 um2 | same, frozen against the base |
 | Static IR drop per rail | at most 3% | 1.71% VDD, 1.90% VSS | 1.71% VDD, 1.90% VSS |
 | SLVT share | at most 32% of cells | 11.4% (9,803 cells) | 18.2% (16,214 cells) |
-| DRC and LVS | no marker beyond a stock block's | 0 markers beyond a stock block's on 160 of 400 windows (two seeds); LVS pass | 0 markers beyond a stock block's on 160 of 400 windows (two seeds); LVS pass |
+| DRC and LVS | no marker beyond a stock block's | 0 markers beyond a stock block's on 262 of 400 windows (seeds 1 to 7); LVS pass | 0 markers beyond a stock block's on 262 of 400 windows (seeds 1 to 7); LVS pass |
 | Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100.0% / 99.6%; 28 of 30 / 19 of 20 | 100.0% / 99.6%; 28 of 30 / 19 of 20 |
 | Pins and macros | south and west, spine order; same in both revisions | 263 south, 92 west, order held | identical to the base (frozen check) |
 
@@ -49,13 +52,20 @@ estimate, because six shared scale lanes serve the four ordered columns
 
 ## Status
 
-Release 1.0 is commit fe81edc. One `make signoff RECORD=--record` from a
-clean checkout of it signed off the base as SIGNOFF PASS (run 28) and the
-final drop as SIGNOFF PASS (run D6), and the project's own
+Release 1.0 is commit 8e7ac2e. One `make signoff RECORD=--record` from a
+clean checkout of commit fe81edc signed off the base as SIGNOFF PASS (run
+28) and the final drop as SIGNOFF PASS (run D6). `make release` then ran the
+sign-off command with its release bars on the same files: SIGNOFF PASS
+mdet-base, 29 passed (run 29), and SIGNOFF PASS mdet-drop, 30 passed (run
+D7), with the lock check against the locked limits. A clean checkout of
+ca549e1 built both layouts again to the same files, and the project's own
 checks passed on both: the flow and floorplan checks, the scan shift
 simulation through all eight chains of each routed netlist, the four-state
-reset simulation on the RTL and each routed netlist, the bench and the long
-counter run. Records of the run are in runs/release_1_0.rst.
+reset simulation on the RTL and each routed netlist, the bench, the long
+counter run, and the equivalence proofs of each placed and routed netlist
+against the RTL (runs 30 and D8). No input of either layout or of the
+sign-off configuration changed from fe81edc to 8e7ac2e. Records of the runs
+are in runs/release_1_0.rst.
 
 Since the previous release of the documents, level 2 takes the exact 16
 nearest children of each survivor (design review R10, and R14 to R17 from
@@ -68,10 +78,10 @@ drop was built as patches in eco/ and laid out on the base's routed layout.
 
 | Open item | Reason |
 |---|---|
-| `signoff run --release` | Not run on either revision: a whole run of this block takes about 75 minutes, one at a time, and the release run used the session's time (runs/release_1_0.rst) |
 | Size against the estimate | The base is about 70% above the requirements' estimate of 50,000 instances, the cost of the exact children (design specification, section 7). The limits' ceiling of 100,000 cells holds |
-| DRC coverage | The deck checked 160 of the die's 400 windows on each revision (two seeds); the rest were not checked |
-| Surviving mutants | The sign-off command's mutant runs leave two survivors in the base that its twelve bench runs cannot show; the long counter run kills one (the upper half of SUBCARRIERS_OUT), the other drops the register port's crossing request as the acknowledge begins, which the interface allows (design specification, section 10) |
+| DRC coverage | Seven seeded runs of the deck (seeds 1 to 7) checked 262 of the die's 400 windows on the base and 262 on the drop, counted by scripts/drc_windows.py (runs/release_1_0.rst, section 4); the other 138 windows of each layout were not checked. The seeds' draws are not uniform over the 400 windows, and which windows they leave out was not determined |
+| Surviving mutants | The sign-off command's mutant samples leave three survivors in each revision that its twelve bench runs cannot show: the upper half of SUBCARRIERS_OUT (the long counter run kills it), unit B's Y3 operand capture (the search-unit check kills it) and the register port dropping its crossing request as the acknowledge begins, which the interface allows (design specification, section 10) |
+| RTL against the synthesized netlist | The sign-off command's rtl check decides 61 of 49,556 compare points of the base and 744 of 50,636 of the drop by 20,000 random cycles, not by proof; the project's equivalence proofs of the placed and routed netlists against the RTL are complete on both (runs 30 and D8, design specification, section 10) |
 | LLR format of the drop | The decoder team's approval of the drop's fixed-point format is not on record (interface specification, section 10) |
 | Outline as a goal | The die area of 36,709 um2 is for the owner of the specification's limits to enter as a goal |
 
@@ -79,9 +89,9 @@ The sign-off command checks the testbench, coverage, mutants, gate-level
 runs, equivalence, crossings, timing in both modes at three corners,
 layout, IR drop, DRC and LVS. The project's own scripts cover the rest: the
 flow and floorplan checks, the scan shift simulation through all eight
-chains, the four-state reset simulation, the equivalence proof of the
-placed netlist, and the clock and hold reports. ASAP7 has no LVS deck: the
-sign-off command traces metal and vias to every pin and extracts no device,
+chains, the four-state reset simulation, the equivalence proofs of the
+placed and routed netlists, and the clock and hold reports. ASAP7 has no
+LVS deck: the sign-off command traces metal and vias to every pin and extracts no device,
 and its DRC deck runs on a sample of windows of a die of this size.
 
 ## Layout of the repository
@@ -113,10 +123,12 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | `make ci` | The test command, run by `.ci/run`: model test and case check of both revisions, the hand-off checks against bad constraints, the drop's bench, the sign-off command's source checks with coverage and mutants, the reset simulation, the long counter run, the search unit against the model, the flow through placement with its checks, the scan shift simulation and the equivalence proof, and the early sign-off run |
 | `make signoff` | For the base and then the final drop: the layout to GDS, the own checks on it, the bench, the long counter run, the hand-off views, the whole sign-off run, and each revision's threshold mix and IR drop, in about 75 minutes each on the shared machine; `RECORD=--record` renews runs/signoff.csv |
 | `make signoff-drop` | The same for the final drop alone, from the base's routed layout |
+| `make release` | The sign-off command with its release bars on the base and then the drop, after `make signoff`, into `build/signoff/release-base` and `release-drop` |
 | `make place`, `make final` | Synthesis and placement, or the whole layout to DEF, netlist and GDS, under `build/mdet/base` |
 | `make search-sim` | One search unit's lists against the model's on 4,000 random operand sets |
 | `make flow-check` | Flow and floorplan checks of the placed layout |
 | `make equivalence` | Equivalence proof of the placed netlist against the RTL |
+| `make equivalence-final` | Equivalence proof of the routed netlist against the RTL, run by `make signoff` |
 | `make long-count` | The testbench's long counter run (`test=long_count`) on the RTL, about 4.3 million cycles in under 20 s (runs/long_count.rst), under `build/mdet/base/long_count` |
 | `make bench` | Every run of the testbench in the simulator, under `build/mdet/base/bench` |
 | `make ... VARIANT=drop` | The same targets for the final drop, built from the base with the patches of `eco/` applied to a copy under `build/mdet/drop/src`, and laid out on the base's routed layout |
