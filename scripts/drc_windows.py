@@ -8,16 +8,20 @@
 The sign-off command's DRC group checks a sample of the die's windows, each
 streamed as a clip drc/windowN.gds in the run's report folder, and another
 --seed draws another sample, which may repeat windows of an earlier one.
-This script reads the clips of each report folder given, in order, and
-places each clip by the median over its layers of each edge of the layer's
-bounding box (most layers are cut at the window's edges; the boundary layer
-spans the die and is left out). Clips with equal places are the same window.
+The die is taken as a grid of windows (25 columns by 16 rows for 400
+windows on this block's 1.6:1 die). A clip holds every shape that touches
+its window, so long straps and macro shapes reach beyond it, but nearly
+every layer's bounding box covers the window itself: each clip is placed in
+the grid cell whose centre lies inside the most bounding boxes of its
+layers (the boundary layer, which spans the die, gives the die and no
+vote). A clip whose best cell is not unique, or that has no shape, fails
+the count (exit 1), as does a folder without clips: the count would
+otherwise overstate coverage.
 
 It prints, per folder, the clips, the distinct windows, the windows not seen
-in an earlier folder and the running total, and with --csv writes every
-window's place and the folders that covered it. A folder without clips, or a
-clip with no shape to place it by, fails the count (exit 1): the report
-would otherwise understate nothing and overstate coverage.
+in an earlier folder and the running total, then a map of the grid (north
+up; a digit gives how many folders covered the window, '.' none). With --csv
+it writes every covered window's column, row, bounds and folders.
 
 Run with the klayout Python module, for example $PYTHON_EXE.
 """
@@ -26,7 +30,6 @@ import argparse
 import glob
 import os
 import re
-import statistics
 import sys
 
 import klayout.db as db
@@ -34,23 +37,39 @@ import klayout.db as db
 BOUNDARY_LAYER = 235
 
 
-def clip_place(path):
-    """Median left, bottom, right and top of the clip's layers, in um."""
+def clip_window(path, columns, rows):
+    """Grid cell (column, row) of a clip, the die box and the vote margin.
+
+    Returns None for a clip without a shape or with a tie for the best cell.
+    """
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    edges = ([], [], [], [])
+    die = None
+    boxes = []
     for index in layout.layer_indexes():
-        if layout.get_info(index).layer == BOUNDARY_LAYER:
-            continue
         box = top.dbbox_per_layer(index)
         if box.empty():
             continue
-        for side, value in zip(edges, (box.left, box.bottom, box.right, box.top)):
-            side.append(value)
-    if not edges[0]:
+        if layout.get_info(index).layer == BOUNDARY_LAYER:
+            die = box
+        else:
+            boxes.append(box)
+    if die is None or not boxes:
         return None
-    return tuple(round(statistics.median(side), 2) for side in edges)
+    width = die.width() / columns
+    height = die.height() / rows
+    votes = {}
+    for column in range(columns):
+        for row in range(rows):
+            centre = db.DPoint(die.left + (column + 0.5) * width,
+                               die.bottom + (row + 0.5) * height)
+            votes[(column, row)] = sum(1 for box in boxes if box.contains(centre))
+    ranked = sorted(votes.values(), reverse=True)
+    if ranked[0] == ranked[1]:
+        return None
+    best = max(votes, key=votes.get)
+    return best, die, ranked[0] - ranked[1]
 
 
 def clip_number(path):
@@ -61,42 +80,59 @@ def clip_number(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("folders", nargs="+", help="report folders of sign-off runs, in order")
-    parser.add_argument("--windows", type=int, default=400, help="windows of the die")
-    parser.add_argument("--csv", help="write every window's place and its folders here")
+    parser.add_argument("--columns", type=int, default=25, help="columns of the window grid")
+    parser.add_argument("--rows", type=int, default=16, help="rows of the window grid")
+    parser.add_argument("--csv", help="write every covered window and its folders here")
     args = parser.parse_args()
 
+    windows = args.columns * args.rows
     covered = {}
+    die = None
+    margin = None
     failed = False
     print(f"{'Folder':40s} {'Clips':>5s} {'Windows':>7s} {'New':>4s} {'Total':>5s}")
     for folder in args.folders:
+        name = os.path.basename(os.path.normpath(folder))
         clips = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")), key=clip_number)
         if not clips:
             print(f"drc_windows: no window clips under {folder}/drc", file=sys.stderr)
             failed = True
             continue
-        places = set()
+        cells = set()
         for clip in clips:
-            place = clip_place(clip)
-            if place is None:
-                print(f"drc_windows: no shape to place {clip} by", file=sys.stderr)
+            placed = clip_window(clip, args.columns, args.rows)
+            if placed is None:
+                print(f"drc_windows: cannot place {clip}: no shape, or a tie for its window",
+                      file=sys.stderr)
                 failed = True
                 continue
-            places.add(place)
-        new = [place for place in places if place not in covered]
-        for place in places:
-            covered.setdefault(place, []).append(os.path.basename(os.path.normpath(folder)))
-        print(f"{os.path.basename(os.path.normpath(folder)):40s} {len(clips):5d} "
-              f"{len(places):7d} {len(new):4d} {len(covered):5d}")
-    print(f"distinct windows: {len(covered)} of {args.windows}")
-    if args.csv:
+            cell, die, vote_margin = placed
+            margin = vote_margin if margin is None else min(margin, vote_margin)
+            cells.add(cell)
+        new = [cell for cell in cells if cell not in covered]
+        for cell in cells:
+            covered.setdefault(cell, []).append(name)
+        print(f"{name:40s} {len(clips):5d} {len(cells):7d} {len(new):4d} {len(covered):5d}")
+    print(f"distinct windows: {len(covered)} of {windows}")
+    if margin is not None:
+        print(f"smallest vote margin of a clip: {margin} layers")
+    for row in reversed(range(args.rows)):
+        line = "".join(str(min(len(covered[(column, row)]), 9)) if (column, row) in covered
+                       else "." for column in range(args.columns))
+        print(f"  {row:2d} {line}")
+    if args.csv and die is not None:
+        width = die.width() / args.columns
+        height = die.height() / args.rows
         with open(args.csv, "w") as out:
             out.write("# Generated by scripts/drc_windows.py from the DRC window clips of: "
                       + " ".join(os.path.basename(os.path.normpath(f)) for f in args.folders)
                       + ". Do not edit.\n")
-            out.write("left_um,bottom_um,right_um,top_um,folders\n")
-            for place in sorted(covered, key=lambda p: (p[1], p[0])):
-                out.write(",".join(f"{value:.2f}" for value in place)
-                          + "," + " ".join(covered[place]) + "\n")
+            out.write("column,row,left_um,bottom_um,right_um,top_um,folders\n")
+            for column, row in sorted(covered, key=lambda cell: (cell[1], cell[0])):
+                left = die.left + column * width
+                bottom = die.bottom + row * height
+                out.write(f"{column},{row},{left:.2f},{bottom:.2f},{left + width:.2f},"
+                          f"{bottom + height:.2f}," + " ".join(covered[(column, row)]) + "\n")
     return 1 if failed else 0
 
 
