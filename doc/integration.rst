@@ -50,7 +50,9 @@ of commit fe81edc. That layout's final DEF is the same file as that of run
 27's hand-off wrote the same tables. The sign-off command's release bars
 passed on the same files of both revisions (runs 29 and D7), and a clean
 checkout of commit ca549e1 built both layouts again to the same files (runs
-30 and D8). The final drop's figures are kept apart in sections 2.7 and
+30 and D8). On a replaced machine, runs 31 and D9 built and signed off both
+again, and ``make revision-table`` wrote the same threshold mix and IR drop
+tables. The final drop's figures are kept apart in sections 2.7 and
 2.8.
 
 2.1 Outline and signal pins

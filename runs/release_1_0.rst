@@ -34,6 +34,12 @@ Runs        Commit      What ran
                         8e7ac2e, it ran ``make equivalence-final`` on both
 DRC seeds   ca549e1     ``signoff run ... --only drc --seed N`` on the final
                         layouts of runs 28 and D6, N = 2 to 7
+31, D9      20f7a0e     A clean checkout on a replaced machine ran ``make
+                        signoff RECORD=--record`` again: both layouts, the
+                        project's own checks and the whole sign-off run of
+                        each revision
+DRC seeds   20f7a0e     ``signoff run ... --only drc --seed N`` again on the
+                        final layouts of runs 31 and D9, N = 2 to 7
 ==========  ==========  ======================================================
 
 2 Release bars, runs 29 and D7
@@ -134,14 +140,23 @@ counter run), with the same results.
 
 The sign-off command's DRC group checks a sample of 80 of the die's 400
 windows, drawn by a seed, and runs again with ``--seed`` on other draws,
-which may repeat windows. scripts/drc_windows.py places each window clip of
-a run by the median edges of its layers' bounding boxes and counts the
-distinct windows over the runs of one layout. Seed 1 is the draw of the
-whole runs 28 and D6; seeds 2 to 7 ran as ``signoff run signoff/mdet.toml
--D variant=VARIANT --only drc --seed N``, each into a folder of its own, on
-the same layout files. Every run passed. The table gives, for each seed, the
-windows that no earlier seed had checked, and the distinct windows of
-seeds 1 to N, as the script counted them.
+which may repeat windows. Seed 1 is the draw of a whole run; seeds 2 to 7
+ran as ``signoff run signoff/mdet.toml -D variant=VARIANT --only drc --seed
+N``, each into a folder of its own, on the same layout files. They ran twice:
+on the layouts of runs 28 and D6, and on those of runs 31 and D9 on a
+replaced machine (section 5). Every one of the 28 runs passed, with no
+marker beyond the rules that stock blocks break too.
+
+scripts/drc_windows.py counts the distinct windows over the runs of one
+layout. The die is a grid of 25 columns by 16 rows of windows, 9.69 by 9.47
+um. A window's clip holds every shape that touches the window, so the
+script places each clip in the grid cell whose centre lies inside the most
+bounding boxes of its layers; every clip of the 14 runs counted below had a
+single best cell, by at least 5 layers. The table gives, for each seed, the
+windows that no earlier seed had checked and the distinct windows of seeds
+1 to N, counted on the runs of section 5. runs/drc_windows_base.csv and
+runs/drc_windows_drop.csv, written by the script, give every window checked
+and the seeds that checked it.
 
 ====  ===========  ===========  ===========  ===========
 Seed  Base, new    Base, total  Drop, new    Drop, total
@@ -151,33 +166,101 @@ Seed  Base, new    Base, total  Drop, new    Drop, total
 3     43           182          43           185
 4     33           215          31           216
 5     20           235          19           235
-6     17           252          16           251
-7     10           262          11           262
+6     18           253          16           251
+7     10           263          11           262
 ====  ===========  ===========  ===========  ===========
 
-No run had a marker beyond the rules that stock blocks break too. The
-release record first gave 160 windows for seeds 1 and 2 on each revision;
-counted by place, the two draws shared 21 windows on the base and 18 on the
+The script's first version placed a clip by the median edges of its layers'
+bounding boxes. On the runs of the first machine it counted the same new
+windows per seed as the table, except base seed 6 (17), so 262 windows on
+the base; on the runs of section 5 the first version gave the same 262, and
+so the draws of both machines were the same. Over the east macros a clip
+holds only a few cells at the macros' edge, and the median took their
+place, so two different windows got one place; the grid placement counts
+them apart. The release record first gave 160 windows for seeds 1 and 2 on
+each revision; the two draws shared 21 windows on the base and 18 on the
 drop, so they had covered 139 and 142.
 
-Later seeds add fewer new windows than independent uniform draws of 80 of
-400 would: such draws would cover about 400 (1 - 0.8^N) windows after N
-seeds, 144 after two (139 and 142 found) but 316 after seven (262 found),
-with about 21 new at seed 7 (10 and 11 found). The draw therefore favours
-some windows over others. Which windows it leaves out, and why, was not
-determined.
+The map below gives the windows of the base, north up, with the number of
+seeds that checked each ('.' for none); the drop's follows from
+runs/drc_windows_drop.csv::
 
-The list of the places of the windows was not written to this record: the
-machine that held the seeded runs' folders was replaced before the script
-wrote it, and the counts above are those that the script printed on that
-machine. Seeds 8 and 9 were started on both revisions and were cut off by
-the same stop; they gave no result.
+  15 ....113.221..23623113....
+  14 .1..2234212222.123132....
+  13 .1..12441233321223333....
+  12 ....22241223.111236.3.11.
+  11 ....112214.4121444231....
+  10 .....113111.13.243.22....
+   9 ....2211.113111323122....
+   8 ....442.3131.2143.413..1.
+   7 ...113334113222453321..1.
+   6 .1...1223341232332221....
+   5 .1..145.321111.3223351...
+   4 ....123.22312223.2343.2..
+   3 .2122123321131131122...1.
+   2 31.222423.423122.31311...
+   1 .11.323121311.23223....2.
+   0 1.....2..1321..1..1211.4.
 
-5 Not run
+The draw is not uniform. Independent uniform draws of 80 of 400 would cover
+about 400 (1 - 0.8^N) windows after N seeds, 144 after two but 316 after
+seven. Of the 93 windows that lie more than half over the 20 macros (from
+the final DEF), the seven seeds checked 11 on the base and 10 on the drop;
+of the other 307, they checked 252 on each. The unchecked windows are 82
+over the macros and 55 elsewhere on the base, and 83 and 55 on the drop.
+The two layouts' seed-1 draws share 7 windows, so the draw depends on the
+layout. How the deck weights its draw was not read. Seeds 8 and 9 were
+started on the first machine and cut off when it was shut down; they gave
+no result and were not run again.
+
+5 Clean rebuild on a replaced machine, runs 31 and D9
+=====================================================
+
+The machine of runs 28 to 30 and D6 to D8 was replaced, and its build
+folders were lost. A clean checkout of commit 20f7a0e, whose layout inputs
+and sign-off configuration are those of release 1.0, ran ``make signoff
+RECORD=--record`` on the new machine with an empty build folder. It ended
+with exit 0 after 3 hours 19 minutes, beside two to six seeded DRC runs of
+section 4 at a time. The verdict lines were::
+
+  SIGNOFF PASS mdet-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mdet-drop: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+(the lock check is not applicable in a checkout that does not stand beside
+the locked limits). The longest groups were::
+
+  base  PASS  drc          3 of 3 items passed, 4914 s
+  base  PASS  mutants      2 of 2 items passed, 5137 s
+  drop  PASS  drc          3 of 3 items passed, 5467 s
+  drop  PASS  mutants      2 of 2 items passed, 5727 s
+
+runs/signoff.csv, written again by the run, is the same file as that of
+runs 28 and D6. The per-mode and per-corner slacks, IR drop, cell counts,
+utilization, power, coverage, mutant scores, cycles and latency of both
+reports equal those of section 2. The project's own checks gave the same
+results as in section 3: flow and floorplan checks PASS, scan shift 8 of 8,
+reset 4 of 4 on the RTL and on each routed netlist, bench PASS (32 cycles a
+subcarrier, latency 126 and 130), long counter run exit 0, 2,247 and 2,981
+hold buffers, hand-off SDCs standing alone with the largest port slack rise
++0.3 ps (base) and +0.4 ps (drop), and the routed netlists EQUIVALENT to
+the RTL. The threshold mix and IR drop tables written by ``make
+revision-table`` equal those of the integration notes. Global routing left
+2 tracks of overflow on the base and none on the drop, as before.
+
+The checksums of the first machine's files were not written down, so
+whether the layouts are byte for byte those of runs 28 and D6 was not
+checked. Those of runs 31 and D9 are, for a later comparison::
+
+  411fd4c6edd2425f0900f3ebaab5b982  build/mdet/base/final/mdet.def
+  cfe5a1f82d3ad5e3cdf319d94eb7d908  build/mdet/base/final/mdet.v
+  8d818bc1586526ea61e4a053de86e032  build/mdet/drop/final/mdet.def
+  f6912e83295fa4aab142738fa9502957  build/mdet/drop/final/mdet.v
+
+6 Not run
 =========
 
-- 138 of the die's 400 windows on each layout were checked by none of the
-  seven DRC runs.
+- 137 of the die's 400 windows on the base and 138 on the drop were
+  checked by none of the seven DRC runs (section 4).
 - The plain whole sign-off run (without release bars) was not run again at
   ca549e1 or 8e7ac2e; runs 29 and D7 ran every check of it on the same
   files.

@@ -15,7 +15,8 @@ From run 2 on, the flow's slacks are taken with both corners loaded, hold
 as the worst of the two, and the DRC column gives the router's markers
 after detailed routing, or the sign-off deck's where a run says so.
 runs/signoff.csv is written by the sign-off command (``make signoff
-RECORD=--record``) and holds the figures of runs 28 and D6.
+RECORD=--record``) and holds the figures of runs 28 and D6, which runs 31
+and D9 wrote again unchanged.
 Runs of the final drop are numbered D1 on.
 
 .. list-table::
@@ -331,7 +332,7 @@ Runs of the final drop are numbered D1 on.
      - 0
      - +8.9
      - 2 at global route
-     - 0 (deck, 262 of 400 windows with seeds 1 to 7)
+     - 0 (deck, 80 of 400 windows; seeds 2 to 7 passed)
      - 13,077 (floorplan check)
      - release_1_0.rst
    * - 30
@@ -343,6 +344,17 @@ Runs of the final drop are numbered D1 on.
      - not timed
      - 2 at global route
      - not run
+     - 13,077 (floorplan check)
+     - release_1_0.rst
+   * - 31
+     - Clean checkout of commit 20f7a0e on a replaced machine, ``make
+       signoff RECORD=--record``: run 28's figures again
+     - Sign-off
+     - +28.6
+     - 0
+     - +8.9
+     - 2 at global route
+     - 0 (deck, 263 of 400 windows with seeds 1 to 7)
      - 13,077 (floorplan check)
      - release_1_0.rst
    * - D1
@@ -418,7 +430,7 @@ Runs of the final drop are numbered D1 on.
      - 0
      - +8.2
      - 0 at global route
-     - 0 (deck, 262 of 400 windows with seeds 1 to 7)
+     - 0 (deck, 80 of 400 windows; seeds 2 to 7 passed)
      - 13,461 (floorplan check)
      - release_1_0.rst
    * - D8
@@ -432,8 +444,21 @@ Runs of the final drop are numbered D1 on.
      - not run
      - 13,461 (floorplan check)
      - release_1_0.rst
+   * - D9
+     - Clean checkout of commit 20f7a0e on a replaced machine, ``make
+       signoff RECORD=--record``: run D6's figures again
+     - Sign-off
+     - +20.7
+     - 0
+     - +8.2
+     - 0 at global route
+     - 0 (deck, 262 of 400 windows with seeds 1 to 7)
+     - 13,461 (floorplan check)
+     - release_1_0.rst
 
 The synthesis trial of the exact level-2 children made no layout. Its
 record is exact_children.rst, and runs 25 to 27 lay that RTL out. Runs D1
-to D8 are the final drop's. Runs 29 and D7 read the same files as runs 28
-and D6, and runs 30 and D8 rebuilt them (release_1_0.rst).
+to D9 are the final drop's. Runs 29 and D7 read the same files as runs 28
+and D6, runs 30 and D8 rebuilt them to the same files, and runs 31 and D9
+built them again on a replaced machine and signed them off with the same
+figures (release_1_0.rst).

@@ -22,11 +22,13 @@ measured and the run that gave it. Release 1.0 is commit 8e7ac2e. Both
 revisions passed the sign-off command's release bars (`make release`, run 29
 for the base and run D7 for the drop) on the layouts that one `make signoff
 RECORD=--record` from a clean checkout had built and signed off (runs 28 and
-D6); the layouts have not changed since, and a clean checkout built them
-again to the same files (runs 30 and D8). Figures that rest on the macros'
+D6); the layouts have not changed since, a clean checkout built them again
+to the same files (runs 30 and D8), and a clean checkout on a replaced
+machine built and signed them off again with the same figures (runs 31 and
+D9). Figures that rest on the macros'
 typical-only Liberty views, such as power, are estimates.
 
-| Target (the specification's) | Limit | Base, runs 28 and 29 | Final drop, runs D6 and D7 |
+| Target (the specification's) | Limit | Base, runs 28, 29 and 31 | Final drop, runs D6, D7 and D9 |
 |---|---|---|---|
 | Verdict of the sign-off command | SIGNOFF PASS | SIGNOFF PASS (run 28); with the release bars SIGNOFF PASS, 29 passed (run 29) | SIGNOFF PASS (run D6); with the release bars SIGNOFF PASS, 30 passed (run D7) |
 | Setup at 943 ps, func SS / TT / FF | >= 0 | +28.6 / +210.9 / +268.0 ps | +20.7 / +218.0 / +275.7 ps |
@@ -39,7 +41,7 @@ typical-only Liberty views, such as power, are estimates.
 | Outline | about 1.6:1, south the long edge | 242.352 x 151.470 um, 1.600, 36,709 um2 | same, frozen against the base |
 | Static IR drop per rail | at most 3% | 1.71% VDD, 1.90% VSS | 1.71% VDD, 1.90% VSS |
 | SLVT share | at most 32% of cells | 11.4% (9,803 cells) | 18.2% (16,214 cells) |
-| DRC and LVS | no marker beyond a stock block's | 0 markers beyond a stock block's on 262 of 400 windows (seeds 1 to 7); LVS pass | 0 markers beyond a stock block's on 262 of 400 windows (seeds 1 to 7); LVS pass |
+| DRC and LVS | no marker beyond a stock block's | 0 markers beyond a stock block's on 263 of 400 windows (seeds 1 to 7, run 31); LVS pass | 0 markers beyond a stock block's on 262 of 400 windows (seeds 1 to 7, run D9); LVS pass |
 | Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100.0% / 99.6%; 28 of 30 / 19 of 20 | 100.0% / 99.6%; 28 of 30 / 19 of 20 |
 | Pins and macros | south and west, spine order; same in both revisions | 263 south, 92 west, order held | identical to the base (frozen check) |
 
@@ -64,8 +66,11 @@ simulation through all eight chains of each routed netlist, the four-state
 reset simulation on the RTL and each routed netlist, the bench, the long
 counter run, and the equivalence proofs of each placed and routed netlist
 against the RTL (runs 30 and D8). No input of either layout or of the
-sign-off configuration changed from fe81edc to 8e7ac2e. Records of the runs
-are in runs/release_1_0.rst.
+sign-off configuration changed from fe81edc to 8e7ac2e. On a replaced
+machine, a clean checkout of 20f7a0e (release 1.0 with later records and
+scripts) ran `make signoff RECORD=--record` again in 3 hours 19 minutes:
+SIGNOFF PASS on both revisions with the same figures and the same own check
+results (runs 31 and D9). Records of the runs are in runs/release_1_0.rst.
 
 Since the previous release of the documents, level 2 takes the exact 16
 nearest children of each survivor (design review R10, and R14 to R17 from
@@ -79,7 +84,7 @@ drop was built as patches in eco/ and laid out on the base's routed layout.
 | Open item | Reason |
 |---|---|
 | Size against the estimate | The base is about 70% above the requirements' estimate of 50,000 instances, the cost of the exact children (design specification, section 7). The limits' ceiling of 100,000 cells holds |
-| DRC coverage | Seven seeded runs of the deck (seeds 1 to 7) checked 262 of the die's 400 windows on the base and 262 on the drop, counted by scripts/drc_windows.py (runs/release_1_0.rst, section 4); the other 138 windows of each layout were not checked. The seeds' draws are not uniform over the 400 windows, and which windows they leave out was not determined |
+| DRC coverage | Seven seeded runs of the deck (seeds 1 to 7) checked 263 of the die's 400 windows on the base and 262 on the drop, counted by scripts/drc_windows.py (runs/release_1_0.rst, section 4, with the lists in runs/drc_windows_base.csv and runs/drc_windows_drop.csv); the other 137 and 138 were not checked. The draw favours windows with logic: of the 93 windows that lie mostly over the macros, 11 and 10 were checked |
 | Surviving mutants | The sign-off command's mutant samples leave three survivors in each revision that its twelve bench runs cannot show: the upper half of SUBCARRIERS_OUT (the long counter run kills it), unit B's Y3 operand capture (the search-unit check kills it) and the register port dropping its crossing request as the acknowledge begins, which the interface allows (design specification, section 10) |
 | RTL against the synthesized netlist | The sign-off command's rtl check decides 61 of 49,556 compare points of the base and 744 of 50,636 of the drop by 20,000 random cycles, not by proof; the project's equivalence proofs of the placed and routed netlists against the RTL are complete on both (runs 30 and D8, design specification, section 10) |
 | LLR format of the drop | The decoder team's approval of the drop's fixed-point format is not on record (interface specification, section 10) |
@@ -121,7 +126,7 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | Command | Result |
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: model test and case check of both revisions, the hand-off checks against bad constraints, the drop's bench, the sign-off command's source checks with coverage and mutants, the reset simulation, the long counter run, the search unit against the model, the flow through placement with its checks, the scan shift simulation and the equivalence proof, and the early sign-off run |
-| `make signoff` | For the base and then the final drop: the layout to GDS, the own checks on it, the bench, the long counter run, the hand-off views, the whole sign-off run, and each revision's threshold mix and IR drop, in about 75 minutes each on the shared machine; `RECORD=--record` renews runs/signoff.csv |
+| `make signoff` | For the base and then the final drop: the layout to GDS, the own checks on it, the bench, the long counter run, the hand-off views, the whole sign-off run, and each revision's threshold mix and IR drop, in about 100 minutes each (3 hours 19 minutes for both in runs 31 and D9, beside seeded DRC runs); `RECORD=--record` renews runs/signoff.csv |
 | `make signoff-drop` | The same for the final drop alone, from the base's routed layout |
 | `make release` | The sign-off command with its release bars on the base and then the drop, after `make signoff`, into `build/signoff/release-base` and `release-drop` |
 | `make place`, `make final` | Synthesis and placement, or the whole layout to DEF, netlist and GDS, under `build/mdet/base` |
