@@ -94,3 +94,9 @@ max    = 32
 [[goal]]
 figure = "bench_latency_cycles"          # FIGURE latency_cycles, first buffer read to LLR beat
 max    = 130
+
+# Outline fixed at RTL freeze: die 242.352 x 151.470 um, core 238.032 x 147.150 um
+[[goal]]
+figure = "die_area_um2"
+min    = 36700
+max    = 36710
