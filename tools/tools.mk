@@ -253,11 +253,13 @@ endef
 # ============================================================================
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real build folder with its inputs one folder below.
-# EQ_NETLIST is the netlist proved against the RTL, and EQ_FOLDER the
-# job's folder: the placed netlist by default, the routed one for
-# equivalence-final.
+# EQ_NETLIST is the netlist proved against the RTL, and EQ_STAGE names the
+# layout stage that it comes from: the placed netlist by default, the
+# routed one for equivalence-final. Each stage's job has a folder of its
+# own.
 EQ_NETLIST ?= $(BUILD_DIR)/placed.v
-EQ_FOLDER  ?= eqcheck
+EQ_STAGE   ?=
+EQ_FOLDER   = eqcheck$(if $(EQ_STAGE),_$(EQ_STAGE))
 EQ_DIR      = $(realpath $(BUILD_DIR))/$(EQ_FOLDER)
 
 define run_equivalence
