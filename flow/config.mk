@@ -72,6 +72,7 @@ export IO_PLACER_V           = M5
 # ============================================================================
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_SETTINGS_DIR)/place_settings.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_SETTINGS_DIR)/spares.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_SETTINGS_DIR)/regions.tcl
 
 export PLACE_DENSITY          = 0.60

@@ -581,6 +581,32 @@ if {[llength $clk_lengths] == 7 &&
   fault scan "chains 0 to 6 are not balanced: $clk_lengths"
 }
 
+# A plain flop passes as a spare only under a spare's name, with D on a
+# tie cell and its output free, so that no functional flop hides as one.
+# A spare flop that an ECO took (listed in USED_SPARES) passes too.
+set used_spares {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set in [open $::env(USED_SPARES) r]
+  set used_spares [split [string trim [read $in]] \n]
+  close $in
+}
+
+proc spare_flop {inst} {
+  if {![regexp {^spare_\d+_\d+_dff_\w+$} [$inst getName]]} { return 0 }
+  if {[$inst getName] in $::used_spares} { return 1 }
+  set data [[iterm_of $inst D] getNet]
+  if {$data eq "NULL"} { return 0 }
+  set tied 0
+  foreach iterm [$data getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  set output [output_net $inst]
+  expr {$tied && ($output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] == 1)}
+}
+
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
@@ -591,9 +617,16 @@ foreach inst $cells {
   if {[regexp {^SDF} $master] && ![dict exists $in_chain $name]} {
     fault scan "$name is in no chain"
   }
-  if {[regexp {^DFF} $master]} { fault scan "$name ($master) is no scan flop" }
+  if {[regexp {^DFF} $master]} {
+    if {[spare_flop $inst]} {
+      incr spare_flops
+    } else {
+      fault scan "$name ($master) is no scan flop"
+    }
+  }
 }
 note "synchronizer flops left out of the chains: [dict size $synchronizer]"
+note "spare flops left out of the chains: $spare_flops"
 
 # scan_en reaches every scan flop, so it must come through a buffer tree.
 set enable_pins 0
