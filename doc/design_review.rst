@@ -265,3 +265,152 @@ ranked by the quantized distance of section 3.2. For a33 of 2 or less a
 symbol that is not a child can have a smaller quantized distance than a
 child (a33 = 1, c = 0: k = 0 at (-7, -7) has a distance term of 0, child
 (1, 1) has 2). This follows from the rule and is not a fault.
+
+5 Review of the register-port fix
+=================================
+
+The fix of the register port's handshake after its own reset (design
+specification, sections 6 and 13) was reviewed three times before its RTL,
+each time by a review with only the requirements and the changed sections
+of the specifications at hand, which worked cases edge by edge on both
+clocks. The first form of the fix tagged each request and withdrew a
+request whose acknowledge carried another tag. The second flushed the
+crossing through the ordinary acknowledge. The third, which stands, gives
+the flush a four-phase handshake of its own, raised once the return of an
+earlier flush is low. The findings are listed in the table below, each
+against the form that it broke.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - Tag form. clk stops with the cut request past the clk-side
+       synchronizer, a register-port reset follows, and clk restarts at
+       the edge that registers the next request. The core samples the new
+       tag with the old address and the tag matches, so a read of STATUS
+       returns ID.
+     - High
+     - The tag is removed. The flush clears the core's side of the
+       crossing before the held address and data change.
+     - Bench run ``test=port_flush``, restart edge swept across that
+       cfg_clk edge in 50 ps steps.
+   * - R19
+     - Tag form. clk at 10 ns: the withdraw and retry of a request whose
+       acknowledge carried an old tag performs a write to RECORDS_IN a
+       second time after reg_ack, and a record is lost.
+     - High
+     - No retry. The flush makes the first request after a reset the only
+       one in flight.
+     - Bench run ``test=port_flush``, clk at 10 ns with a record ending at
+       each clk edge up to 10 edges after reg_ack.
+   * - R20
+     - After power-up or scan shift, the unreset crossing flops can hold a
+       write request that the core performs once its own reset ends,
+       which no later reset undoes.
+     - Medium
+     - Interface specification, section 8.1: rst_n is released only after
+       cfg_rst_n has been low for four cfg_clk edges, and the flush clears
+       the core's side.
+     - Four-state reset simulation of the RTL and the routed netlists.
+       Arbitrary power-up states of those flops are not simulated.
+   * - R21
+     - The specification did not say whether the address, write enable
+       and write data after a register-port reset come from the pins, in
+       which case a stale request writes what the pins show.
+     - Medium
+     - Interface specification, section 8.3: they are held in registers
+       that the reset does not change.
+     - Bench run ``test=port_flush``, write enable and a counter's address
+       on the pins without a request after the reset.
+   * - R22
+     - A reg_ack rise at E1 or E2 of a register-port reset was an
+       acknowledge by section 7.1 and none by section 8.3.
+     - Medium
+     - Section 8.3: such a rise acknowledges the performed access.
+     - Bench run ``test=port_flush``, reset swept cycle by cycle across a
+       handshake.
+   * - R23
+     - Tag form. How the tag returns, the lowest clk frequency and the
+       hold of reg_rdata across a reset were not stated.
+     - Low
+     - The tag is gone. Section 7.1 gives the bounds at the stated period
+       and the handshake at any frequency, and that a register-port reset
+       clears reg_rdata.
+     - Bench run ``test=port_reset_stopped_clk``, which watches reg_rdata
+       from R2 to the next acknowledge.
+   * - R24
+     - Flush through the ordinary acknowledge. clk at 10 ns: the core's
+       acknowledge of the access before the reset ends the flush before
+       the core has seen it, and the flush's own acknowledge is then taken
+       for the next request, a read of ID that returns CTRL.
+     - High
+     - The flush has a handshake of its own, and the core clears its
+       request synchronizer while it sees the flush, so its acknowledge
+       falls.
+     - Bench run ``test=port_flush``, clk at 10 ns and with single clk
+       edges 23 ns apart, a register-port reset while the core holds its
+       acknowledge. It fails on the second form (a read of ID returns
+       0x00000501) and passes on the fix.
+   * - R25
+     - Sections 8.1 and 8.3 disagreed on which reset clears the clk-side
+       flops of the port.
+     - Medium
+     - Section 8.1: they are outside the core reset and only the flush
+       clears them.
+     - Text only.
+   * - R26
+     - A requester that holds reg_req across a register-port reset, as
+       section 7.1 asks until reg_ack, has a cut write performed twice.
+     - Medium
+     - Section 8.3: the requester is reset with the port, and reg_req is
+       low while cfg_rst_n is low.
+     - The bench's register-port resets drop reg_req with the reset.
+   * - R27
+     - The latency bounds did not say which edge they count from, and the
+       bound after a clk restart failed when a waiting request is taken a
+       cycle late.
+     - Low
+     - Section 7.1 counts from the edge that samples reg_req, and the
+       bounds were computed again for the four-phase flush.
+     - Both port runs check each bound under its own name.
+   * - R28
+     - Flush with its own handshake. reg_ack is not held low during the
+       flush, so the acknowledge synchronizer, sampling again after R2,
+       raises it for a request that the core never saw.
+     - High
+     - Holds for the RTL, in which reg_ack rises only from the port's own
+       request state, which a flush blocks. Sections 6 and 8.3 now say so.
+     - Bench runs ``test=port_reset_stopped_clk`` and
+       ``test=port_flush``, clk stopped behind an acknowledge and at
+       10 ns.
+   * - R29
+     - Flush with its own handshake. clk slower than 3.33 ns: after a
+       second register-port reset, the return of the first flush, still
+       high, ends the second flush before clk has seen it, and a write is
+       performed twice.
+     - Medium
+     - The flush is raised only once the return of an earlier flush is
+       low (four-phase handshake).
+     - Bench run ``test=port_flush``, second reset swept across a flush at
+       10 ns and with single clk edges. It passes on the third form too:
+       the double write needs a synchronizer stage that resolves late,
+       which a zero-delay simulation does not model, so the fix rests on
+       the review's case.
+   * - R30
+     - reg_rdata changes after a register-port reset without an
+       acknowledge.
+     - Low
+     - Holds for the clk-side read data register, not for reg_rdata,
+       which is a cfg_clk register that the reset clears and an
+       acknowledge loads. Section 7.1 says so.
+     - Bench run ``test=port_reset_stopped_clk``.
+
+The reviews also confirmed, edge by edge, each reset alone and both
+together at the stated period, a single clk stop at any point, both clocks
+stopped, a fast clk, and back-to-back requests after a flush.

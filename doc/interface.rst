@@ -218,12 +218,25 @@ reg_ack high. The block performs the access in the clk domain, then raises
 reg_ack, with reg_rdata valid for a read. The requester then lowers reg_req,
 after which the block lowers reg_ack. A new request may be raised once reg_ack
 is low. reg_rdata holds its value from the rise of reg_ack until the next
-read's acknowledge. For a write, reg_rdata is unspecified.
+read's acknowledge or a register-port reset, which clears it. For a write,
+reg_rdata is unspecified.
 
-The round trip spans both clocks, and clk must run at its stated period while the port is used. From a request to its acknowledge takes at
-most 4 cfg_clk cycles plus 4 clk cycles, and from the fall of reg_req to the
-fall of reg_ack the same. An access that a core reset delays is acknowledged
-within 4 cfg_clk cycles plus 4 clk cycles of the reset's R2 (section 8).
+The round trip spans both clocks. With clk running at its stated period,
+from the rising edge of cfg_clk that first samples reg_req high to the rise
+of reg_ack takes at most 4 cfg_clk cycles plus 4 clk cycles, and from the
+edge that first samples reg_req low to the fall of reg_ack the same. An
+access that a core reset delays is acknowledged within 4 cfg_clk cycles plus
+4 clk cycles of the reset's R2 (section 8).
+
+The port may be used while clk is stopped. A request then waits with
+reg_ack low, and once clk runs again it is performed and acknowledged within
+16 cfg_clk cycles plus 14 clk cycles of clk's first rising edge. The first
+request after a register-port reset is acknowledged within 14 cfg_clk
+cycles plus 12 clk cycles of the later of its rise and the reset's R2
+(section 8.3). These bounds take clk at its stated period while it runs.
+The handshake itself holds at any clk frequency, and the port never
+acknowledges a request with read data or a write effect other than that
+request's own access, whatever clk does.
 
 7.2 Registers
 -------------
@@ -281,7 +294,12 @@ edge R2, and the domain runs from the cycle after R2. When the input changes
 too close to an edge, that edge may or may not count as E1 or R1, so the
 first edge of each pair can come one cycle later. Each reset input must be
 held low for at least three rising edges of its running clock. Both resets
-must be applied after power-up, with both clocks running.
+must be applied after power-up and after scan shift, with both clocks
+running, and rst_n must then be released only after cfg_rst_n has been low
+for at least four rising edges of cfg_clk. The register port's
+synchronizers and acknowledge in the clk domain are outside the core reset,
+and only the flush that follows a register-port reset clears them (section
+8.3).
 
 8.2 Core reset
 --------------
@@ -316,14 +334,30 @@ stays high until reg_req falls.
 -----------------------
 
 A cfg_clk reset holds reg_ack low from the cycle after its E2 until its R2.
-reg_ack can still rise at its E1 and E2, and such a rise is not an
-acknowledge of the access in progress.
+reg_ack can still rise at its E1 and E2. Such a rise acknowledges the
+access in progress, which has then been performed, with valid read data
+for as long as reg_ack is high. The reset lowers reg_ack after E2 even
+though reg_req is high.
+
 It returns the port's handshake to idle and leaves the registers and the
-datapath running. After it, the port takes a new request once it sees the
-core's acknowledge low. An access in progress when the reset came is not
-acknowledged, and whether it takes effect depends on whether the core had
-already seen it. The first request after the reset is acknowledged exactly
-once.
+datapath running. The requester is reset with the port, so reg_req must be
+low while cfg_rst_n is low. The reset then flushes the crossing to the
+core after R2, by a four-phase handshake of its own. The flush is raised
+once the return of any earlier flush is low, and while the core sees it,
+its acknowledge falls and no access starts. The port takes a new request
+only once the flush has returned and the return has fallen again, and it
+raises reg_ack only for a request that it passed to the core after that. A
+request raised in the meantime waits with reg_ack low. While clk is stopped the
+flush cannot pass, so a request waits until clk runs (section 7.1).
+
+An access in progress when the reset came is not acknowledged, unless
+reg_ack rose at E1 or E2. Whether it takes effect depends on whether the
+core had already seen it, and where clk was stopped with the request on its
+way in, the core can still perform it once clk runs, before the flush
+reaches it. Address, write enable and write data are held in registers
+that the reset does not change, so such an access is the cut request's
+own. The first request after the reset
+is performed and acknowledged exactly once, with its own read data.
 
 9 Requests that meet
 ====================
@@ -341,8 +375,11 @@ Writer and reader on one buffer half       Cannot occur; a half has one owner at
 Output FIFO written and read in one cycle  Both happen; the level does not change
 Core reset during a register access        Performed once, before the reset or in the first
                                            cycle after it, and acknowledged once (8.2)
-cfg_clk reset during a register access     The access is not acknowledged; whether it
-                                           takes effect in the core is free
+cfg_clk reset during a register access     Not acknowledged unless reg_ack rose at E1 or
+                                           E2; whether it takes effect in the core is free
+Request after a cfg_clk reset              Waits for the flush of the crossing, with clk
+                                           stopped until clk runs; then performed once and
+                                           acknowledged once with its own data (8.3)
 in_last on a beat other than the fifth     The record is dropped and counted once
 =========================================  ===================================================
 

@@ -388,6 +388,29 @@ performs the access, which it does only outside reset, and falls only once
 the synchronized request is low. A core reset therefore neither repeats a
 completed access nor lowers reg_ack while reg_req is high.
 
+From release 1.1 a register-port reset is followed by a flush of the
+crossing, with a four-phase handshake of its own, before the port takes a
+new request. The core may still hold the acknowledge of the request that
+the reset cut, or, where clk was stopped, still have that request in its
+synchronizer with the access not yet made. After the reset's R2 the port
+raises a flush request, once the return of any earlier flush is low, and
+the request passes a two-stage synchronizer into clk. While the core sees
+it, it holds the request synchronizer clear, so the acknowledge falls and
+no access starts, and the flush returns through a second synchronizer into
+cfg_clk. The port clears the flush request once it sees the return, and
+takes a new request only once the return has fallen again. Waiting for the
+earlier return to fall keeps a return that is still on its way from before
+a second reset from being taken for the new flush's.
+
+By then the core has sampled the crossing request low, so neither a held
+acknowledge nor a request left in the clk-side synchronizer can meet a new
+request, and the held address and write data change only when no stale
+request can sample them. The port raises reg_ack only in answer to a
+request that it has passed to the core after the flush. A cut request that
+the core performs before the flush reaches it is performed with its own
+fields. The flush synchronizers, like the request synchronizer, are outside
+both resets.
+
 The block has a single level, so timing across a hierarchy of hardened
 partitions does not apply.
 
@@ -579,6 +602,96 @@ wherever they can. A link between two clock nets needs hold margin for the
 skew between them and for the derated latency below their common buffer.
 The chains keep the lengths, ports and output gates of the first stitch.
 
+8.5 Spare cells
+---------------
+
+The block carries a fabric of spare cells, so that a late logic fix can be
+made in the metal layers alone. The spares are added after global placement,
+ahead of repair and legalisation, in clusters on a regular grid over the
+standard-cell area. Each cluster holds the LVT cells listed below. Its tie
+cell drives every input of the gates and the data input of each flop, and
+every output is left unconnected.
+
+==========  =====  ==================================================
+Cell        Count  Use
+==========  =====  ==================================================
+NAND2x1     1      Gate
+NOR2x1      1      Gate
+INVx1       2      Gate, or the select inverter of the multiplexer
+AOI21x1     1      Gate
+OAI21x1     1      Gate
+BUFx2       1      Buffer or delay
+AO22x1      1      Gate, or with an inverter the 2:1 multiplexer that
+                   the kit lacks
+DFFHQNx1    1      Register on clk, and in the register-port corner
+                   a second on cfg_clk
+TIELOx1     1      Ties all inputs low
+==========  =====  ==================================================
+
+The clusters stand on a lattice of 8.1 um (30 rows, 150 sites) counted from
+the core's lower-left corner. Column k lies at x = 2.16 + (k + 0.5) x 8.1 um
+and row j at y = 2.16 + (j + 0.5) x 8.1 um. Over most of the core the grid
+takes the points of even k and j, a pitch of 16.2 um. In the south strip
+under the west columns, which holds the register port and the input
+registers, it takes every point, a pitch of 8.1 um. The strip and the
+register-port corner are found from the memory columns' keep-outs and from
+the fence of u_reg_port and u_regs.
+
+A point over a macro, its keep-out or a blocked channel moves to the
+nearest place within its own grid cell where the whole cluster fits on a
+free row. It is dropped where there is no such place, or where the place
+lies within half the local pitch of another cluster. A cluster inside a
+fence joins the fence's group, so that the legaliser keeps it there. After
+routing the median cluster spans 3.2 x 0.8 um, and none is wider than
+5.1 um or taller than 2.7 um.
+Every placeable point of the core lies within 15.0 um of a cluster's grid
+point.
+
+The fabric of the base revision is summarized below.
+
+=====================================  ===============================
+Figure                                 Value
+=====================================  ===============================
+Clusters                               122, of which 8 in the
+                                       register-port corner
+Grid points dropped                    27
+Spare cells                            1,228 (130 flops, 8 on cfg_clk)
+Spare area                             128.6 um2, 1.0% of the cells
+Placeable utilization, routed          51.1% (50.8% without spares)
+=====================================  ===============================
+
+Every spare is named spare_<k>_<j>_<type>, with k and j of its lattice
+point in two digits and one of the types nand2, nor2, inv0, inv1, aoi21,
+oai21, buf, ao22, dff_clk, dff_cfg and tielo. The tie net of the cluster is
+spare_<k>_<j>_lo. A cluster that was moved keeps the name of its lattice
+point, so an ECO takes a spare of the type it needs by the pattern
+spare_*_<type>, nearest first by placed location, and finds the rest of
+that cluster by its prefix.
+
+Gates, tie cells and tie nets are dont_touch, so that repair neither
+removes, sizes nor buffers them. The database refuses to disconnect a pin
+of a dont_touch cell, so an ECO must clear the attribute on each spare it
+uses and on that cluster's tie net before rewiring them. The attribute is
+kept in the layout database only and is lost in a DEF.
+
+Each spare flop has its clock pin on the clock port's net before the tree
+is built, so that the tree builder gives it a leaf. Flops of dff_clk are
+clocked by clk. Those of dff_cfg, in the register-port corner only, are
+clocked by cfg_clk. The flops are not dont_touch, because the tree builder
+cannot move the clock pin of a dont_touch sink onto a leaf.
+
+The spare flops are plain DFFHQNx1 and stay outside the scan chains. They
+are added after the flops are swapped for scan flops and after the first
+stitch, and the stitch after the tree takes scan flops only. A spare put
+into use by an ECO therefore changes neither the chains' lengths nor their
+shift patterns, and needs no new stitch in the metal layers. Its logic is
+covered by functional tests alone.
+
+The flow check requires every cluster to be complete, its gates and tie
+cell dont_touch with every input on the cluster's tie net, and each spare
+flop tied low, clocked from its own port and on no chain. The floorplan
+check accepts a plain flop only where it is such a spare.
+
 9 Power grid
 ============
 
@@ -716,10 +829,12 @@ The testbench takes E1 of a reset as the first edge at which it samples the
 input low. A zero-delay simulation samples exactly, so the case in which an
 input that changes close to an edge counts one edge later is not exercised.
 
-One weakness was found by reasoning and probes. With clk stopped, a request
-in the first cfg_clk cycle after a register-port reset is acknowledged with
-the previous read's data. The interface requires clk to run while the port
-is used. An earlier weakness, read data mixed from the old and the reset
+One weakness was found by reasoning and probes in release 1.0. With clk
+stopped, a request in the first cfg_clk cycle after a register-port reset
+is acknowledged with the previous read's data, and the interface of release
+1.0 requires clk to run while the port is used. Release 1.1 fixes it by the
+flush of section 6 (bench runs ``test=port_reset_stopped_clk`` and
+``test=port_flush``, section 13). An earlier weakness, read data mixed from the old and the reset
 values when a core reset cut a read, went with the fix of design review
 R11, since a core reset no longer repeats a read or touches its data.
 
@@ -874,3 +989,52 @@ this outline: the die of 242.352 x 151.470 um (36,709 um2), the core of
 238.032 x 147.150 um from (2.16, 2.16), the macro placement of section 8.2
 and the pins of section 8.3 are fixed from here on, for the base revision
 and the final drop.
+
+13 Release 1.1
+==============
+
+13.1 Change
+-----------
+
+Release 1.1 adds the spare fabric of section 8.5 to both revisions and uses
+it for the register port's flush of section 6, made as a metal-only ECO of
+each revision's routed layout. Each revision is therefore built twice: the
+pre-ECO layout with spares from the RTL of release 1.0 (``VARIANT=base``
+and ``VARIANT=drop``), and the ECO layout from the pre-ECO layout and the
+patched RTL (``VARIANT=base-eco`` and ``VARIANT=drop-eco``). The RTL and
+bench changes are the patches eco/port_rtl.patch and eco/port_tb.patch,
+which make applies to a copy, on top of the drop's own patches for the
+drop. The ECO layouts ship.
+
+13.2 Metal-only ECO
+-------------------
+
+No tool computes a functional patch, so the ECO stage finds one. The
+patched RTL is synthesized as before. Every data pin of a register, clock
+gate and memory, and every output, of that netlist is compared with the
+same pin of the pre-ECO routed netlist by random simulation of 2,048
+vectors, with registers, memory outputs and inputs as shared sources and
+scan_en at 0. A pin whose values differ, or a register that is new, is
+changed. From each changed pin the script walks back through the new
+netlist until it reaches a net whose values some net of the layout has, and
+that net is reused. What lies between is written as a small module, which
+synthesis maps onto the cell types of the fabric alone. Each mapped cell
+takes the nearest free spare of its type, and each new register the nearest
+spare flop on its clock. The router then rewires the spares and the changed
+pins in the pre-ECO database, clears the wires of every net whose pins
+changed, and routes those nets alone. A net left without loads loses its
+driver's pin. No cell is added, removed or moved, and the script stops if
+the router leaves a marker or if a cell moved.
+
+Random simulation only selects the logic. The equivalence of the ECO's
+routed netlist with the patched RTL is proved in full by the project's
+equivalence check and by the sign-off command's, which compares the final
+netlist with the resynthesized patched RTL register by register.
+
+The ECO's variant of the sign-off configuration holds a [frozen] table
+that keeps the base layers, pins, pin order and outline of the pre-ECO
+layout, and the flow check takes the list of spares that the ECO used, so
+that those may drive logic. scripts/eco_compare.py counts the cells and
+nets that changed and the mask layers that hold changed shapes, from the
+two DEFs.
+

@@ -15,6 +15,8 @@ def main():
                     "model lie in a copy of the source tree.")
     parser.add_argument("design", help="design file of the base")
     parser.add_argument("source", help="folder of the copy, from the repository root")
+    parser.add_argument("--run", action="append", default=[],
+                        help="plusargs of a bench run that the variant adds")
     arguments = parser.parse_args()
 
     with open(arguments.design) as stream:
@@ -27,6 +29,7 @@ def main():
     bench = design["bench"]
     bench["files"] = [prefix + path for path in bench["files"]]
     bench["data"] = [prefix + path for path in bench["data"]]
+    bench["plusargs"] = bench["plusargs"] + arguments.run
 
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write("\n")
