@@ -11,26 +11,49 @@ THREADS   ?= 6
 # ============================================================================
 # Variants
 # ============================================================================
-# The final drop is the frozen base with the patches of eco/ applied to a
-# copy of the RTL, model, testbench and cases, so the base's own files stay
-# as they are. Its design file names the copies.
-ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch
-DROP_DIR    = build/mdet/drop
-DROP_SRC    = $(DROP_DIR)/src
-BASE_DEF    = build/mdet/base/final/mdet.def
+# base      release 1.0's RTL, laid out with the spare-cell fabric
+# drop      the final drop, laid out in the base's outline
+# base-eco  base with the register-port fix, a metal-only ECO of base
+# drop-eco  drop with the same fix, a metal-only ECO of drop
+# A variant other than base is the frozen base with patches of eco/ applied
+# to a copy of the RTL, model, testbench and cases, so the base's own files
+# stay as they are. Its design file names the copies.
+DROP_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch
+PORT_PATCHES = eco/port_rtl.patch eco/port_tb.patch
+PORT_RUNS    = +test=port_reset_stopped_clk +test=port_flush
+ECO_PATCHES  = $(DROP_PATCHES) $(PORT_PATCHES)
+PATCHES_drop     = $(DROP_PATCHES)
+PATCHES_base-eco = $(PORT_PATCHES)
+PATCHES_drop-eco = $(DROP_PATCHES) $(PORT_PATCHES)
+RUNS_base-eco    = $(PORT_RUNS)
+RUNS_drop-eco    = $(PORT_RUNS)
+PRE_ECO_base-eco = base
+PRE_ECO_drop-eco = drop
+PATCHES      = $(PATCHES_$(VARIANT))
+PRE_ECO      = $(PRE_ECO_$(VARIANT))
+VARIANT_DIR  = build/mdet/$(VARIANT)
+VARIANT_SRC  = $(VARIANT_DIR)/src
+DROP_DIR     = build/mdet/drop
+DROP_SRC     = $(DROP_DIR)/src
+BASE_DEF     = build/mdet/base/final/mdet.def
 BASE_NETLIST = build/mdet/base/synth/mdet.v
-DROP_MODE  ?= replace
-BASE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DROP_MODE   ?= replace
+BASE_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 ROUTED = $(STAMPS)/route.done
 ifeq ($(VARIANT),drop)
 ifeq ($(DROP_MODE),eco)
 ROUTED = $(STAMPS)/eco.done
 endif
-DESIGN_JSON  = $(DROP_DIR)/design.json
+endif
+ifneq ($(PRE_ECO),)
+ROUTED = $(STAMPS)/spare_eco.done
+endif
+ifneq ($(PATCHES),)
+DESIGN_JSON  = $(VARIANT_DIR)/design.json
 SOURCE_READY = $(STAMPS)/source.done
-RTL_FILES    = $(addprefix $(DROP_SRC)/,$(BASE_RTL))
-BENCH_TB     = $(DROP_SRC)/tb/mdet_tb.sv
+RTL_FILES    = $(addprefix $(VARIANT_SRC)/,$(BASE_RTL))
+BENCH_TB     = $(VARIANT_SRC)/tb/mdet_tb.sv
 else ifeq ($(RTL_DIR),rtl)
 DESIGN_JSON  = design.json
 SOURCE_READY =
@@ -67,7 +90,7 @@ $(STAMPS)/$(1).sum: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-SOURCE_INPUTS    = design.json signoff/pending scripts/variant_design.py $(ECO_PATCHES) \
+SOURCE_INPUTS    = design.json signoff/pending scripts/variant_design.py $(PATCHES) \
                    $(wildcard rtl/*.sv model/*.py model/*.rst tb/*.sv tb/models/*.sv tests/cases/*)
 SYNTH_INPUTS     = $(RTL_FILES) $(DESIGN_JSON) constraints/func.sdc $(SYNTH_TOOL_FILES)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk \
@@ -82,8 +105,16 @@ endif
 ECO_INPUTS       = $(SYNTH_NETLIST) $(BASE_NETLIST) $(BASE_DEF) constraints/func.sdc flow/config.mk \
                    flow/drop_layout.tcl flow/drop_eco.tcl flow/scan_common.tcl \
                    flow/scan_stitch.tcl flow/parasitics.tcl
+# The metal-only ECO of an -eco variant, on its pre-ECO variant's layout
+PRE_DIR         ?= build/mdet/$(PRE_ECO)
+PRE_RESULTS      = $(abspath $(PRE_DIR))/layout/results/asap7/mdet/base
+ECO_DIR          = $(BUILD_DIR)/eco
+USED_SPARES      = $(if $(PRE_ECO),$(ECO_DIR)/used_spares.txt)
+SPARE_ECO_INPUTS = $(SYNTH_NETLIST) $(PRE_DIR)/final/mdet.v $(PRE_DIR)/final/mdet.def \
+                   $(PRE_RESULTS)/5_route.odb $(PRE_RESULTS)/5_route.sdc flow/config.mk \
+                   scripts/eco_patch.py flow/eco_route.tcl
 PLACE_INPUTS     = $(LAYOUT_RESULTS)/2_floorplan.odb flow/scan_common.tcl \
-                   flow/scan_stitch.tcl flow/place_settings.tcl flow/regions.tcl \
+                   flow/scan_stitch.tcl flow/place_settings.tcl flow/regions.tcl flow/spares.tcl \
                    $(PLACE_TOOL_FILES)
 CTS_INPUTS       = $(PLACED) constraints/func.sdc flow/config.mk flow/parasitics.tcl \
                    flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_common.tcl \
@@ -100,7 +131,8 @@ HANDOFF_INPUTS   = $(LAYOUT_RESULTS)/6_final.odb $(FINAL_DIR)/mdet.gds constrain
                    scripts/handoff_sdc.py scripts/check_handoff_sdc.py scripts/compare_port_slack.py \
                    scripts/integration_tables.py
 EQUIV_INPUTS     = $(RTL_FILES) $(BUILD_DIR)/placed.v $(EQUIV_TOOL_FILES)
-EQUIV_FINAL_INPUTS = $(RTL_FILES) $(LAYOUT_RESULTS)/6_final.odb $(EQUIV_TOOL_FILES) $(ROUTED_TOOL_FILES)
+EQUIV_FINAL_INPUTS = $(RTL_FILES) $(LAYOUT_RESULTS)/6_final.odb $(EQUIV_TOOL_FILES) $(ROUTED_TOOL_FILES) \
+                     scripts/eco_names.py
 
 SETTINGS = $(THREADS) $(TOOL_VERSIONS) $(FLOW_HOME)
 
@@ -112,6 +144,7 @@ $(eval $(call content_hash,cts,$(STAMPS)/place.done,$(CTS_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,global_route,$(STAMPS)/cts.done,$(GRT_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,route,$(STAMPS)/global_route.done,$(ROUTE_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,eco,$(STAMPS)/synth.done,$(ECO_INPUTS),$(SETTINGS)))
+$(eval $(call content_hash,spare_eco,$(STAMPS)/synth.done,$(SPARE_ECO_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,final,$(ROUTED),$(FINAL_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,picture,$(STAMPS)/final.done,$(PICTURE_INPUTS),$(SETTINGS) $(PICTURE)))
 $(eval $(call content_hash,hold_report,$(STAMPS)/final.done,$(HOLD_INPUTS),$(SETTINGS)))
@@ -122,9 +155,10 @@ $(eval $(call content_hash,equivalence_final,$(STAMPS)/final.done,$(EQUIV_FINAL_
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: cts global-route route eco final picture hold-report handoff
+.PHONY: cts global-route route eco spare-eco final picture hold-report handoff
 source:       $(STAMPS)/source.done
 eco:          $(STAMPS)/eco.done
+spare-eco:    $(STAMPS)/spare_eco.done
 synth:        $(STAMPS)/synth.done
 floorplan:    $(STAMPS)/floorplan.done
 place:        $(STAMPS)/place.done
@@ -140,15 +174,16 @@ equivalence-final: $(STAMPS)/equivalence_final.done
 
 # The copy is made afresh, and a patch that no longer applies stops the build
 $(STAMPS)/source.done: $(STAMPS)/source.sum
-	rm -rf $(DROP_SRC)
-	mkdir -p $(DROP_SRC)/signoff
-	cp -r rtl model tb tests design.json $(DROP_SRC)/
-	cp signoff/pending $(DROP_SRC)/signoff/
-	rm -rf $(DROP_SRC)/model/__pycache__
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -N --batch --no-backup-if-mismatch -r - -d $(DROP_SRC) < $$patch || exit 1; \
+	rm -rf $(VARIANT_SRC)
+	mkdir -p $(VARIANT_SRC)/signoff
+	cp -r rtl model tb tests design.json $(VARIANT_SRC)/
+	cp signoff/pending $(VARIANT_SRC)/signoff/
+	rm -rf $(VARIANT_SRC)/model/__pycache__
+	for patch in $(PATCHES); do \
+	  patch -p1 -s -N --batch --no-backup-if-mismatch -r - -d $(VARIANT_SRC) < $$patch || exit 1; \
 	done
-	python3 scripts/variant_design.py design.json $(DROP_SRC) > $(DESIGN_JSON)
+	python3 scripts/variant_design.py design.json $(VARIANT_SRC) $(addprefix --run ,$(RUNS_$(VARIANT))) \
+	  > $(DESIGN_JSON)
 	touch $@
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
@@ -180,6 +215,12 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	$(run_drop_eco)
 	touch $@
 
+# The -eco variants take their routed layout from the metal-only ECO of the
+# pre-ECO variant's, which make signoff builds first
+$(STAMPS)/spare_eco.done: $(STAMPS)/spare_eco.sum
+	$(run_spare_eco)
+	touch $@
+
 $(STAMPS)/final.done: $(STAMPS)/final.sum
 	$(run_final)
 	touch $@
@@ -202,11 +243,14 @@ $(STAMPS)/equivalence.done: $(STAMPS)/equivalence.sum
 	touch $@
 
 # The same proof for the routed netlist: clock tree, hold buffers and every
-# repair after placement included
+# repair after placement included. In an ECO layout the spare flops that
+# the ECO took are given, in the proof's copy of the netlist only, the names
+# of the registers that they implement, so that registers pair by name.
 $(STAMPS)/equivalence_final.done: EQ_NETLIST = $(FINAL_DIR)/mdet_equiv.v
-$(STAMPS)/equivalence_final.done: EQ_FOLDER = eqcheck_final
+$(STAMPS)/equivalence_final.done: EQ_STAGE = final
 $(STAMPS)/equivalence_final.done: $(STAMPS)/equivalence_final.sum
 	$(run_routed_netlist)
+	$(if $(PRE_ECO),python3 scripts/eco_names.py $(ECO_DIR)/patch.json $(FINAL_DIR)/mdet_equiv.v)
 	$(run_equivalence)
 	touch $@
 
@@ -217,7 +261,7 @@ $(STAMPS)/equivalence_final.done: $(STAMPS)/equivalence_final.sum
 # holds their difference from the base's cases. Run after a change to the
 # model, the generator or the base's cases.
 CASES_WORK = $(DROP_DIR)/cases_work
-MODEL_ROOT = $(if $(filter drop,$(VARIANT)),$(DROP_SRC),.)
+MODEL_ROOT = $(if $(PATCHES),$(VARIANT_SRC),.)
 
 .PHONY: eco-cases model-check
 
@@ -326,7 +370,7 @@ bench: $(SOURCE_READY)
 # Continuous integration
 # ============================================================================
 # Model and cases of both revisions, the hand-off checks against bad
-# constraints, the drop's bench, the sign-off command's source checks with
+# constraints, the bench of both patched revisions, the sign-off command's source checks with
 # mutants, the reset and long counter runs, the search unit against the
 # model, the flow through placement with its checks and equivalence proof,
 # and the sign-off command's early run on the placed layout.
@@ -337,7 +381,8 @@ ci:
 	python3 model/gen_cases.py --check
 	$(MAKE) VARIANT=drop model-check
 	$(MAKE) handoff-check-faults
-	$(MAKE) VARIANT=drop bench
+	$(MAKE) VARIANT=base-eco bench
+	$(MAKE) VARIANT=drop-eco bench
 	signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci
 	$(MAKE) reset-sim
 	$(MAKE) long-count
@@ -359,13 +404,19 @@ FINAL_DIR   = $(BUILD_DIR)/final
 FINAL_ODB   = $(LAYOUT_RESULTS)/6_final.odb
 RECORD     ?=
 
-# Both revisions are signed off, the base first, since the final drop is
-# laid out from the base's routed layout, and then tabulated side by side.
-# signoff-variant runs the steps for the VARIANT given.
-.PHONY: signoff signoff-variant signoff-drop release release-variant
+# The pre-ECO layouts are signed off first, the base ahead of the drop,
+# which is laid out from the base's routed layout. Each ECO layout is then
+# made from its pre-ECO layout and signed off, and all four are tabulated
+# side by side. signoff-variant runs the steps for the VARIANT given, and
+# SIGNOFF_JOBS sets the sign-off command's parallel jobs.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff signoff-variant signoff-drop eco-compare release release-variant
 signoff:
 	$(MAKE) VARIANT=base signoff-variant
-	$(MAKE) signoff-drop
+	$(MAKE) VARIANT=drop signoff-variant
+	$(MAKE) VARIANT=base-eco signoff-variant
+	$(MAKE) VARIANT=drop-eco signoff-variant
 	$(MAKE) revision-table
 
 signoff-drop:
@@ -373,6 +424,7 @@ signoff-drop:
 
 signoff-variant: final
 	$(MAKE) flow-check CHECK_DESIGN=$(FINAL_ODB)
+	$(if $(PRE_ECO),$(MAKE) eco-compare)
 	$(MAKE) equivalence-final
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/mdet.v SCAN_SIM_DIR=$(BUILD_DIR)/scan_sim_final
 	$(MAKE) reset-sim
@@ -381,18 +433,24 @@ signoff-variant: final
 	$(MAKE) long-count
 	$(MAKE) hold-report
 	$(MAKE) handoff
-	signoff run signoff/mdet.toml -D variant=$(VARIANT) -j 4 $(RECORD) --out $(SIGNOFF_OUT)/mdet-$(VARIANT)
+	signoff run signoff/mdet.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) $(RECORD) --out $(SIGNOFF_OUT)/mdet-$(VARIANT)
 	$(MAKE) revision-table REVISIONS=$(VARIANT) REVISION_TABLE=$(BUILD_DIR)/revision.rst
 
-# The release bars of the sign-off command on both revisions, after
-# make signoff: nothing may be open. Each revision's run has a folder of its
-# own beside the plain run's, so that both reports stay.
+# What the ECO changed against its pre-ECO layout: it fails if a cell was
+# added, removed or moved
+eco-compare: final
+	python3 scripts/eco_compare.py $(PRE_DIR)/final/mdet.def $(FINAL_DIR)/mdet.def \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --json $(ECO_DIR)/compare.json --metal-only
+
+# The release bars of the sign-off command on both shipping revisions, the
+# ECO layouts, after make signoff: nothing may be open. Each revision's run
+# has a folder of its own beside the plain run's, so that both reports stay.
 release:
-	$(MAKE) VARIANT=base release-variant
-	$(MAKE) VARIANT=drop release-variant
+	$(MAKE) VARIANT=base-eco release-variant
+	$(MAKE) VARIANT=drop-eco release-variant
 
 release-variant: final
-	signoff run signoff/mdet.toml -D variant=$(VARIANT) -j 4 --release --out $(SIGNOFF_OUT)/release-$(VARIANT)
+	signoff run signoff/mdet.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release-$(VARIANT)
 
 # ============================================================================
 # Revisions
@@ -400,7 +458,7 @@ release-variant: final
 # Threshold mix and IR drop of each revision, from its final DEF and the
 # report of its whole sign-off run. A revision that has either missing
 # fails the table.
-REVISIONS      ?= base drop
+REVISIONS      ?= base drop base-eco drop-eco
 REVISION_TABLE ?= build/revisions.rst
 
 .PHONY: revision-table
