@@ -227,11 +227,12 @@ define run_flow_check
 	mkdir -p $(BUILD_DIR)/checks
 	@status=0; \
 	LIB_FILES="$(SLOW_LIBS)" DESIGN=$(CHECK_DESIGN) SDC_FILE=constraints/func.sdc \
-	  RC_FILE=$(PLATFORM_DIR)/setRC.tcl REPORT=$(BUILD_DIR)/checks/flow.txt \
+	  RC_FILE=$(PLATFORM_DIR)/setRC.tcl REPORT=$(BUILD_DIR)/checks/flow.txt USED_SPARES=$(USED_SPARES) \
 	  $(LAYPNR) -exit -threads $(THREADS) scripts/check_flow.tcl \
 	  > $(BUILD_DIR)/checks/flow.log 2>&1 || status=1; \
 	grep -E '^(FAULT|check_flow)' $(BUILD_DIR)/checks/flow.log; \
 	DESIGN=$(CHECK_DESIGN) FLOW_CONFIG=flow/config.mk REPORT=$(BUILD_DIR)/checks/floorplan.txt \
+	  USED_SPARES=$(USED_SPARES) \
 	  $(FLOORPLAN_TARGETS) $(LAYPNR) -exit -threads $(THREADS) scripts/check_floorplan.tcl \
 	  > $(BUILD_DIR)/checks/floorplan.log 2>&1 || status=1; \
 	grep -v -E '^(read|generated|\[INFO)' $(BUILD_DIR)/checks/floorplan.log; \
@@ -274,6 +275,40 @@ define run_equivalence
 	    -e "s|THREADS|$(THREADS)|" -e '/^#/d' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	status=$$?; tail -3 run.log; exit $$status
+endef
+
+# ============================================================================
+# Metal-only ECO
+# ============================================================================
+# The changed netlist's logic beyond the pre-ECO layout's nets is mapped
+# onto the cell types of the spare fabric, the mapped cells are given to
+# the nearest free spares, and the router rewires them in the pre-ECO
+# routed database. Nothing is placed.
+SPARE_CELLS    = NAND2x1 NOR2x1 INVx1 AOI21x1 OAI21x1 BUFx2 AO22x1
+ECO_MAP_LIBS   = $(foreach group,INVBUF SIMPLE AO OA, \
+                   $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*)))
+ECO_PATCH_ARGS = --new $(SYNTH_NETLIST) --layout $(PRE_DIR)/final/mdet.v \
+                 $(addprefix --liberty ,$(filter-out $(LIB_DIR)/fake%,$(SLOW_LIBS))) \
+                 --lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                 --constant scan_en=0 --state $(ECO_DIR)/cone.json
+
+define run_spare_eco
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR) $(LAYOUT_RESULTS)
+	python3 scripts/eco_patch.py cone $(ECO_PATCH_ARGS) \
+	  $(foreach cell,$(SPARE_CELLS),--allow $(cell)_ASAP7_75t_L) \
+	  --verilog $(ECO_DIR)/cone.v --barred $(ECO_DIR)/barred.txt | tee $(ECO_DIR)/cone.log
+	$(call logged,$(GATESYN) --top eco_cone $(addprefix --lib ,$(ECO_MAP_LIBS)) --goal area \
+	  $$(sed 's/^/--dont-use /' $(ECO_DIR)/barred.txt) -o $(ECO_DIR)/mapped.v $(ECO_DIR)/cone.v,$(ECO_DIR)/map.log)
+	python3 scripts/eco_patch.py patch $(ECO_PATCH_ARGS) --def $(PRE_DIR)/final/mdet.def \
+	  --mapped $(ECO_DIR)/mapped.v --tcl $(ECO_DIR)/edits.tcl --report $(ECO_DIR)/patch.json \
+	  --used $(ECO_DIR)/used_spares.txt \
+	  | tee $(ECO_DIR)/patch.log
+	$(call logged,LIB_FILES="$(SLOW_LIBS)" PRE_DB=$(PRE_RESULTS)/5_route.odb ECO_EDITS=$(ECO_DIR)/edits.tcl \
+	  RESULT_DB=$(LAYOUT_RESULTS)/5_route.odb RESULT_NETS=$(ECO_DIR)/rerouted.txt \
+	  $(LAYPNR) -exit -threads $(THREADS) flow/eco_route.tcl,$(BUILD_DIR)/eco_route.log)
+	grep -E 'FLW-093|DRT-0199' $(BUILD_DIR)/eco_route.log | tail -3
+	cp $(PRE_RESULTS)/5_route.sdc $(LAYOUT_RESULTS)/5_route.sdc
 endef
 
 # Netlist of the routed layout, without scan outputs, taps, fill and decap
