@@ -254,6 +254,13 @@ $(STAMPS)/equivalence_final.done: $(STAMPS)/equivalence_final.sum
 	$(run_equivalence)
 	touch $@
 
+# Map and picture of the spare clusters of the routed layout
+.PHONY: spare-map
+spare-map: final
+	python3 scripts/spare_map.py $(FINAL_DIR)/mdet.def $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  > $(FINAL_DIR)/spare_map.txt
+	$(run_spare_picture)
+
 # ============================================================================
 # Drop cases and model
 # ============================================================================
