@@ -219,6 +219,13 @@ define run_picture
 	  IMAGE=$(abspath $(PICTURE)) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/layout_picture.tcl,$(BUILD_DIR)/picture.log)
 endef
 
+# The spare clusters, and those that an ECO took in a second colour
+define run_spare_picture
+	$(call logged,QT_QPA_PLATFORM=offscreen LEF_FILES="$(SC_LEFS)" DEF=$(FINAL_DIR)/mdet.def \
+	  IMAGE=$(abspath $(FINAL_DIR))/spare_map.png USED_SPARES=$(USED_SPARES) \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/spare_picture.tcl,$(BUILD_DIR)/spare_picture.log)
+endef
+
 # ============================================================================
 # Checks
 # ============================================================================
