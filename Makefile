@@ -100,6 +100,8 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk \
 # ask of the llr region, and the base's macro places
 ifeq ($(VARIANT),drop)
 FLOORPLAN_INPUTS  += $(BASE_DEF) flow/drop_layout.tcl
+endif
+ifneq ($(filter drop drop-eco,$(VARIANT)),)
 FLOORPLAN_TARGETS  = MOST_UTILIZATION=55.5 LLR_MORE_CELLS=0 BASE_DEF=$(BASE_DEF)
 endif
 ECO_INPUTS       = $(SYNTH_NETLIST) $(BASE_NETLIST) $(BASE_DEF) constraints/func.sdc flow/config.mk \

@@ -520,8 +520,6 @@ def write_cone(cone, library, path):
     for net, gate in cone['gates'].items():
         text = library.functions[gate['master']][gate['pin']]
         pins = {p: names[n] if n in names else n for p, n in gate['inputs'].items()}
-        for info in cone['inputs'].values():
-            pass
         expression = verilog_function(text, pins)
         lines.append(f'  assign {names[net]} = {expression};')
     for index, net in enumerate(outputs):
