@@ -113,7 +113,8 @@ PRE_RESULTS      = $(abspath $(PRE_DIR))/layout/results/asap7/mdet/base
 ECO_DIR          = $(BUILD_DIR)/eco
 USED_SPARES      = $(if $(PRE_ECO),$(ECO_DIR)/used_spares.txt)
 SPARE_ECO_INPUTS = $(SYNTH_NETLIST) $(PRE_DIR)/final/mdet.v $(PRE_DIR)/final/mdet.def \
-                   $(PRE_RESULTS)/5_route.odb $(PRE_RESULTS)/5_route.sdc flow/config.mk \
+                   $(PRE_RESULTS)/5_route.odb $(PRE_RESULTS)/5_route.sdc $(PRE_RESULTS)/scan_chains.txt \
+                   flow/config.mk \
                    scripts/eco_patch.py flow/eco_route.tcl
 PLACE_INPUTS     = $(LAYOUT_RESULTS)/2_floorplan.odb flow/scan_common.tcl \
                    flow/scan_stitch.tcl flow/place_settings.tcl flow/regions.tcl flow/spares.tcl \
@@ -221,6 +222,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 # pre-ECO variant's, which make signoff builds first
 $(STAMPS)/spare_eco.done: $(STAMPS)/spare_eco.sum
 	$(run_spare_eco)
+	cp $(PRE_RESULTS)/scan_chains.txt $(LAYOUT_RESULTS)/scan_chains.txt
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum
