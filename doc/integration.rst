@@ -12,9 +12,31 @@ Fermoy-MDET integration notes
 
 Fermoy-MDET (``mdet``) is one flat hard block in ASAP7 with two clocks, 18
 SRAM macros and two register-file macros inside. The modem top places four
-copies, and each detects every fourth subcarrier. The block is delivered as
-the views in the table below, which ``make handoff`` writes to
-``build/mdet/VARIANT/handoff`` from the routed layout.
+copies, and each detects every fourth subcarrier. These notes cover
+release 1.1. Both revisions, the base and the final drop (section 10),
+carry a fabric of spare cells (section 12), and the register port's
+handshake after its own reset was fixed (section 11) by a metal-only ECO of
+each revision's routed layout.
+
+Each revision is therefore laid out twice, as given below. The pre-ECO
+layouts, base and drop, are built from release 1.0's RTL with the spare
+cells, and serve only as the starting point of the ECO. They do not ship.
+The ECO layouts, base-eco and drop-eco, ship.
+
+========  ===================  ==================================  ===  =====
+Layout    Build folder         Content                             Run  Ships
+========  ===================  ==================================  ===  =====
+base      build/mdet/base      Base of release 1.0, with spares    32   No
+drop      build/mdet/drop      Final drop of release 1.0, with     D10  No
+                               spares
+base-eco  build/mdet/base-eco  base after the register-port ECO    E1   Yes
+drop-eco  build/mdet/drop-eco  drop after the register-port ECO    E2   Yes
+========  ===================  ==================================  ===  =====
+
+The block is delivered as the views in the table below. ``make handoff
+VARIANT=base-eco`` writes them for the base to
+``build/mdet/base-eco/handoff``, and ``make handoff VARIANT=drop-eco`` for
+the final drop to ``build/mdet/drop-eco/handoff``, each from its ECO layout.
 
 =====================  =====================================================
 File                   Content
@@ -33,27 +55,31 @@ mdet_shift_ss.sdc      Scan shift constraints at SS
 mdet_shift_ff.sdc      Scan shift constraints at FF
 =====================  =====================================================
 
-The ports, the record and LLR formats and the registers are defined in the
+The abstracts written in runs E1 and E2 are the same file, byte for byte,
+as that of release 1.0, so the top places release 1.1 in the same site. The
+ports, the record and LLR formats and the registers are defined in the
 Fermoy-MDET interface specification. This document gives what the top needs
 to place, route, power, time and test the block.
 
 2 Measured figures
 ==================
 
-Every measured figure of this document is in this section. The tables are
-those that ``make handoff`` writes to handoff_figures/integration_tables.rst
-and ``make revision-table`` to revisions.rst, so they can be refreshed from
-a new layout. Unless a table says otherwise, its figures come from ``make
-handoff`` on the base's layout in run 28, the release run, a clean rebuild
-of commit fe81edc. That layout's final DEF is the same file as that of run
-27, which went through the whole sign-off and ended SIGNOFF PASS, and run
-27's hand-off wrote the same tables. The sign-off command's release bars
-passed on the same files of both revisions (runs 29 and D7), and a clean
-checkout of commit ca549e1 built both layouts again to the same files (runs
-30 and D8). On a replaced machine, runs 31 and D9 built and signed off both
-again, and ``make revision-table`` wrote the same threshold mix and IR drop
-tables. The final drop's figures are kept apart in sections 2.7 and
-2.8.
+The measured figures of the layouts are in this section, and those of the
+spare cells in section 12. The tables are those that ``make handoff`` writes
+to handoff_figures/integration_tables.rst and ``make revision-table`` to
+revisions.rst, so they can be refreshed from a new layout. Unless a table
+says otherwise, the base's figures come from ``make handoff
+VARIANT=base-eco`` on the base's ECO layout in run E1. The final drop's are
+kept apart in sections 2.7 and 2.8 and come from ``make handoff
+VARIANT=drop-eco`` on the drop's ECO layout in run E2. These are the two
+layouts that ship.
+
+The outline, the signal and supply pins and the scan chains are as in
+release 1.0. The clock arrival and the port slack changed, because the
+pre-ECO layouts (runs 32 and D10) were placed and routed again with the
+spare cells, and their clock trees take the spare flops as leaves. The ECO
+layouts keep those trees. The threshold mix and IR drop of section 2.6, and
+those of the drop in section 2.8, are still release 1.0's.
 
 2.1 Outline and signal pins
 ---------------------------
@@ -122,15 +148,17 @@ VSS  M9     vertical    11      1.600      21.600     6.160 to 222.160   2.151 t
 The clock arrival at the block's rising-edge flops, memories and clock
 gates apart, is given below for the functional mode. Early and late
 arrivals include the 5% derates, and the mean is midway between the early
-and late means.
+and late means. The registers include the spare flops of section 12, 122 on
+clk and 8 on cfg_clk, which are leaves of the trees whether an ECO uses them
+or not.
 
 =======  ======  =========  ============  ==============  ========  =============  ==========
 Clock    Corner  Registers  Earliest, ps  Early mean, ps  Mean, ps  Late mean, ps  Latest, ps
 =======  ======  =========  ============  ==============  ========  =============  ==========
-clk      SS      15856      236.0         247.2           267.9     288.7          301.1
-clk      FF      15856      134.5         141.5           152.8     164.1          173.9
-cfg_clk  SS      67         81.1          83.0            90.7      98.3           100.3
-cfg_clk  FF      67         43.7          45.1            49.1      53.1           53.7
+clk      SS      15978      233.6         245.2           265.3     285.5          298.2
+clk      FF      15978      129.8         140.7           151.6     162.6          171.3
+cfg_clk  SS      75         92.5          94.2            102.6     111.0          113.1
+cfg_clk  FF      75         49.4          51.3            55.6      59.9           61.4
 =======  ======  =========  ============  ==============  ========  =============  ==========
 
 2.4 Port slack
@@ -144,21 +172,23 @@ the functional mode.
 ====================================  ==================  ===================  =================  ==================
 Ports                                 Setup, project, ps  Setup, hand-off, ps  Hold, project, ps  Hold, hand-off, ps
 ====================================  ==================  ===================  =================  ==================
-in_data, in_valid, in_last            205.4               205.5                16.6               16.7
-in_ready                              139.3               123.2                66.4               61.2
-out_ready                             93.0                93.1                 32.4               32.6
-out_data, out_valid                   192.2               176.1                25.7               20.5
-reg_req, reg_we, reg_addr, reg_wdata  2863.8              2863.3               9.1                9.3
-reg_rdata, reg_ack                    2798.6              2789.0               49.0               41.1
-scan_in                               6773.2              6773.3               13.1               13.4
-scan_out                              6615.1              6599.0               62.8               55.0
+in_data, in_valid, in_last            235.2               234.6                21.9               22.4
+in_ready                              144.4               133.4                72.7               67.7
+out_ready                             82.4                81.7                 29.4               29.9
+out_data, out_valid                   156.3               145.2                38.5               20.4
+reg_req, reg_we, reg_addr, reg_wdata  2834.9              2834.7               11.4               11.4
+reg_rdata, reg_ack                    2754.6              2754.5               36.1               36.2
+scan_in                               6743.0              6742.3               13.3               13.3
+scan_out                              6633.9              6620.4               47.8               48.0
 ====================================  ==================  ===================  =================  ==================
 
 2.5 Scan chains
 ---------------
 
-The chains of the routed netlist are given below, from the flow's stitch
-list. The shift simulation of that netlist in run 28 passed all eight.
+The chains of run E1's routed netlist are given below, from the stitch list
+of its pre-ECO layout (run 32), which the ECO leaves as it is. They are as
+in release 1.0, and no spare flop is on them. The shift simulation of the
+routed netlist in run E1 passed all eight.
 
 =====  =======  ======  ==========  ===========
 Chain  Clock    Length  Input       Output
@@ -175,6 +205,9 @@ Chain  Clock    Length  Input       Output
 
 2.6 Threshold mix and IR drop
 -----------------------------
+
+These tables are of release 1.0 and are replaced once the sign-off runs of
+release 1.1 end.
 
 The cells of each revision by threshold flavour are given below, from the
 final DEF of run 27, which is the same file as that of run 28. Taps are
@@ -205,46 +238,50 @@ base      VDD  1.71     11.9      pass  u_input_buffer.g_half[0].g_word[4].u_sra
 base      VSS  1.90     13.3      pass  u_input_buffer.g_half[0].g_word[7].u_sram.u_macro (231.832, 138.096)  PASS
 ========  ===  =======  ========  ====  ====================================================================  =======
 
-2.7 Final drop, layout of runs D5 and D6
-----------------------------------------
+2.7 Final drop, layout of run E2
+--------------------------------
 
 The final drop is laid out by placing its logic again on the base's
-floorplan, read from the base's routed DEF (section 10). Its layout was
-first made in run D5, and the release run's drop, run D6, made the same
-final DEF (same checksum) and went through the whole sign-off with SIGNOFF
-PASS. The figures below come from run D5's flow reports and its shift
-simulation, beside the base's of run 27, whose final DEF is that of run 28.
+floorplan, read from the base's routed DEF (section 10). In release 1.1 the
+pre-ECO drop was laid out in this way on run 32's routed base, with the
+spare cells, in run D10, and its ECO layout was made from it in run E2. The
+figures below come from the final reports and the floorplan checks of both
+ECO layouts, runs E1 and E2. Cells and areas include the spare cells.
 
-=================================  ==============  ==============
-Figure                             Base, run 27    Drop, run D5
-=================================  ==============  ==============
-Worst setup slack, func SS         +28.6 ps        +20.7 ps
-Worst hold slack, FF               +8.9 ps         +8.2 ps
-Cells, logic, buffers and taps     86,086          89,100
-Cell area, floorplan check         13,077 um2      13,461 um2
-Placeable utilization              50.8%           52.3%
-Flops on each clk chain            2,264 or 2,265  2,316
-Flops on the cfg_clk chain         63              63
-Macros as in the base              20 of 20        20 of 20
-=================================  ==============  ==============
+=================================  ================  ==================
+Figure                             Base, run E1      Drop, run E2
+=================================  ================  ==================
+Worst setup slack, func SS         +20.0 ps          +12.1 ps
+Worst hold slack, FF               +9.1 ps           +10.1 ps
+Cells, logic, buffers and taps     86,870            89,932
+Cell area, floorplan check         13,161 um2        13,588 um2
+Placeable utilization              51.1%             52.8%
+Spare cells                        1,228, 26 in use  1,228, 25 in use
+Flops on each clk chain            2,264 or 2,265    2,316
+Flops on the cfg_clk chain         63                63
+Macros                             20                20, as in the base
+=================================  ================  ==================
 
-The drop's chain lengths come from the shift simulation of its routed
-netlist in run D5, which shifted all eight chains.
+The chain lengths come from the shift simulations of the routed netlists
+in runs E1 and E2, which shifted all eight chains of each. They are as in
+release 1.0.
 
 2.8 Final drop hand-off figures
 -------------------------------
 
 The drop's own clock arrival and port slack come from ``make handoff
-VARIANT=drop`` in run D6, the release run's drop, on its routed layout. The
-clock arrival at the registers is given below.
+VARIANT=drop-eco`` in run E2, on the drop's ECO layout. Its outline, signal
+pins and supply straps are those of sections 2.1 and 2.2. The clock arrival
+at the registers, with the 122 spare flops on clk and the 8 on cfg_clk, is
+given below.
 
 =======  ======  =========  ============  ==============  ========  =============  ==========
 Clock    Corner  Registers  Earliest, ps  Early mean, ps  Mean, ps  Late mean, ps  Latest, ps
 =======  ======  =========  ============  ==============  ========  =============  ==========
-clk      SS      16216      240.8         250.8           271.2     291.5          305.7
-clk      FF      16216      134.2         142.4           153.3     164.2          175.5
-cfg_clk  SS      67         92.8          94.6            103.7     112.9          113.7
-cfg_clk  FF      67         49.7          50.9            55.4      59.9           61.1
+clk      SS      16338      245.1         254.5           275.3     296.0          309.3
+clk      FF      16338      132.3         143.3           154.3     165.3          175.8
+cfg_clk  SS      75         93.1          95.4            104.7     114.0          116.1
+cfg_clk  FF      75         50.0          50.9            55.5      60.1           61.1
 =======  ======  =========  ============  ==============  ========  =============  ==========
 
 The port slack of the project's SDC and of the drop's hand-off SDC, timed
@@ -253,18 +290,21 @@ on the drop's layout, is given below.
 ====================================  ==================  ===================  =================  ==================
 Ports                                 Setup, project, ps  Setup, hand-off, ps  Hold, project, ps  Hold, hand-off, ps
 ====================================  ==================  ===================  =================  ==================
-in_data, in_valid, in_last            238.7               238.0                11.3               11.7
-in_ready                              155.0               132.1                55.2               47.2
-out_ready                             94.9                94.2                 21.9               22.3
-out_data, out_valid                   168.3               145.5                22.9               19.0
-reg_req, reg_we, reg_addr, reg_wdata  2856.4              2855.8               9.7                9.6
-reg_rdata, reg_ack                    2791.6              2790.9               34.3               34.1
-scan_in                               6721.1              6720.4               12.2               12.1
-scan_out                              6557.0              6547.6               46.0               45.8
+in_data, in_valid, in_last            240.8               239.9                25.3               25.5
+in_ready                              117.3               107.2                41.9               37.4
+out_ready                             95.9                95.1                 36.5               36.6
+out_data, out_valid                   174.0               163.8                22.4               17.9
+reg_req, reg_we, reg_addr, reg_wdata  2834.6              2833.6               11.0               10.6
+reg_rdata, reg_ack                    2789.3              2788.2               34.4               34.1
+scan_in                               6690.5              6689.7               11.8               11.5
+scan_out                              6607.5              6597.3               46.4               46.1
 ====================================  ==================  ===================  =================  ==================
 
-The threshold mix and IR drop of both revisions from the release run (runs
-28 and D6), as ``make revision-table`` wrote them, are given below.
+These tables are of release 1.0 and are replaced once the sign-off runs of
+release 1.1 end.
+
+The threshold mix and IR drop of both revisions, as ``make revision-table``
+wrote them in release 1.0's release run (runs 28 and D6), are given below.
 
 ========  ==============  =======  ========  =========  =======
 Revision  Flavour         Cells    Cells, %  Area, um2  Area, %
@@ -290,8 +330,8 @@ drop      VDD  1.71     11.9      pass  u_input_buffer.g_half[0].g_word[4].u_sra
 drop      VSS  1.90     13.3      pass  u_input_buffer.g_half[0].g_word[7].u_sram.u_macro (231.832, 138.096)  PASS
 ========  ===  =======  ========  ====  ====================================================================  =======
 
-The base's figures of sections 2.3, 2.4 and 2.6 do not apply to the drop, whose cells, clock tree and timing
-views are its own.
+The base's figures of sections 2.3, 2.4 and 2.6 do not apply to the drop,
+whose cells, clock tree and timing views are its own.
 
 3 Abstract
 ==========
@@ -403,12 +443,14 @@ checked for any path, file read, environment access, helper of the
 sign-off command or delay that is not plain. Each is then timed on the
 routed block, and its port slack is compared with that under the project's
 SDC. ``make handoff`` fails if the hand-off SDC gives any group of ports
-more than 5 ps more slack. In run 28 the inputs agree within 0.6 ps in
+more than 5 ps more slack. In run E1 the inputs agree within 0.7 ps in
 both modes and corners, and the hand-off SDC gives no group more than
-0.3 ps more slack. Outputs show up to 16.2 ps less slack under the hand-off
-SDC at SS and up to 7.9 ps less at FF (section 2.4), because the project's
+0.5 ps more slack. Outputs show up to 13.5 ps less slack under the hand-off
+SDC at SS and up to 18.1 ps less at FF (section 2.4), because the project's
 reference register shares the clock tree with the launching flops, and the
-shared part cancels there but not against a plain delay.
+shared part cancels there but not against a plain delay. In run E2 the
+inputs agree within 1.1 ps, no group gains more than 0.2 ps, and outputs
+lose up to 10.3 ps at SS and 12.4 ps at FF.
 
 The timing views are written from the functional hand-off SDC of their
 corner without the driving cell, which the top supplies. The views leave
@@ -422,9 +464,10 @@ rst_n resets the clk domain and cfg_rst_n the cfg_clk domain. Both are
 asynchronous inputs, each sampled by a two-flop synchronizer of its own
 domain, so every port output changes only at an edge of its own clock.
 Each input must be held low for at least three rising edges of its running
-clock, and both must be applied after power-up with both clocks running.
-What each reset does at the ports is summarized below, with E1, E2, R2 and
-R3 as the Fermoy-MDET interface specification, section 8, defines them.
+clock. Both must be applied after power-up and after scan shift, with both
+clocks running, in the order of section 11. What each reset does at the
+ports is summarized below, with E1, E2, R2 and R3 as the Fermoy-MDET
+interface specification, section 8, defines them.
 
 =========  ======================================  ======================================
 Reset      Ports during the reset                  Ports after it
@@ -435,23 +478,27 @@ rst_n      in_ready and out_valid low from the     in_ready high in the cycle af
            still transfer at E1 and E2. reg_ack    and the sequence count starts at 0.
            does not change.                        The registers return to their reset
                                                    values.
-cfg_rst_n  reg_ack low from the cycle after E2     The register port takes a new request
-           until R2. A rise at E1 or E2 is no      once it sees the core's acknowledge
-           acknowledge. The datapath and the       low. An access in progress at the
-           registers keep running.                 reset is not acknowledged.
+cfg_rst_n  reg_ack low from the cycle after E2     The register port flushes its
+           until R2. A rise at E1 or E2            crossing to the core before it takes
+           acknowledges the access in progress.    a new request (section 11). An access
+           The datapath and the registers keep     in progress at the reset is not
+           running.                                acknowledged unless reg_ack rose at
+                                                   E1 or E2.
 =========  ======================================  ======================================
 
 A core reset drops every record in the buffer, every subcarrier in flight
 and every beat in the output FIFO. A register access that meets a core
-reset is performed once and acknowledged once. clk must run while the
-register port is used.
+reset is performed once and acknowledged once. From release 1.1 the
+register port can be used while clk is stopped, and a request then waits
+for clk (section 11).
 
 7 Registers and LLR format
 ==========================
 
 The register map, with addresses, access types and reset values, is given
 in the Fermoy-MDET interface specification, section 7.2, and the
-handshake in section 7.1.
+handshake in section 7.1. The port's behaviour after its own reset changed
+in release 1.1 (section 11).
 
 CTRL.labels (CTRL bit 4) selects the bit labelling of the LLR beat: 0 for
 IEEE 802.11 and 1 for 3GPP TS 36.211. It resets to 0. The beat format, the
@@ -485,12 +532,13 @@ output 3 ns from its clock edge. No chain inverts, so a bit appears at
 scan_out unchanged after as many shift cycles as the chain has flops. The
 clk chains of the drop are longer than those of the base, so the shift
 counts of the tester differ between revisions. The flops of the reset
-synchronizers are on no chain.
+synchronizers are on no chain, and neither are the spare flops (section
+12), including those that carry the register port's flush.
 
 In functional use scan_en and every scan_in must be held at 0, and each
 scan_out is then 0, because it is gated by scan_en. The chains were
 checked by a shift simulation of the routed netlist (Fermoy-MDET scan shift
-test), in run 28 for the base and in run D5 for the drop. No test pattern
+test), in run E1 for the base and in run E2 for the drop. No test pattern
 was generated for either revision.
 
 9 Power
@@ -519,8 +567,8 @@ whole length, so the block's figure in section 2.6 covers only the drop
 from the M9 straps down to the cells. The drop of the top's grid, from its
 own sources to the block's M9 straps, adds to it. To keep the sum within
 3%, the top's grid may drop at most 3% less the block's figure, at the
-block's power of section 2.6. With the figures of run 27 that leaves 1.29%
-on VDD and 1.10% on VSS.
+block's power of section 2.6. With release 1.0's figures of run 27, which
+section 2.6 still gives, that leaves 1.29% on VDD and 1.10% on VSS.
 
 A top that feeds the straps at points, such as bumps, also moves current
 along the M9 straps inside the block, which the ideal feed of sign-off does
@@ -530,16 +578,17 @@ straps.
 10 Base and final drop
 ======================
 
-Both revisions ship. The final drop is built from the base by patches to
-the frozen RTL (Fermoy-MDET design specification, section 11), and is laid
-out by placing its logic again on the base's floorplan, which it reads from
-the base's routed DEF. The outline, rows, tracks, pins, macros, keep-outs
-and power grid are taken over and never placed again. In run D5 the drop's
-layout script found all 417 macro, pin and keep-out shapes and all 158,516
-grid shapes as in the base, and the sign-off's frozen check passed on the
-pins, the pin order and the outline. The top can therefore place either
-revision in the same site. The differences are
-given below.
+Both revisions ship, each as its ECO layout, and both take the same
+register-port fix. The final drop is built from the base by patches to the
+frozen RTL (Fermoy-MDET design specification, section 11), and is laid out
+by placing its logic again on the base's floorplan, which it reads from the
+base's routed DEF. The outline, rows, tracks, pins, macros, keep-outs and
+power grid are taken over and never placed again. In runs D5 and D10 the
+drop's layout script found all 417 macro, pin and keep-out shapes and all
+158,516 grid shapes as in the base, and in run D5 the sign-off's frozen
+check passed on the pins, the pin order and the outline. The top can
+therefore place either revision in the same site. The differences are given
+below.
 
 ========================  =================================  =================================
 Item                      Base                               Final drop
@@ -552,9 +601,11 @@ Latency to the LLR beat   126 cycles                         130 cycles, the pla
 Synthesized cells         75,356                             76,761 (+1,405)
 Layout figures            Sections 2.1 to 2.6                Section 2.7, hand-off in 2.8
 Scan chains               Section 2.5                        Longer clk chains, section 2.7
-Outline, pins, macros     As in section 2                    Unchanged, checked in D5 and D6
+Outline, pins, macros     As in section 2                    Unchanged, checked in D5, D6 and
+                                                             D10
 Supply pins               As in section 2.2                  Unchanged, grid taken from the base
 Timing views, SDC         As in sections 2.3 and 5           The drop's own
+Spares taken by the ECO   19 gates, 7 flops, section 12.3    18 gates, 7 flops, section 12.3
 ========================  =================================  =================================
 
 The latency counts edges from the capture of the record's read address to
@@ -562,21 +613,257 @@ the beat's transfer, as the Fermoy-MDET interface specification, section 5,
 defines it. At an idle block a record whose last beat transfers at edge E
 gives its LLR beat at edge E + 131 in the base and E + 135 in the drop. The
 synthesized counts are those of ``make synth`` for each revision with the
-same script, in run D4.
+same script, in run D4, on release 1.0's RTL, from which the pre-ECO
+layouts are built.
 
 The revision table of section 2.6 is written by ``make revision-table``
-for every revision named in REVISIONS (base and drop by default), and by
-``make signoff`` for the revision just signed off. It fails if a
-revision's final DEF or sign-off report is missing.
+for every layout named in REVISIONS (all four by default). ``make signoff``
+writes it for each layout as it is signed off, and then for all four. It
+fails if a layout's final DEF or sign-off report is missing.
 
-11 Not checked
+11 Register port after its own reset
+====================================
+
+From release 1.1 a register-port reset is followed by a flush of the
+port's crossing into the clk domain, before the port takes a new request
+(Fermoy-MDET design specification, section 6). The pins, the handshake of
+an access with clk running and its bounds are as in release 1.0. What a
+requester sees after a cfg_rst_n reset and while clk is stopped is compared
+with release 1.0 below, as the Fermoy-MDET interface specification,
+sections 7.1 and 8.3, defines it.
+
+==============================  ===============================  ======================================
+Case                            Release 1.0                      Release 1.1
+==============================  ===============================  ======================================
+Port used while clk is stopped  Not allowed                      Allowed. A request waits with reg_ack
+                                                                 low and is performed once clk runs.
+First request after the reset   Taken once the core's            Waits with reg_ack low until the flush
+                                acknowledge is low               has returned, then is performed and
+                                                                 acknowledged once, with its own read
+                                                                 data.
+reg_ack rising at E1 or E2      No acknowledge                   Acknowledges the access in progress,
+                                                                 which has been performed.
+Access cut by the reset         Not acknowledged. Whether it     Not acknowledged unless reg_ack rose
+                                takes effect is free.            at E1 or E2. It can still take effect,
+                                                                 with its own address and data, also
+                                                                 once a stopped clk runs again.
+reg_rdata after the reset       Held until the next read         Cleared
+==============================  ===============================  ======================================
+
+While clk is stopped the flush cannot pass, so a request raised after the
+reset waits until clk runs again, as does any request raised while clk is
+stopped. The Fermoy-MDET interface specification, section 7.1, bounds the
+wait in cycles of both clocks, counted from clk's first rising edge after
+it starts again, and for the first request after a reset from the later of
+the request's rise and the reset's R2. The bounds take clk at its stated
+period while it runs. At a lower clk frequency only the wait grows, and an
+acknowledge still belongs to the request that it answers.
+
+The requester must be reset with the port, so that reg_req is low for as
+long as cfg_rst_n is low. Both resets must be applied after power-up and
+after scan shift, with both clocks running, and rst_n may rise only once
+cfg_rst_n has been low for at least four rising edges of cfg_clk
+(Fermoy-MDET interface specification, section 8.1). The flops of the
+crossing in the clk domain are outside the core reset, and only the flush
+that follows a register-port reset clears them.
+
+Release 1.0's behaviour was the weakness that the Fermoy-MDET design
+specification, section 10, lists. With clk stopped, a request in the first
+cfg_clk cycle after a register-port reset could be acknowledged with the
+previous read's data, so release 1.0 required clk to run while the port was
+used. Release 1.1 drops that requirement.
+
+The flush adds a crossing from cfg_clk into clk and one back. Both fall
+under the bounds between the two clocks of section 5.1, so the constraints
+did not change. Its registers are spare flops of the register-port corner,
+which keep their spare names in the routed netlist and the parasitics
+(section 12.3).
+
+12 Spare cells
+==============
+
+12.1 Fabric
+-----------
+
+Both revisions carry a fabric of spare cells, so that a late fix inside the
+block can be made in the metal layers alone, as release 1.1's register-port
+fix was (Fermoy-MDET design specification, sections 8.5 and 13). The spares
+are placed in clusters after global placement of the pre-ECO layout, and
+the ECO layout keeps every cell where it was. In each cluster a tie cell
+holds every gate input and each flop's data input low, and every output is
+open. The cells of a cluster and of the whole block are given below, from
+the placement logs of runs 32 and D10, which agree, with the spares that
+release 1.1's ECO took in runs E1 and E2.
+
+=========  ========  ===========  ========  =========  =========  =========
+Type       Cell      Per cluster  In block  Area, um2  Taken, E1  Taken, E2
+=========  ========  ===========  ========  =========  =========  =========
+nand2      NAND2x1   1            122       10.67      6          5
+nor2       NOR2x1    1            122       10.67      2          3
+inv0 and   INVx1     2            244       10.68      7          6
+inv1
+aoi21      AOI21x1   1            122       14.23      2          2
+oai21      OAI21x1   1            122       14.23      2          2
+buf        BUFx2     1            122       8.89       0          0
+ao22       AO22x1    1            122       16.01      0          0
+dff_clk    DFFHQNx1  1            122       35.58      2          2
+dff_cfg    DFFHQNx1  1, corner    8         2.33       5          5
+                     only
+tielo      TIELOx1   1            122       5.34       0          0
+All                  10 or 11     1,228     128.6      26         25
+=========  ========  ===========  ========  =========  =========  =========
+
+The clusters stand on a lattice of 8.1 um counted from the core's
+south-west corner, at (2.16, 2.16) um in the block. Column k lies at
+x = 2.16 + (k + 0.5) x 8.1 um and row j at y = 2.16 + (j + 0.5) x 8.1 um.
+The clusters by place are given below, from the routed DEFs of runs E1 and
+E2, which agree.
+
+=======================  =========  ========  =====================  ===================
+Place                    Pitch, um  Clusters  Lattice points         Spare flops
+=======================  =========  ========  =====================  ===================
+Register-port corner     8.1        8         k 0 to 1, j 0 to 3     8 on clk, 8 on
+                                                                     cfg_clk
+Rest of the south strip  8.1        12        k 2 to 4, j 0 to 3     12 on clk
+Rest of the core         16.2       102       even k and j           102 on clk
+All                                 122                              122 on clk, 8 on
+                                                                     cfg_clk
+=======================  =========  ========  =====================  ===================
+
+The south strip lies under the west memory columns and holds the register
+port and the input registers. A grid point over a macro, its keep-out or a
+blocked channel moves to a free place nearby, or is dropped where there is
+none. The fabric of each pre-ECO layout is summarized below, from its
+placement log.
+
+=======================================  ============  =============
+Figure                                   Base, run 32  Drop, run D10
+=======================================  ============  =============
+Grid points moved                        13            20
+Grid points dropped                      27            27
+Spare area                               128.6 um2     128.6 um2
+Share of the standard-cell area, placed  1.01%         0.99%
+Placeable utilization added              0.50 points   0.50 points
+Farthest placeable point from a cluster  15.0 um       15.4 um
+=======================================  ============  =============
+
+The spare clusters of the base's ECO layout are drawn below, with the
+spares that its ECO took in a second colour (``make spare-map`` in run E1).
+
+.. figure:: spare_map.png
+   :width: 100%
+
+   Spare clusters of the base's ECO layout, run E1
+
+12.2 Use in an ECO
+------------------
+
+A fix that the top needs inside the block can be made as a metal-only ECO
+of the block's routed layout. No cell is added, removed or moved, so the
+outline, the pins, the abstract and the base layers stay as they are, and
+the top takes new timing views, hand-off SDC, netlist, parasitics and GDS. In release 1.1
+the ECO changed shapes on M1 to M6 and V1 to V5 alone and rerouted 40 nets
+in the base and 39 in the drop, as the comparison of each ECO layout with
+its pre-ECO layout gives (runs E1 and E2).
+
+Every spare is named spare_<k>_<j>_<type>, with k and j of its lattice
+point in two digits and the type of section 12.1. The tie net of a cluster
+is spare_<k>_<j>_lo. A cluster that was moved keeps the name of its lattice
+point. An ECO takes a gate of the type it needs by the pattern
+spare_*_<type>, the nearest free one first by placed location, and a new
+register the nearest free spare flop on its clock. It moves the inputs that
+it uses from the tie net onto the new logic, and the rest of the cluster
+stays tied. Gates, tie cells and tie nets are dont_touch in the layout
+database, and a DEF does not keep the attribute. An ECO must therefore
+clear it on each spare that it uses and on that cluster's tie net before
+rewiring them.
+
+The clock pin of each spare flop is a leaf of its clock's tree. The dff_clk
+flop of every cluster is clocked by clk, and the dff_cfg flop of each
+register-port corner cluster by cfg_clk, so a new cfg_clk register can be
+made only in the corner. The spare flops are plain DFFHQNx1 flops with an
+inverted output and no reset, so a register built on one takes its reset
+through the logic on its data input.
+
+The spare flops are on no scan chain, and an ECO does not stitch them in. A
+spare flop put into use therefore changes neither the chain lengths nor the
+tester's shift counts of section 8, and the logic on it is covered by
+functional tests alone.
+
+12.3 Spares taken in release 1.1
+--------------------------------
+
+Release 1.1's ECO took 19 gates and 7 flops in the base (run E1) and 18
+gates and 7 flops in the drop (run E2), from 1,106 free spares in each,
+which are all the spares but the tie cells. All lie in clusters of the
+register-port corner, apart from the NAND2 of spare_02_00 in the base,
+which lies in the south strip. Seven registers are new and are built on
+spare flops. Three registers keep their own cells and take new logic on
+their data inputs. A gate that feeds more than one register is listed with
+each. The registers of the base and the spares on them, from the ECO's
+patch report and rewiring of run E1, are given below.
+
+===================================  =======  ===================  =====================================
+Register                             Clock    Spare flop           Spare gates on its data input
+===================================  =======  ===================  =====================================
+u_reg_port.flush                     cfg_clk  spare_00_00_dff_cfg  spare_00_01_nand2, spare_00_01_aoi21
+u_reg_port.flush_wait                cfg_clk  spare_00_01_dff_cfg  spare_00_01_inv1, spare_00_01_oai21
+u_reg_port.flush_end                 cfg_clk  spare_01_00_dff_cfg  spare_01_01_oai21, spare_01_02_nand2,
+                                                                   spare_01_01_aoi21
+u_reg_port.u_flush_sync.stage1       clk      spare_00_00_dff_clk  spare_00_00_inv1
+u_reg_port.u_flush_sync.stage2       clk      spare_01_00_dff_clk  spare_00_00_inv0
+u_reg_port.u_flush_done_sync.stage1  cfg_clk  spare_01_01_dff_cfg  spare_01_01_inv0
+u_reg_port.u_flush_done_sync.stage2  cfg_clk  spare_00_02_dff_cfg  spare_01_02_inv0
+u_reg_port.req_q                     cfg_clk  none, own cell       spare_00_00_nand2, spare_01_00_nand2,
+                                                                   spare_01_00_inv0, spare_01_01_nand2,
+                                                                   spare_00_01_nor2
+u_reg_port.u_request_sync.stage1     clk      none, own cell       spare_02_00_nand2, spare_01_00_inv1
+u_reg_port.u_request_sync.stage2     clk      none, own cell       spare_01_01_inv0, spare_01_01_nor2
+===================================  =======  ===================  =====================================
+
+The registers of the drop and the spares on them, from the ECO's patch
+report and rewiring of run E2, are given below.
+
+===================================  =======  ===================  =====================================
+Register                             Clock    Spare flop           Spare gates on its data input
+===================================  =======  ===================  =====================================
+u_reg_port.flush                     cfg_clk  spare_00_01_dff_cfg  spare_00_01_nand2, spare_00_01_aoi21
+u_reg_port.flush_wait                cfg_clk  spare_01_00_dff_cfg  spare_00_00_inv1, spare_01_01_oai21
+u_reg_port.flush_end                 cfg_clk  spare_00_00_dff_cfg  spare_00_01_oai21, spare_00_02_nand2,
+                                                                   spare_01_01_aoi21
+u_reg_port.u_flush_sync.stage1       clk      spare_00_01_dff_clk  spare_00_01_inv1
+u_reg_port.u_flush_sync.stage2       clk      spare_00_00_dff_clk  spare_00_01_inv0
+u_reg_port.u_flush_done_sync.stage1  cfg_clk  spare_01_01_dff_cfg  spare_01_01_inv0
+u_reg_port.u_flush_done_sync.stage2  cfg_clk  spare_00_02_dff_cfg  spare_01_02_inv0
+u_reg_port.req_q                     cfg_clk  none, own cell       spare_00_00_nand2, spare_00_00_inv0,
+                                                                   spare_01_00_nand2, spare_01_01_nand2,
+                                                                   spare_00_01_nor2
+u_reg_port.u_request_sync.stage1     clk      none, own cell       spare_01_01_inv0, spare_01_01_nor2
+u_reg_port.u_request_sync.stage2     clk      none, own cell       spare_01_01_inv0, spare_01_00_nor2
+===================================  =======  ===================  =====================================
+
+The new registers keep their spare names in the routed netlist and the
+parasitics. The net on each one's output is named after its register
+(eco_q_u_reg_port_flush__DFFE_PP_ for u_reg_port.flush, for example), so
+the top's checks of the crossings can find the flush's synchronizers. In
+both revisions 120 of the 122 clk spare flops remain free, and 3 of the 8
+on cfg_clk (those of clusters 00_03, 01_02 and 01_03).
+
+13 Not checked
 ==============
 
 The following were not run or not read for these notes:
 
-- The LEF abstract was not compared with the GDS by a tool, the drop's
-  abstract was not compared with the base's, and no top has been routed
-  against either.
+- The sign-off runs of release 1.1 had not ended when these notes were
+  written. No sign-off verdict is given for runs 32, D10, E1 or E2, and the
+  threshold mix and IR drop of sections 2.6 and 2.8, and with them the
+  share of section 9.2, are release 1.0's.
+- The register port's bench cases of release 1.1 ran on the patched RTL.
+  The routed netlists of runs E1 and E2 were proved equivalent to it and
+  passed the reset simulation, but the flush with clk stopped was not
+  simulated on them.
+- The LEF abstract was not compared with the GDS by a tool, and no top has
+  been routed against either revision.
 - The timing views were not compared with flat timing of the netlist and
   its SPEF at a top.
 - No top grid was built, so the join on M9 and the drop of section 9.2 are
