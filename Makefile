@@ -20,7 +20,7 @@ THREADS   ?= 6
 # stay as they are. Its design file names the copies.
 DROP_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch
 PORT_PATCHES = eco/port_rtl.patch eco/port_tb.patch
-PORT_RUNS    = +test=port_reset_stopped_clk +test=port_flush
+PORT_RUNS    =
 ECO_PATCHES  = $(DROP_PATCHES) $(PORT_PATCHES)
 PATCHES_drop     = $(DROP_PATCHES)
 PATCHES_base-eco = $(PORT_PATCHES)
@@ -368,6 +368,15 @@ long-count: $(SOURCE_READY)
 search-sim:
 	$(run_search_sim)
 
+# The register port's full sweeps of a patched variant, which the bench's
+# runs take in a short form so that the gate-level runs stay short
+PORT_SWEEP_DIR ?= $(BUILD_DIR)/port_sweep
+
+.PHONY: port-sweep
+port-sweep: $(SOURCE_READY)
+	$(call run_bench_test,port_reset_stopped_clk +port_sweep=full,$(PORT_SWEEP_DIR)/stopped_clk)
+	$(call run_bench_test,port_flush +port_sweep=full,$(PORT_SWEEP_DIR)/flush)
+
 # ============================================================================
 # Bench
 # ============================================================================
@@ -393,6 +402,7 @@ ci:
 	$(MAKE) VARIANT=drop model-check
 	$(MAKE) handoff-check-faults
 	$(MAKE) VARIANT=base-eco bench
+	$(MAKE) VARIANT=base-eco port-sweep
 	$(MAKE) VARIANT=drop-eco bench
 	signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci
 	$(MAKE) reset-sim
@@ -441,6 +451,7 @@ signoff-variant: final
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim RESET_NETLIST=$(FINAL_DIR)/mdet.v RESET_SIM_DIR=$(BUILD_DIR)/reset_sim_final
 	$(MAKE) bench
+	$(if $(PRE_ECO),$(MAKE) port-sweep)
 	$(MAKE) long-count
 	$(MAKE) hold-report
 	$(MAKE) handoff

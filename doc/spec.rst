@@ -647,7 +647,7 @@ routing the median cluster spans 3.2 x 0.8 um, and none is wider than
 Every placeable point of the core lies within 15.0 um of a cluster's grid
 point.
 
-The fabric of the base revision is summarized below.
+The fabric of the base revision, as placed in run 32, is summarized below.
 
 =====================================  ===============================
 Figure                                 Value
@@ -1005,6 +1005,15 @@ patched RTL (``VARIANT=base-eco`` and ``VARIANT=drop-eco``). The RTL and
 bench changes are the patches eco/port_rtl.patch and eco/port_tb.patch,
 which make applies to a copy, on top of the drop's own patches for the
 drop. The ECO layouts ship.
+
+The sign-off command allows twelve bench runs, so the register port's
+trials run inside two of them: ``test=reset_regs`` ends with the trials
+with clk stopped and ``test=reset_traffic`` with those of the flush. Those
+runs take a short form of each sweep, a few points of each case, so that
+the command's gate-level runs, which repeat every run eight times at about
+1 us of simulated time a second, stay short. ``make port-sweep`` runs the
+full sweeps on the RTL of a patched variant, in CI and in ``make
+signoff``.
 
 13.2 Metal-only ECO
 -------------------
