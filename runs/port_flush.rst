@@ -67,6 +67,22 @@ on a bench copy broken on purpose, for example::
 
   BENCH FAIL at 95.000 ns: first request after a register-port reset: reg_ack rose 42.500 ns after reg_req, over the 41.317 ns bound
 
+The sign-off command's mutant check of the patched base (run E1) left one
+control mutant alive that release 1.0 did not have: the clear of the
+request synchronizer, which the flush drives, loads 1 in place of 0, so the
+core could perform the last request's access again during a flush. A
+trial was added at the end of the flush trials: a clear of RECORDS_IN as
+the last access, three records counted, a register-port reset alone, and a
+read of RECORDS_IN in the first cycle after R2. On a copy of the RTL with
+that mutant it fails::
+
+  BENCH FAIL at 61295.000 ns: read of RECORDS_IN after a register-port reset on an idle port, with a clear as the last access before it: RECORDS_IN reads 0, expected 3, so the clear was performed again during the flush
+
+and on the patched RTL all twelve runs and both full sweeps pass. In the
+four-state simulator the mutant also fails five earlier checks of
+test=reset_traffic, through an access with fields that are still unknown
+after power-up, which the sign-off command's two-state runs do not show.
+
 3 Not checked
 =============
 
