@@ -16,8 +16,10 @@ as the worst of the two, and the DRC column gives the router's markers
 after detailed routing, or the sign-off deck's where a run says so.
 runs/signoff.csv is written by the sign-off command (``make signoff
 RECORD=--record``) and holds the figures of runs 28 and D6, which runs 31
-and D9 wrote again unchanged.
-Runs of the final drop are numbered D1 on.
+and D9 wrote again unchanged, and those of runs E1 and E2 for the ECO
+variants. Runs 32 and D10 passed its record check against runs 28 and D6.
+Runs of the final drop are numbered D1 on, and the metal-only ECO layouts
+of release 1.1 E1 (base) and E2 (final drop).
 
 .. list-table::
    :header-rows: 1
@@ -357,6 +359,17 @@ Runs of the final drop are numbered D1 on.
      - 0 (deck, 263 of 400 windows with seeds 1 to 7)
      - 13,077 (floorplan check)
      - release_1_0.rst
+   * - 32
+     - Spare fabric of 122 clusters after global placement, placed and
+       routed again from release 1.0's floorplan
+     - Sign-off
+     - +26.2
+     - 0
+     - +8.7
+     - 1 at global route
+     - 0 (deck, sampled windows)
+     - 13,161 (floorplan check)
+     - spare_cells.rst, release_1_1.rst
    * - D1
      - Final drop, noise-scale LLRs, as patches to the frozen base;
        synthesis and bench only
@@ -455,6 +468,39 @@ Runs of the final drop are numbered D1 on.
      - 0 (deck, 262 of 400 windows with seeds 1 to 7)
      - 13,461 (floorplan check)
      - release_1_0.rst
+   * - D10
+     - The final drop with the spare fabric, in the base's outline from
+       run 32's DEF
+     - Sign-off
+     - +22.5
+     - 0
+     - +8.9
+     - 6 at global route
+     - 0 (deck, sampled windows)
+     - 13,588 (floorplan check)
+     - release_1_1.rst
+   * - E1
+     - Metal-only ECO of run 32: the register port's flush on 26 spare
+       cells, 40 nets routed again
+     - Sign-off
+     - +26.2
+     - 0
+     - +8.7
+     - none (changed nets only)
+     - 0 (deck, sampled windows)
+     - 13,161 (floorplan check)
+     - release_1_1.rst
+   * - E2
+     - Metal-only ECO of run D10: the same flush on 25 spare cells, 39
+       nets routed again
+     - Sign-off
+     - +22.5
+     - 0
+     - +8.9
+     - none (changed nets only)
+     - 0 (deck, sampled windows)
+     - 13,588 (floorplan check)
+     - release_1_1.rst
 
 The synthesis trial of the exact level-2 children made no layout. Its
 record is exact_children.rst, and runs 25 to 27 lay that RTL out. Runs D1

@@ -29,3 +29,18 @@ mdet-drop,setup_slack_ns,0.020744
 mdet-drop,synth_cells,76741
 mdet-drop,timed_endpoints,68456
 mdet-drop,wire_length_um,703479
+mdet-drop-eco,bench_cycles_per_subcarrier,32
+mdet-drop-eco,bench_latency_cycles,130
+mdet-drop-eco,cell_area_um2,13498
+mdet-drop-eco,core_area_um2,35026.4
+mdet-drop-eco,die_area_um2,36709.1
+mdet-drop-eco,excepted_endpoints,652
+mdet-drop-eco,exceptions,17
+mdet-drop-eco,hold_slack_ns,0.008942
+mdet-drop-eco,max_delays_ns,5.943
+mdet-drop-eco,period_ns,0.943
+mdet-drop-eco,power_mw,131.094
+mdet-drop-eco,setup_slack_ns,0.022464
+mdet-drop-eco,synth_cells,76740
+mdet-drop-eco,timed_endpoints,68470
+mdet-drop-eco,wire_length_um,700895

@@ -152,13 +152,17 @@ lookup of the port out_data[0] rather than reporting it unconstrained. It
 does the same with release 1.0's check on release 1.0's layout, so it does
 not come from this change.
 
-5 Not run, and open
-===================
+5 Sign-off and the drop
+=======================
 
-The sign-off command was not run on the layout with spares. The final
-drop was not laid out again. Its placement takes the fabric through the
-shared settings, but its ECO route from the base's routed DEF reads spares
-without dont_touch, and its sweep of dead logic would remove every spare
-gate and tie cell, whose outputs drive nothing. The flow check expects
-every spare unused, so an ECO that takes spares will need that check to
-know which of them are in use.
+The base with spares (run 32) and the drop with spares (run D10) went
+through the whole sign-off run with SIGNOFF PASS (runs/release_1_1.rst,
+section 2). The drop's placement takes the fabric through the shared flow
+settings, 122 clusters as on the base, and routed at 52.8% by the floorplan
+check. The flow check now takes the list of spares that an ECO used, so
+that the ECO layouts pass it with those spares driving logic.
+
+The drop's older ECO route from the base's routed DEF (``DROP_MODE=eco``)
+reads the spares without dont_touch and its sweep of dead logic would
+remove every spare gate and tie cell, whose outputs drive nothing. Release
+1.1 does not use that route, and it was not run with the fabric.
