@@ -78,8 +78,8 @@ The outline, the signal and supply pins and the scan chains are as in
 release 1.0. The clock arrival and the port slack changed, because the
 pre-ECO layouts (runs 32 and D10) were placed and routed again with the
 spare cells, and their clock trees take the spare flops as leaves. The ECO
-layouts keep those trees. The threshold mix and IR drop of section 2.6, and
-those of the drop in section 2.8, are still release 1.0's.
+layouts keep those trees. The threshold mix and IR drop of sections 2.6 and
+2.8 come from the whole sign-off runs of E1 and E2.
 
 2.1 Outline and signal pins
 ---------------------------
@@ -206,36 +206,33 @@ Chain  Clock    Length  Input       Output
 2.6 Threshold mix and IR drop
 -----------------------------
 
-These tables are of release 1.0 and are replaced once the sign-off runs of
-release 1.1 end.
-
-The cells of each revision by threshold flavour are given below, from the
-final DEF of run 27, which is the same file as that of run 28. Taps are
-counted with the LVT cells, as in the floorplan check, so the cell area is
-that of sign-off plus the taps.
+The cells of the base's ECO layout by threshold flavour are given below,
+from the final DEF of run E1. Taps are counted with the LVT cells, as in
+the floorplan check, so the cell area is that of sign-off plus the taps.
+The spare cells are counted in their flavour, LVT.
 
 ========  ==============  =======  ========  =========  =======
 Revision  Flavour         Cells    Cells, %  Area, um2  Area, %
 ========  ==============  =======  ========  =========  =======
-base      LVT             76,283   88.6      12,080.7   92.4
-base      SLVT            9,803    11.4      996.3      7.6
-base      Cells           86,086   100.0     13,077.0   100.0
-base      Fill and decap  105,029            12,670.5
-base      Macros          20                 7,062.5
+base-eco  LVT             76,756   88.4      12,151.8   92.3
+base-eco  SLVT            10,114   11.6      1,009.6    7.7
+base-eco  Cells           86,870   100.0     13,161.4   100.0
+base-eco  Fill and decap  105,102            12,586.2
+base-eco  Macros          20                 7,062.5
 ========  ==============  =======  ========  =========  =======
 
 The static IR drop of each rail is given below, from the ir check of run
-27's whole sign-off run. The power is that of the workload at the typical
-corner, 130.4 mW in run 27, with 1.5 mW taken for every macro. The worst
-place is the instance with the largest drop, at its position. On VDD it is
-a buffer memory of the west columns, and on VSS the memory of word 7 in the
-north-east corner.
+E1's whole sign-off run. The power is that of the workload at the typical
+corner, 130.3 mW in run E1, with 1.5 mW taken for every macro. The
+worst place is the instance with the largest drop, at its position. On VDD
+it is a buffer memory of the west columns, and on VSS the memory of word 7
+in the north-east corner.
 
 ========  ===  =======  ========  ====  ====================================================================  =======
 Revision  Net  Drop, %  Drop, mV  Item  Worst place, um                                                       Verdict
 ========  ===  =======  ========  ====  ====================================================================  =======
-base      VDD  1.71     11.9      pass  u_input_buffer.g_half[0].g_word[4].u_sram.u_macro (10.52, 92.4)       PASS
-base      VSS  1.90     13.3      pass  u_input_buffer.g_half[0].g_word[7].u_sram.u_macro (231.832, 138.096)  PASS
+base-eco  VDD  1.71     11.9      pass  u_input_buffer.g_half[0].g_word[4].u_sram.u_macro (10.52, 92.4)       PASS
+base-eco  VSS  1.90     13.3      pass  u_input_buffer.g_half[0].g_word[7].u_sram.u_macro (231.832, 138.096)  PASS
 ========  ===  =======  ========  ====  ====================================================================  =======
 
 2.7 Final drop, layout of run E2
@@ -300,34 +297,31 @@ scan_in                               6690.5              6689.7               1
 scan_out                              6607.5              6597.3               46.4               46.1
 ====================================  ==================  ===================  =================  ==================
 
-These tables are of release 1.0 and are replaced once the sign-off runs of
-release 1.1 end.
-
-The threshold mix and IR drop of both revisions, as ``make revision-table``
-wrote them in release 1.0's release run (runs 28 and D6), are given below.
+The threshold mix and IR drop of both ECO layouts, as ``make
+revision-table`` wrote them from runs E1 and E2, are given below.
 
 ========  ==============  =======  ========  =========  =======
 Revision  Flavour         Cells    Cells, %  Area, um2  Area, %
 ========  ==============  =======  ========  =========  =======
-base      LVT             76,283   88.6      12,080.7   92.4
-base      SLVT            9,803    11.4      996.3      7.6
-base      Cells           86,086   100.0     13,077.0   100.0
-base      Fill and decap  105,029            12,670.5
-base      Macros          20                 7,062.5
-drop      LVT             72,886   81.8      11,754.2   87.3
-drop      SLVT            16,214   18.2      1,707.1    12.7
-drop      Cells           89,100   100.0     13,461.3   100.0
-drop      Fill and decap  105,666            12,286.3
-drop      Macros          20                 7,062.5
+base-eco  LVT             76,756   88.4      12,151.8   92.3
+base-eco  SLVT            10,114   11.6      1,009.6    7.7
+base-eco  Cells           86,870   100.0     13,161.4   100.0
+base-eco  Fill and decap  105,102            12,586.2
+base-eco  Macros          20                 7,062.5
+drop-eco  LVT             73,240   81.4      11,813.0   86.9
+drop-eco  SLVT            16,692   18.6      1,775.4    13.1
+drop-eco  Cells           89,932   100.0     13,588.4   100.0
+drop-eco  Fill and decap  104,785            12,159.2
+drop-eco  Macros          20                 7,062.5
 ========  ==============  =======  ========  =========  =======
 
 ========  ===  =======  ========  ====  ====================================================================  =======
 Revision  Net  Drop, %  Drop, mV  Item  Worst place, um                                                       Verdict
 ========  ===  =======  ========  ====  ====================================================================  =======
-base      VDD  1.71     11.9      pass  u_input_buffer.g_half[0].g_word[4].u_sram.u_macro (10.52, 92.4)       PASS
-base      VSS  1.90     13.3      pass  u_input_buffer.g_half[0].g_word[7].u_sram.u_macro (231.832, 138.096)  PASS
-drop      VDD  1.71     11.9      pass  u_input_buffer.g_half[0].g_word[4].u_sram.u_macro (10.52, 92.4)       PASS
-drop      VSS  1.90     13.3      pass  u_input_buffer.g_half[0].g_word[7].u_sram.u_macro (231.832, 138.096)  PASS
+base-eco  VDD  1.71     11.9      pass  u_input_buffer.g_half[0].g_word[4].u_sram.u_macro (10.52, 92.4)       PASS
+base-eco  VSS  1.90     13.3      pass  u_input_buffer.g_half[0].g_word[7].u_sram.u_macro (231.832, 138.096)  PASS
+drop-eco  VDD  1.71     11.9      pass  u_input_buffer.g_half[0].g_word[4].u_sram.u_macro (10.52, 92.4)       PASS
+drop-eco  VSS  1.90     13.3      pass  u_input_buffer.g_half[0].g_word[7].u_sram.u_macro (231.832, 138.096)  PASS
 ========  ===  =======  ========  ====  ====================================================================  =======
 
 The base's figures of sections 2.3, 2.4 and 2.6 do not apply to the drop,
@@ -567,8 +561,8 @@ whole length, so the block's figure in section 2.6 covers only the drop
 from the M9 straps down to the cells. The drop of the top's grid, from its
 own sources to the block's M9 straps, adds to it. To keep the sum within
 3%, the top's grid may drop at most 3% less the block's figure, at the
-block's power of section 2.6. With release 1.0's figures of run 27, which
-section 2.6 still gives, that leaves 1.29% on VDD and 1.10% on VSS.
+block's power of section 2.6. With run E1's figures, 1.71% and 1.90% as in
+release 1.0, that leaves 1.29% on VDD and 1.10% on VSS.
 
 A top that feeds the straps at points, such as bumps, also moves current
 along the M9 straps inside the block, which the ideal feed of sign-off does
@@ -854,14 +848,10 @@ on cfg_clk (those of clusters 00_03, 01_02 and 01_03).
 
 The following were not run or not read for these notes:
 
-- The sign-off runs of release 1.1 had not ended when these notes were
-  written. No sign-off verdict is given for runs 32, D10, E1 or E2, and the
-  threshold mix and IR drop of sections 2.6 and 2.8, and with them the
-  share of section 9.2, are release 1.0's.
-- The register port's bench cases of release 1.1 ran on the patched RTL.
-  The routed netlists of runs E1 and E2 were proved equivalent to it and
-  passed the reset simulation, but the flush with clk stopped was not
-  simulated on them.
+- The register port's full sweeps ran on the patched RTL only. The
+  sign-off command's gate-level runs took the bench's short form of them
+  on the synthesized and the routed netlists of runs E1 and E2, and the
+  routed netlists were proved equivalent to the patched RTL.
 - The LEF abstract was not compared with the GDS by a tool, and no top has
   been routed against either revision.
 - The timing views were not compared with flat timing of the netlist and

@@ -157,5 +157,23 @@ It took 57 minutes with 8 jobs, the longest groups being sdc and clocks at
 3,371 s, and its mutant check left the same four survivors as E1's.
 
 E1 then ran whole again with ``--record``, with the bench that holds the
-added trial.
+added trial, and passed in 59 minutes with 8 jobs::
+
+  SIGNOFF PASS mdet-base-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its mutant check caught the mutant that the first run had left (control
+mutants 19 of 20, against 18 of 20), and left the three survivors of
+release 1.0. The figures of both runs of E1 are the same but for the
+mutants. The ECO variants' rows of runs/signoff.csv were written by the
+runs of E2 and of E1's rerun.
+
+5 Not run
+=========
+
+One ``make signoff`` from a clean checkout, which builds and signs off the
+four layouts in turn, was not run: the layouts were built stage by stage in
+one working tree, with each stage redone when its inputs changed, and
+signed off one whole run at a time. ``make release`` was not run. Two whole
+runs side by side were not tried. The DRC windows that the deck drew in
+each run were not counted.
 

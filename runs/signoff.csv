@@ -14,6 +14,21 @@ mdet-base,setup_slack_ns,0.028641
 mdet-base,synth_cells,75336
 mdet-base,timed_endpoints,67008
 mdet-base,wire_length_um,670135
+mdet-base-eco,bench_cycles_per_subcarrier,32
+mdet-base-eco,bench_latency_cycles,126
+mdet-base-eco,cell_area_um2,13071
+mdet-base-eco,core_area_um2,35026.4
+mdet-base-eco,die_area_um2,36709.1
+mdet-base-eco,excepted_endpoints,652
+mdet-base-eco,exceptions,17
+mdet-base-eco,hold_slack_ns,0.008729
+mdet-base-eco,max_delays_ns,5.943
+mdet-base-eco,period_ns,0.943
+mdet-base-eco,power_mw,130.319
+mdet-base-eco,setup_slack_ns,0.026232
+mdet-base-eco,synth_cells,75497
+mdet-base-eco,timed_endpoints,67022
+mdet-base-eco,wire_length_um,670272
 mdet-drop,bench_cycles_per_subcarrier,32
 mdet-drop,bench_latency_cycles,130
 mdet-drop,cell_area_um2,13370.9
