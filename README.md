@@ -11,39 +11,61 @@ an output FIFO of two register-file macros. It is one flat block in ASAP7,
 clocked at 1.06 GHz (943 ps) at the slow corner, at one subcarrier every 32
 cycles. Two revisions ship: the base, which scales the LLRs by a fixed
 shift, and the final drop, which scales each stream's LLRs by its noise
-scale.
+scale. Both carry a fabric of spare cells, and release 1.1 uses it to fix
+the register port after its own reset by a metal-only ECO.
 
-![Routed layout of the mdet base, 242.4 x 151.5 um (run 27)](doc/mdet_layout.png)
+![Routed layout of the mdet base with the register-port ECO, 242.4 x 151.5 um (run E1)](doc/mdet_layout.png)
 
 ## Targets and results
 
-The tables give each target of the specification beside the figure
-measured and the run that gave it. Release 1.0 is commit 8e7ac2e. Both
-revisions passed the sign-off command's release bars (`make release`, run 29
-for the base and run D7 for the drop) on the layouts that one `make signoff
-RECORD=--record` from a clean checkout had built and signed off (runs 28 and
-D6); the layouts have not changed since, a clean checkout built them again
-to the same files (runs 30 and D8), and a clean checkout on a replaced
-machine built and signed them off again with the same figures (runs 31 and
-D9). Figures that rest on the macros'
-typical-only Liberty views, such as power, are estimates.
+Release 1.1 is commit f719c17. Each revision is laid out twice: the
+pre-ECO layout with spare cells from release 1.0's RTL, and the ECO layout,
+which changes only metal and via layers of it and ships. The table gives
+each target of the specification beside the figures of the shipping
+layouts, from the whole sign-off run named in the header (runs E1 and E2,
+runs/release_1_1.rst). Figures that rest on the macros' typical-only
+Liberty views, such as power, are estimates.
 
-| Target (the specification's) | Limit | Base, runs 28, 29 and 31 | Final drop, runs D6, D7 and D9 |
+| Target (the specification's) | Limit | Base, ECO layout (run E1) | Final drop, ECO layout (run E2) |
 |---|---|---|---|
-| Verdict of the sign-off command | SIGNOFF PASS | SIGNOFF PASS (run 28); with the release bars SIGNOFF PASS, 29 passed (run 29) | SIGNOFF PASS (run D6); with the release bars SIGNOFF PASS, 30 passed (run D7) |
-| Setup at 943 ps, func SS / TT / FF | >= 0 | +28.6 / +210.9 / +268.0 ps | +20.7 / +218.0 / +275.7 ps |
-| Setup in shift, SS / TT / FF | >= 0 | +495.2 / +626.1 / +698.0 ps | +434.6 / +585.4 / +670.5 ps |
-| Hold SS / TT / FF, both modes | >= 0 | +28.8 / +16.8 / +8.9 ps | +25.0 / +15.4 / +8.2 ps |
+| Verdict of the sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
+| Setup at 943 ps, func SS / TT / FF | >= 0 | +26.2 / +199.6 / +261.5 ps | +22.5 / +206.8 / +265.4 ps |
+| Setup in shift, SS / TT / FF | >= 0 | +470.3 / +612.9 / +690.3 ps | +442.2 / +593.7 / +676.1 ps |
+| Hold, func SS / TT / FF | >= 0 | +27.2 / +16.3 / +8.7 ps | +30.0 / +17.4 / +8.9 ps |
+| Hold, shift SS / TT / FF | >= 0 | +27.2 / +16.3 / +8.7 ps | +27.6 / +16.6 / +8.9 ps |
 | Throughput | at most 32 cycles a subcarrier | 32 | 32 |
 | Latency, first buffer read to LLR beat | at most 130 cycles | 126 | 130 |
-| Instances | about 50,000 (ceiling 100,000) | 75,336 synthesized, 82,987 placed without taps, 86,086 routed with taps | 76,741 synthesized, 86,001 placed without taps, 89,100 routed with taps |
-| Placeable utilization | 51% base, about 55% drop | 50.8% routed | 52.3% routed, below the 55% that its budget of 4,000 cells allowed |
-| Outline | about 1.6:1, south the long edge | 242.352 x 151.470 um, 1.600, 36,709 um2 | same, frozen against the base |
+| Instances | about 50,000 (ceiling 100,000) | 75,497 synthesized, 83,771 placed without taps, 86,870 routed with taps | 76,740 synthesized, 86,833 placed without taps, 89,932 routed with taps |
+| Placeable utilization | 51% base, about 55% drop | 51.1% (floorplan check); 57.7% by the sign-off command | 52.8% (floorplan check); 59.0% by the sign-off command |
+| Outline | about 1.6:1, die area 36,700 to 36,710 um2 | 242.352 x 151.470 um, 36,709 um2 | 242.352 x 151.470 um, 36,709 um2 |
 | Static IR drop per rail | at most 3% | 1.71% VDD, 1.90% VSS | 1.71% VDD, 1.90% VSS |
-| SLVT share | at most 32% of cells | 11.4% (9,803 cells) | 18.2% (16,214 cells) |
-| DRC and LVS | no marker beyond a stock block's | 0 markers beyond a stock block's on 263 of 400 windows (seeds 1 to 7, run 31); LVS pass | 0 markers beyond a stock block's on 262 of 400 windows (seeds 1 to 7, run D9); LVS pass |
-| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100.0% / 99.6%; 28 of 30 / 19 of 20 | 100.0% / 99.6%; 28 of 30 / 19 of 20 |
-| Pins and macros | south and west, spine order; same in both revisions | 263 south, 92 west, order held | identical to the base (frozen check) |
+| SLVT share | at most 32% of cells | 11.6% (10,114 cells) | 18.6% (16,692 cells) |
+| DRC and LVS | no marker beyond a stock block's | 0 markers beyond a stock block's (sampled windows); LVS pass | 0 markers beyond a stock block's (sampled windows); LVS pass |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100.0% / 99.6%; 93.3% / 95.0% | 100.0% / 99.6%; 93.3% / 90.0% |
+
+The pre-ECO layouts, whose base layers the ECO layouts keep, are in the
+table below.
+
+| Figure | Base, pre-ECO (run 32) | Final drop, pre-ECO (run D10) |
+|---|---|---|
+| Verdict | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| Setup func SS / TT / FF | +26.2 / +199.6 / +261.7 ps | +22.5 / +206.7 / +265.7 ps |
+| Hold func SS / TT / FF | +27.2 / +16.3 / +8.7 ps | +30.0 / +17.4 / +8.9 ps |
+| Hold shift SS / TT / FF | +27.2 / +16.3 / +8.7 ps | +26.6 / +15.7 / +8.9 ps |
+| IR drop | 1.71% VDD, 1.90% VSS | 1.71% VDD, 1.90% VSS |
+| Routed cells with taps; SLVT | 86,870; 11.6% | 89,932; 18.6% |
+| Placeable utilization | 51.1% | 52.8% |
+
+The metal-only ECOs changed what the table below gives, counted against the
+pre-ECO DEF by scripts/eco_compare.py and by the sign-off command's frozen
+check.
+
+| ECO figure | Base (run E1) | Final drop (run E2) |
+|---|---|---|
+| Cells added, removed, moved | 0, 0, 0 | 0, 0, 0 |
+| Nets rerouted | 40 (40 by the frozen check) | 39 (39 by the frozen check) |
+| Layers with changed shapes | M1, M2, M3, M4, M5, M6, V1, V2, V3, V4, V5 | M1, M2, M3, M4, M5, M6, V1, V2, V3, V4, V5 |
+| Spare cells used | 26: 2 AOI21x1, 7 DFFHQNx1, 7 INVx1, 6 NAND2x1, 2 NOR2x1, 2 OAI21x1 | 25: 2 AOI21x1, 7 DFFHQNx1, 6 INVx1, 5 NAND2x1, 3 NOR2x1, 2 OAI21x1 |
 
 The block is about 70% above the requirements' estimate of 50,000
 instances, because the exact 16 nearest children need four enumeration
@@ -54,66 +76,73 @@ estimate, because six shared scale lanes serve the four ordered columns
 
 ## Status
 
-Release 1.0 is commit 8e7ac2e. One `make signoff RECORD=--record` from a
-clean checkout of commit fe81edc signed off the base as SIGNOFF PASS (run
-28) and the final drop as SIGNOFF PASS (run D6). `make release` then ran the
-sign-off command with its release bars on the same files: SIGNOFF PASS
-mdet-base, 29 passed (run 29), and SIGNOFF PASS mdet-drop, 30 passed (run
-D7), with the lock check against the locked limits. A clean checkout of
-ca549e1 built both layouts again to the same files, and the project's own
-checks passed on both: the flow and floorplan checks, the scan shift
-simulation through all eight chains of each routed netlist, the four-state
-reset simulation on the RTL and each routed netlist, the bench, the long
-counter run, and the equivalence proofs of each placed and routed netlist
-against the RTL (runs 30 and D8). No input of either layout or of the
-sign-off configuration changed from fe81edc to 8e7ac2e. On a replaced
-machine, a clean checkout of 20f7a0e (release 1.0 with later records and
-scripts) ran `make signoff RECORD=--record` again in 3 hours 19 minutes:
-SIGNOFF PASS on both revisions with the same figures and the same own check
-results (runs 31 and D9). Records of the runs are in runs/release_1_0.rst.
+Release 1.1 adds a spare-cell fabric to both revisions (design
+specification, section 8.5) and fixes the register port after its own
+reset by a flush of its crossing (sections 6 and 13; interface
+specification, sections 7.1, 8.1 and 8.3), made as a metal-only ECO of
+each revision's routed layout. The fix was reviewed three times before its
+RTL (design review, section 5), and the bench case that shows the old
+weakness fails on release 1.0's RTL and passes on the patched RTL
+(runs/port_flush.rst). The RTL, bench and model of release 1.0 are
+unchanged: the fix is a pair of patches in eco/, which make applies to a
+copy, on top of the drop's own patches for the drop.
 
-Since the previous release of the documents, level 2 takes the exact 16
-nearest children of each survivor (design review R10, and R14 to R17 from
-the review of the new rule), the outline was derived again for the larger
-netlist and the freeze declared again (design specification, sections 8.1
-and 12), the scan chains are stitched again in clock-tree order, which cut
-the hold buffers on scan inputs from 2,536 to 38, the memories are clocked
-about 40 ps ahead of their registers (design review R8), and the final
-drop was built as patches in eco/ and laid out on the base's routed layout.
+Run 32 laid out the base with spares and run D10 the final drop with
+spares, and each passed the whole sign-off run: SIGNOFF PASS mdet-base, 29
+passed, and SIGNOFF PASS mdet-drop, 30 passed, with the lock check beside
+the locked limits (runs/release_1_1.rst, section 2). Run E1 made the base's
+ECO layout from run 32 and run E2 the drop's from run D10, each changing
+only metal and via layers (section 3), and each passed the whole sign-off
+run with its figures recorded: SIGNOFF PASS mdet-base-eco, 29 passed, and
+SIGNOFF PASS mdet-drop-eco, 29 passed (section 4). The project's own checks
+passed on all four layouts: the flow and floorplan checks, the ECO's
+metal-only count, the equivalence proofs of the routed netlists against
+their RTL, scan shift through all eight chains, the four-state reset
+simulations, the bench, the full port sweeps on the patched RTL, the long
+counter run and the hand-off views.
+
+Records of the runs are in runs/release_1_1.rst, runs/spare_cells.rst and
+runs/port_flush.rst, and the table of runs in runs/runs.rst.
 
 | Open item | Reason |
 |---|---|
-| Size against the estimate | The base is about 70% above the requirements' estimate of 50,000 instances, the cost of the exact children (design specification, section 7). The limits' ceiling of 100,000 cells holds |
-| DRC coverage | Seven seeded runs of the deck (seeds 1 to 7) checked 263 of the die's 400 windows on the base and 262 on the drop, counted by scripts/drc_windows.py (runs/release_1_0.rst, section 4, with the lists in runs/drc_windows_base.csv and runs/drc_windows_drop.csv); the other 137 and 138 were not checked. The draw favours windows with logic: of the 93 windows that lie mostly over the macros, 11 and 10 were checked |
-| Surviving mutants | The sign-off command's mutant samples leave three survivors in each revision that its twelve bench runs cannot show: the upper half of SUBCARRIERS_OUT (the long counter run kills it), unit B's Y3 operand capture (the search-unit check kills it) and the register port dropping its crossing request as the acknowledge begins, which the interface allows (design specification, section 10) |
-| RTL against the synthesized netlist | The sign-off command's rtl check decides 61 of 49,556 compare points of the base and 744 of 50,636 of the drop by 20,000 random cycles, not by proof; the project's equivalence proofs of the placed and routed netlists against the RTL are complete on both (runs 30 and D8, design specification, section 10) |
+| One clean `make signoff` | The four layouts were built stage by stage in one working tree and signed off one whole run at a time. One `make signoff` from a clean checkout, which builds and signs off all four in turn, was not run: at the measured 47 to 59 minutes a sign-off run and about 20 minutes of layout, it takes about four hours |
+| `make release` | The release bars were not run on the ECO layouts |
+| Bench of run E2 | Run E2 ran with the bench before the trial that kills the flush's mutant (runs/port_flush.rst), and left that mutant alive; run E1's second run had the trial and caught it |
+| Masks of the ECO | The ECO changes eleven masks, M1 to M6 and V1 to V5; a lower top layer for the changed nets alone cannot be set in the router (runs/release_1_1.rst, section 3) |
+| Power-up states of the crossing | Arbitrary power-up states of the register port's unreset crossing flops are not simulated, and the fault of the flush's first form that needs a synchronizer stage resolving late cannot be shown in a zero-delay simulation (design review R20 and R29) |
+| DRC coverage | Each sign-off run checks the windows that the deck draws; the windows of the release 1.1 layouts were not counted as those of release 1.0 were |
+| Surviving mutants | The three survivors of release 1.0 (design specification, section 10) remain on the patched RTL |
+| RTL against the synthesized netlist | The sign-off command's rtl check decides 61 compare points of the base by 20,000 random cycles, not by proof; the project's equivalence proofs of the routed netlists are complete |
+| Size against the estimate | The base is about 70% above the requirements' estimate of 50,000 instances (design specification, section 7); the limits' ceiling of 100,000 holds |
 | LLR format of the drop | The decoder team's approval of the drop's fixed-point format is not on record (interface specification, section 10) |
-| Outline as a goal | The die area of 36,709 um2 is for the owner of the specification's limits to enter as a goal |
 
-The sign-off command checks the testbench, coverage, mutants, gate-level
-runs, equivalence, crossings, timing in both modes at three corners,
-layout, IR drop, DRC and LVS. The project's own scripts cover the rest: the
-flow and floorplan checks, the scan shift simulation through all eight
-chains, the four-state reset simulation, the equivalence proofs of the
-placed and routed netlists, and the clock and hold reports. ASAP7 has no
-LVS deck: the sign-off command traces metal and vias to every pin and extracts no device,
-and its DRC deck runs on a sample of windows of a die of this size.
+## Release 1.0
+
+Release 1.0 is commit 8e7ac2e: the base and the final drop without spare
+cells and with the register-port weakness that release 1.1 fixes. Its
+records are in runs/release_1_0.rst. It builds from its own commit, in a
+folder of its own:
+
+    git worktree add ../mdet-1.0 8e7ac2e
+    cd ../mdet-1.0 && make signoff
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `doc/` | Design specification, interface specification, integration notes, review findings |
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `doc/` | Design specification, interface specification, integration notes, review findings, layout and spare pictures |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
+| `eco/` | Patches of the RTL, model, bench and cases: the final drop's, and the register-port fix of release 1.1 |
 | `model/` | Bit-exact reference model and the case generator |
 | `tests/cases/` | Records and expected LLR beats written by the model |
 | `tests/search/` | Search-unit check against the model's lists on random operands |
 | `tb/` | Self-checking testbench and the macros' simulation models |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/` | Flow settings and the floorplan, grid, scan and placement scripts |
-| `scripts/` | Flow, floorplan, timing and clock checks |
+| `flow/` | Flow settings and the floorplan, grid, scan, spare, placement and ECO scripts |
+| `scripts/` | Flow, floorplan, timing, clock and ECO checks and tables |
 | `tools/` | Calls of the synthesis, layout and equivalence tools, and their versions |
-| `signoff/` | Sign-off configuration, the specification's limits, open items |
+| `signoff/` | Sign-off configuration of the four variants, the specification's limits, open items |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Building
@@ -125,22 +154,26 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model test and case check of both revisions, the hand-off checks against bad constraints, the drop's bench, the sign-off command's source checks with coverage and mutants, the reset simulation, the long counter run, the search unit against the model, the flow through placement with its checks, the scan shift simulation and the equivalence proof, and the early sign-off run |
-| `make signoff` | For the base and then the final drop: the layout to GDS, the own checks on it, the bench, the long counter run, the hand-off views, the whole sign-off run, and each revision's threshold mix and IR drop, in about 100 minutes each (3 hours 19 minutes for both in runs 31 and D9, beside seeded DRC runs); `RECORD=--record` renews runs/signoff.csv |
-| `make signoff-drop` | The same for the final drop alone, from the base's routed layout |
-| `make release` | The sign-off command with its release bars on the base and then the drop, after `make signoff`, into `build/signoff/release-base` and `release-drop` |
-| `make place`, `make final` | Synthesis and placement, or the whole layout to DEF, netlist and GDS, under `build/mdet/base` |
+| `make ci` | The test command, run by `.ci/run`: model test and case check of both revisions, the hand-off checks against bad constraints, the bench of both patched revisions and the register port's full sweeps, the sign-off command's source checks with coverage and mutants, the reset simulation, the long counter run, the search unit against the model, the flow through placement with the spares and its checks, the scan shift simulation and the equivalence proof, and the early sign-off run (26 minutes for a clean clone of commit 19aa127 with an empty HOME, beside a whole sign-off run) |
+| `make signoff` | The four layouts in turn (base, drop, base-eco, drop-eco): each layout to GDS, the own checks on it, the ECO's count of changes for an ECO layout, the bench and the full port sweeps, the long counter run, the hand-off views, the whole sign-off run, and the threshold mix and IR drop of all four; `RECORD=--record` renews runs/signoff.csv. The whole sign-off runs of release 1.1 took 47 to 59 minutes each with 6 or 8 jobs, one at a time, and each layout about 5 minutes, so one call takes about four hours; it was not run as one command in this release (runs/release_1_1.rst) |
+| `make release` | The sign-off command with its release bars on both ECO layouts, after `make signoff`, into `build/signoff/release-base-eco` and `release-drop-eco` |
+| `make ... VARIANT=V` | The targets below for one variant: `base` (default), `drop`, `base-eco` or `drop-eco`, built under `build/mdet/V`; a variant other than base is a patched copy under `build/mdet/V/src` |
+| `make place`, `make final` | Synthesis and placement, or the whole layout to DEF, netlist and GDS; for an ECO variant, the ECO on its pre-ECO layout |
+| `make spare-eco VARIANT=base-eco` | The metal-only ECO alone, into `build/mdet/base-eco/eco` and the routed database (same for `drop-eco`) |
+| `make eco-compare VARIANT=base-eco` | Cells, nets and mask layers that the ECO changed, failing if a cell was added, removed or moved |
+| `make spare-map` | Text map and picture of the spare clusters of the routed layout |
+| `make port-sweep VARIANT=base-eco` | The register port's full sweeps on the patched RTL |
 | `make search-sim` | One search unit's lists against the model's on 4,000 random operand sets |
-| `make flow-check` | Flow and floorplan checks of the placed layout |
-| `make equivalence` | Equivalence proof of the placed netlist against the RTL |
-| `make equivalence-final` | Equivalence proof of the routed netlist against the RTL, run by `make signoff` |
-| `make long-count` | The testbench's long counter run (`test=long_count`) on the RTL, about 4.3 million cycles in under 20 s (runs/long_count.rst), under `build/mdet/base/long_count` |
-| `make bench` | Every run of the testbench in the simulator, under `build/mdet/base/bench` |
-| `make ... VARIANT=drop` | The same targets for the final drop, built from the base with the patches of `eco/` applied to a copy under `build/mdet/drop/src`, and laid out on the base's routed layout |
-| `make eco VARIANT=drop DROP_MODE=eco` | The drop's routed layout by ECO on the base's, from which `make final` goes on |
+| `make flow-check` | Flow and floorplan checks of the placed layout, spares included |
+| `make equivalence`, `make equivalence-final` | Equivalence proof of the placed or the routed netlist against the RTL |
+| `make long-count` | The testbench's long counter run (`test=long_count`) on the RTL, about 4.3 million cycles in under 20 s (runs/long_count.rst) |
+| `make bench` | Every run of the testbench in the simulator |
 | `make eco-cases` | The drop's cases written again by its model into `eco/cases.patch` |
-| `make model-check` | The model's checks and the case check, on the base or (`VARIANT=drop`) on the drop |
-| `make handoff` | Hand-off views of the routed block under `build/mdet/base/handoff`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and a stand-alone SDC of each mode and corner; the tables of the integration notes under `handoff_figures` |
-| `make revision-table` | Threshold mix and IR drop of the base and drop revisions from their final DEF and sign-off reports |
+| `make model-check` | The model's checks and the case check |
+| `make handoff` | Hand-off views of the routed block under `build/mdet/V/handoff`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and a stand-alone SDC of each mode and corner; the tables of the integration notes under `handoff_figures` |
+| `make revision-table` | Threshold mix and IR drop of the four layouts from their final DEF and sign-off reports |
 
-Every stage runs again only when the content of its inputs changes.
+`make eco VARIANT=drop DROP_MODE=eco`, release 1.0's way to lay the drop
+out as an ECO of the base, predates the spare fabric and sweeps the spare
+cells away as logic without loads. Release 1.1 does not use it. Every stage
+runs again only when the content of its inputs changes.
