@@ -429,8 +429,11 @@ RECORD     ?=
 # which is laid out from the base's routed layout. Each ECO layout is then
 # made from its pre-ECO layout and signed off, and all four are tabulated
 # side by side. signoff-variant runs the steps for the VARIANT given, and
-# SIGNOFF_JOBS sets the sign-off command's parallel jobs.
+# SIGNOFF_JOBS sets the sign-off command's parallel jobs. The ECO layouts
+# are the ones that ship, so their whole runs apply the release bars too
+# (nothing may be open); the pre-ECO layouts' runs are plain ones.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_BARS  = $(if $(PRE_ECO),--release)
 
 .PHONY: signoff signoff-variant signoff-drop eco-compare release release-variant
 signoff:
@@ -455,7 +458,7 @@ signoff-variant: final
 	$(MAKE) long-count
 	$(MAKE) hold-report
 	$(MAKE) handoff
-	signoff run signoff/mdet.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) $(RECORD) --out $(SIGNOFF_OUT)/mdet-$(VARIANT)
+	signoff run signoff/mdet.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) $(RECORD) --out $(SIGNOFF_OUT)/mdet-$(VARIANT)
 	$(MAKE) revision-table REVISIONS=$(VARIANT) REVISION_TABLE=$(BUILD_DIR)/revision.rst
 
 # What the ECO changed against its pre-ECO layout: it fails if a cell was
