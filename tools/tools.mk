@@ -304,13 +304,16 @@ define run_spare_eco
 	mkdir -p $(ECO_DIR) $(LAYOUT_RESULTS)
 	python3 scripts/eco_patch.py cone $(ECO_PATCH_ARGS) \
 	  $(foreach cell,$(SPARE_CELLS),--allow $(cell)_ASAP7_75t_L) \
-	  --verilog $(ECO_DIR)/cone.v --barred $(ECO_DIR)/barred.txt | tee $(ECO_DIR)/cone.log
+	  --verilog $(ECO_DIR)/cone.v --barred $(ECO_DIR)/barred.txt > $(ECO_DIR)/cone.log 2>&1 \
+	  || { cat $(ECO_DIR)/cone.log; exit 1; }
+	cat $(ECO_DIR)/cone.log
 	$(call logged,$(GATESYN) --top eco_cone $(addprefix --lib ,$(ECO_MAP_LIBS)) --goal area \
 	  $$(sed 's/^/--dont-use /' $(ECO_DIR)/barred.txt) -o $(ECO_DIR)/mapped.v $(ECO_DIR)/cone.v,$(ECO_DIR)/map.log)
 	python3 scripts/eco_patch.py patch $(ECO_PATCH_ARGS) --def $(PRE_DIR)/final/mdet.def \
 	  --mapped $(ECO_DIR)/mapped.v --tcl $(ECO_DIR)/edits.tcl --report $(ECO_DIR)/patch.json \
-	  --used $(ECO_DIR)/used_spares.txt \
-	  | tee $(ECO_DIR)/patch.log
+	  --used $(ECO_DIR)/used_spares.txt > $(ECO_DIR)/patch.log 2>&1 \
+	  || { cat $(ECO_DIR)/patch.log; exit 1; }
+	cat $(ECO_DIR)/patch.log
 	$(call logged,LIB_FILES="$(SLOW_LIBS)" PRE_DB=$(PRE_RESULTS)/5_route.odb ECO_EDITS=$(ECO_DIR)/edits.tcl \
 	  RESULT_DB=$(LAYOUT_RESULTS)/5_route.odb RESULT_NETS=$(ECO_DIR)/rerouted.txt \
 	  $(LAYPNR) -exit -threads $(THREADS) flow/eco_route.tcl,$(BUILD_DIR)/eco_route.log)
