@@ -82,11 +82,12 @@ all: place
 # ============================================================================
 # STAGE.sum holds a hash of the stage's input files and settings. It is
 # rewritten only when that hash changes, so make's date test on it follows
-# content, not dates.
+# content, not dates. A missing input stops the build.
 define content_hash
 $(STAMPS)/$(1).sum: FORCE $(2)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(3); echo '$(4)'; } | sha256sum > $$@.new
+	@sha256sum $(3) > $$@.files
+	@{ cat $$@.files; echo '$(4)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -141,19 +142,28 @@ SETTINGS = $(THREADS) $(TOOL_VERSIONS) $(FLOW_HOME)
 
 $(eval $(call content_hash,source,,$(SOURCE_INPUTS),))
 $(eval $(call content_hash,synth,$(SOURCE_READY),$(SYNTH_INPUTS),$(SETTINGS)))
-$(eval $(call content_hash,floorplan,$(STAMPS)/synth.done,$(FLOORPLAN_INPUTS),$(SETTINGS)))
+$(eval $(call content_hash,floorplan,$(STAMPS)/synth.done $(if $(filter drop,$(VARIANT)),start-layout),$(FLOORPLAN_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,place,$(STAMPS)/floorplan.done,$(PLACE_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,cts,$(STAMPS)/place.done,$(CTS_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,global_route,$(STAMPS)/cts.done,$(GRT_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,route,$(STAMPS)/global_route.done,$(ROUTE_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,eco,$(STAMPS)/synth.done,$(ECO_INPUTS),$(SETTINGS)))
-$(eval $(call content_hash,spare_eco,$(STAMPS)/synth.done,$(SPARE_ECO_INPUTS),$(SETTINGS)))
+$(eval $(call content_hash,spare_eco,$(STAMPS)/synth.done start-layout,$(SPARE_ECO_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,final,$(ROUTED),$(FINAL_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,picture,$(STAMPS)/final.done,$(PICTURE_INPUTS),$(SETTINGS) $(PICTURE)))
 $(eval $(call content_hash,hold_report,$(STAMPS)/final.done,$(HOLD_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,handoff,$(STAMPS)/final.done,$(HANDOFF_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,equivalence,$(STAMPS)/place.done,$(EQUIV_INPUTS),$(SETTINGS)))
 $(eval $(call content_hash,equivalence_final,$(STAMPS)/final.done,$(EQUIV_FINAL_INPUTS),$(SETTINGS)))
+
+# A layout that starts from another variant's routed layout (the drop from
+# the base's, an ECO layout from its pre-ECO layout) has that one made or
+# found current first.
+START_LAYOUT = $(if $(PRE_ECO),$(PRE_ECO),$(if $(filter drop,$(VARIANT)),base))
+
+.PHONY: start-layout
+start-layout:
+	$(if $(START_LAYOUT),$(MAKE) VARIANT=$(START_LAYOUT) final)
 
 # ============================================================================
 # Stages
