@@ -430,6 +430,19 @@ define run_bench
 	! grep -q ': FAIL' $(BENCH_DIR)/summary.txt
 endef
 
+# The register port's crossing alone (tests/crossing/reg_port_tb.sv): the
+# port, its synchronizers and the reset synchronizers start from a random
+# two-state power-up state drawn from the run's seed. $(1) log, $(2) the
+# port's RTL and the synchronizer model, $(3) seed, $(4) plusargs. The
+# caller reads the log: only a run that exits 0 with the bench's closing
+# line counts.
+define run_crossing
+	timeout -k 10 $(SIM_TIMEOUT) $(POPPY) sim --threads 1 --seed $(SIM_SEED) --timescale 1ns/1ps \
+	  --two-state=random:$(3) --two-state-module mdet_reg_port --two-state-module sync_2ff \
+	  --two-state-module reset_sync $(2) $(CROSSING_RTL) tests/crossing/reg_port_tb.sv \
+	  --top reg_port_tb +seed=$(3) $(4) > $(1) 2>&1
+endef
+
 # Chains are traced from scan_in to scan_out in the netlist itself
 define run_scan_sim
 	rm -rf $(SCAN_SIM_DIR)
