@@ -387,6 +387,67 @@ port-sweep: $(SOURCE_READY)
 	$(call run_bench_test,port_reset_stopped_clk +port_sweep=full,$(PORT_SWEEP_DIR)/stopped_clk)
 	$(call run_bench_test,port_flush +port_sweep=full,$(PORT_SWEEP_DIR)/flush)
 
+# The patched register port's crossing alone under random traffic, resets
+# and clk stops, from random power-up states: with the RTL's synchronizer
+# and with a model whose first stage resolves late at random, each for
+# every seed. Two bad inputs must fail: release 1.0's port, and the
+# power-up order that the interface specification (section 8.1) forbids.
+# The flush's mutant of tests/crossing/flush_no_wait.patch is run and its
+# outcome reported; a survivor does not fail the target.
+CROSSING_DIR      ?= $(BUILD_DIR)/crossing
+CROSSING_SEEDS    ?= 1 2 3 4 5 6 7 8
+CROSSING_REQUESTS ?= 20000
+CROSSING_RTL       = $(VARIANT_SRC)/rtl/reset_sync.sv $(VARIANT_SRC)/rtl/clock_gate.sv \
+                     tb/models/ICGx1_ASAP7_75t_L.sv
+CROSSING_PORT      = $(VARIANT_SRC)/rtl/mdet_reg_port.sv
+CROSSING_SYNC      = $(VARIANT_SRC)/rtl/sync_2ff.sv
+CROSSING_LATE      = tests/crossing/sync_2ff_late.sv
+
+# $(1) log: passed, failed, or could not run (no closing line)
+crossing_verdict = $$(if grep -q '^CROSSING PASS$$' $(1); then echo pass; \
+                     elif grep -q '^CROSSING FAIL' $(1); then echo fail; else echo broken; fi)
+
+.PHONY: crossing-sim
+crossing-sim: $(SOURCE_READY)
+	$(if $(PRE_ECO),,$(error crossing-sim runs on a patched variant: base-eco or drop-eco))
+	rm -rf $(CROSSING_DIR)
+	mkdir -p $(CROSSING_DIR)
+	patch -s -o - $(CROSSING_PORT) tests/crossing/flush_no_wait.patch > $(CROSSING_DIR)/flush_no_wait.sv
+	@status=0; \
+	for seed in $(CROSSING_SEEDS); do \
+	  for model in rtl late; do \
+	    log=$(CROSSING_DIR)/$$model-$$seed.log; \
+	    if [ $$model = rtl ]; then sync=$(CROSSING_SYNC); else sync=$(CROSSING_LATE); fi; \
+	    $(call run_crossing,$$log,$(CROSSING_PORT) $$sync,$$seed,+requests=$(CROSSING_REQUESTS) +late_seed=$$seed); \
+	    verdict=$(call crossing_verdict,$$log); \
+	    echo "patched port, $$model synchronizer, seed $$seed: $$verdict; $$(grep -m1 '^crossing: [0-9]* requests' $$log)"; \
+	    [ $$verdict = pass ] || status=1; \
+	  done; \
+	done; \
+	log=$(CROSSING_DIR)/release_1_0.log; \
+	$(call run_crossing,$$log,rtl/mdet_reg_port.sv $(CROSSING_SYNC),1,+requests=$(CROSSING_REQUESTS)); \
+	verdict=$(call crossing_verdict,$$log); \
+	echo "bad input, release 1.0's port, seed 1: $$verdict; $$(grep -m1 '^CROSSING FAIL at' $$log)"; \
+	[ $$verdict = fail ] || status=1; \
+	early=pass; \
+	for seed in $(CROSSING_SEEDS); do \
+	  log=$(CROSSING_DIR)/power_up_early-$$seed.log; \
+	  $(call run_crossing,$$log,$(CROSSING_PORT) $(CROSSING_SYNC),$$seed,+requests=200 +power_up=early); \
+	  verdict=$(call crossing_verdict,$$log); \
+	  echo "bad input, core reset released early after power-up, seed $$seed: $$verdict $$(grep -m1 '^CROSSING FAIL at' $$log)"; \
+	  [ $$verdict = broken ] && status=1; \
+	  [ $$verdict = fail ] && early=fail; \
+	done; \
+	[ $$early = fail ] || { echo "no seed failed with the core reset released early: MISSED"; status=1; }; \
+	for seed in $(CROSSING_SEEDS); do \
+	  log=$(CROSSING_DIR)/flush_no_wait-$$seed.log; \
+	  $(call run_crossing,$$log,$(CROSSING_DIR)/flush_no_wait.sv $(CROSSING_LATE),$$seed,+requests=$(CROSSING_REQUESTS) +late_seed=$$seed); \
+	  verdict=$(call crossing_verdict,$$log); \
+	  echo "flush mutant, late synchronizer, seed $$seed: $$verdict $$(grep -m1 '^CROSSING FAIL at' $$log)"; \
+	  [ $$verdict = broken ] && status=1; \
+	done; \
+	exit $$status
+
 # ============================================================================
 # Bench
 # ============================================================================
@@ -413,6 +474,7 @@ ci:
 	$(MAKE) handoff-check-faults
 	$(MAKE) VARIANT=base-eco bench
 	$(MAKE) VARIANT=base-eco port-sweep
+	$(MAKE) VARIANT=base-eco crossing-sim
 	$(MAKE) VARIANT=drop-eco bench
 	signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci
 	$(MAKE) reset-sim
@@ -465,6 +527,7 @@ signoff-variant: final
 	$(MAKE) reset-sim RESET_NETLIST=$(FINAL_DIR)/mdet.v RESET_SIM_DIR=$(BUILD_DIR)/reset_sim_final
 	$(MAKE) bench
 	$(if $(PRE_ECO),$(MAKE) port-sweep)
+	$(if $(PRE_ECO),$(MAKE) crossing-sim)
 	$(MAKE) long-count
 	$(MAKE) hold-report
 	$(MAKE) handoff
