@@ -38,7 +38,7 @@ module sync_2ff (
     late_last  = 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
