@@ -317,8 +317,11 @@ against the form that it broke.
      - Interface specification, section 8.1: rst_n is released only after
        cfg_rst_n has been low for four cfg_clk edges, and the flush clears
        the core's side.
-     - Four-state reset simulation of the RTL and the routed netlists.
-       Arbitrary power-up states of those flops are not simulated.
+     - Four-state reset simulation of the RTL and the routed netlists,
+       and the crossing stress (``make crossing-sim``) from a random
+       power-up state of the port, its synchronizers and the reset
+       synchronizers, eight seeds. It fails where rst_n is released
+       before the order of section 8.1.
    * - R21
      - The specification did not say whether the address, write enable
        and write data after a register-port reset come from the pins, in
@@ -398,10 +401,10 @@ against the form that it broke.
      - The flush is raised only once the return of an earlier flush is
        low (four-phase handshake).
      - Bench run ``test=port_flush``, second reset swept across a flush at
-       10 ns and with single clk edges. It passes on the third form too:
-       the double write needs a synchronizer stage that resolves late,
-       which a zero-delay simulation does not model, so the fix rests on
-       the review's case.
+       10 ns and with single clk edges, and the crossing stress with a
+       synchronizer model whose first stage resolves late at random. Both
+       pass on the third form too, so the double write was not reproduced
+       and the fix rests on the review's case.
    * - R30
      - reg_rdata changes after a register-port reset without an
        acknowledge.
@@ -410,6 +413,32 @@ against the form that it broke.
        which is a cfg_clk register that the reset clears and an
        acknowledge loads. Section 7.1 says so.
      - Bench run ``test=port_reset_stopped_clk``.
+
+The crossing stress found one more gap, listed below with the review's
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R31
+     - The bounds of section 7.1 count each synchronizer at its two
+       edges. With a first stage that resolves late, an access took
+       29.99 ns against the bound of 26.27 ns, and a first request after
+       a register-port reset 84.99 ns against 81.32 ns.
+     - Low
+     - Section 7.1 adds one edge of its clock for each synchronizer on
+       the way: one of each clock for an access, three of each after a
+       register-port reset or a clk restart.
+     - Crossing stress with the late model: accesses and first requests
+       after a register-port reset against the bounds with those edges
+       added. The three edges after a clk restart rest on counting the
+       synchronizers that the flush and the request pass in turn.
 
 The reviews also confirmed, edge by edge, each reset alone and both
 together at the stated period, a single clk stop at any point, both clocks

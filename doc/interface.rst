@@ -233,8 +233,12 @@ reg_ack low, and once clk runs again it is performed and acknowledged within
 16 cfg_clk cycles plus 14 clk cycles of clk's first rising edge. The first
 request after a register-port reset is acknowledged within 14 cfg_clk
 cycles plus 12 clk cycles of the later of its rise and the reset's R2
-(section 8.3). These bounds take clk at its stated period while it runs.
-The handshake itself holds at any clk frequency, and the port never
+(section 8.3). These bounds take clk at its stated period while it runs,
+and each synchronizer at its two edges. A synchronizer's first stage can
+resolve a change one edge late, which adds one edge of that
+synchronizer's clock: at most 1 cfg_clk plus 1 clk cycle to the round
+trip, and 3 of each to the bounds after a clk restart and after a
+register-port reset. The handshake itself holds at any clk frequency, and the port never
 acknowledges a request with read data or a write effect other than that
 request's own access, whatever clk does.
 

@@ -1015,6 +1015,15 @@ the command's gate-level runs, which repeat every run eight times at about
 full sweeps on the RTL of a patched variant, in CI and in ``make
 signoff``.
 
+``make crossing-sim`` runs the patched register port alone under random
+requests, resets of either domain and clk stops, from random power-up
+states, with the RTL's synchronizer and with a model whose first stage
+resolves a change one edge late at random (tests/crossing). It checks
+that every access is performed once, for its own request and with its own
+read data, and the bounds of the interface specification (section 7.1)
+with one edge added for each synchronizer on the way. It runs in CI and in
+``make signoff`` for the ECO variants.
+
 13.2 Metal-only ECO
 -------------------
 

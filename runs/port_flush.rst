@@ -83,12 +83,92 @@ four-state simulator the mutant also fails five earlier checks of
 test=reset_traffic, through an access with fields that are still unknown
 after power-up, which the sign-off command's two-state runs do not show.
 
-3 Not checked
+3 Crossing stress, runs X1 and X2
+=================================
+
+``make crossing-sim`` drives the patched register port alone
+(tests/crossing/reg_port_tb.sv), with both reset synchronizers in front of
+it, through random traffic: four-phase requests, register-port resets
+anywhere in a handshake and a second one up to 23 cfg_clk cycles after the
+first one's R2, core resets, and clk at its stated period, at 2.0 to
+11.9 ns, or stopped, changing every 20 to 420 ns and often with a reset.
+The bench stands in for the core with a scoreboard: a write is performed at
+most once and, if acknowledged, exactly once before its acknowledge; no
+access is performed that no request asked for; a read is acknowledged with
+the data of its own access, made after the request rose; reg_ack rises only
+for the request in progress or at E1 or E2 of a register-port reset; and
+with clk at its stated period throughout, each request meets the interface
+specification's bound (section 7.1) plus one edge of each synchronizer on
+its way. The port, its synchronizers and the reset synchronizers start
+from a random two-state power-up state drawn from the run's seed, and the
+checks start once each domain's reset has asserted.
+
+Each seed runs twice: with the RTL's synchronizer, and with
+tests/crossing/sync_2ff_late.sv in its place, whose first stage keeps its
+old value for one edge with a chance of one half wherever its input
+differs from it, as a stage that resolves late would, and is never late
+twice in a row. The power-up state comes from the simulator's random
+two-state start, an option that its release marks as a trial. Run X1 is
+``make crossing-sim VARIANT=base-eco`` and run X2 the same for drop-eco,
+both at commit 0dda872; the drop's port, synchronizer, reset synchronizer
+and clock-gate files are the same bytes as the base's, and the two runs'
+logs are the same. With seeds 1 to 8 and 20,000 requests a run, all
+sixteen runs passed. Seed 1 with the late model::
+
+  crossing: power-up state: request synchronizer 10, core acknowledge 0, port state 10, reset synchronizers 11 00
+  crossing: 20000 requests, 18027 acknowledged, 194 at E1 or E2 of a reset, 2519 cut (37 accesses of cut requests performed)
+  crossing: reg_port_tb.dut.u_request_sync resolved late at 19298 edges
+  CROSSING PASS
+
+Across the sixteen runs, 159 to 219 acknowledges a run came at E1 or E2
+of a register-port reset, 2,041 to 2,539 requests a run were cut by one,
+and 20 to 38 of the cut accesses were still performed, once each. With the
+late model, the request synchronizer resolved late at 19,136 to 19,686
+edges a run, the acknowledge's at 18,281 to 18,704, and the flush's and
+its return's at 3,695 to 4,075.
+
+With clk at its stated period throughout and no core reset in the
+request, the longest access took 24.99 ns with the RTL's synchronizer,
+against the specification's bound of 26.27 ns (half a cfg_clk cycle, as
+the request rises at a falling edge, plus 4 cfg_clk and 4 clk cycles),
+and 29.99 ns with the late model, over that bound and within the 32.21 ns
+of one more edge of each clock. The longest first request after a
+register-port reset took 59.99 to 69.99 ns and 74.99 to 84.99 ns, against
+the specification's 81.32 ns and the 101.65 ns of three more edges of
+each clock and half a cfg_clk cycle. The bounds of the interface
+specification did not allow for a synchronizer that resolves late; section
+7.1 now adds those edges (design review R31).
+
+Two bad inputs must fail, and did::
+
+  bad input, release 1.0's port, seed 1: fail; CROSSING FAIL at 3777.500 ns: acknowledge: request 46 acknowledged after 0 accesses
+  bad input, core reset released early after power-up, seed 1: fail CROSSING FAIL at 6.136 ns: write of 0x041c71f1 to address 5 that no request asked for
+
+The second releases rst_n four clk edges into power-up, before cfg_rst_n
+has been low for four cfg_clk edges as the interface specification
+(section 8.1) asks; seeds 1 and 7 of the eight then perform an access that
+the power-up state of the crossing held (design review R20), and the
+other six pass. With the order that section 8.1 asks, no seed performed
+one.
+
+The first form of the flush with its own handshake, which raised the flush
+at once after the reset (tests/crossing/flush_no_wait.patch, design review
+R29), passed all eight seeds with the late model. It also passed a trial
+on a copy of the bench, not kept, in which clk was slow (3.4 to 15.3 ns)
+or stopped and two resets in three were followed by another, six seeds
+of 30,000 requests with each synchronizer model. The double write of R29
+was not reproduced, so the patch's wait for the earlier return rests on
+the review's case.
+
+4 Not checked
 =============
 
-A zero-delay simulation orders edges and does not model metastability, so
-the sweeps of clk's restart in 50 ps steps show orderings and not captures
-that resolve late. Arbitrary power-up states of the unreset crossing flops
-(design review R20), a core reset during a flush, and a reg_req held high
-through a register-port reset other than in one trial are not simulated.
-The runs used the simulator with 1 or 2 threads and seed 1.
+The bench and the crossing stress order edges in zero delay. The late
+model moves a change by one whole edge; a stage that resolves to an
+undefined level, or late by part of a cycle into the next stage's setup, is
+not modelled. The crossing stress holds the scoreboard's core to the
+register port alone, so a core reset during a flush is simulated there
+with the port's view of the core, and not with the registers of the
+design. A reg_req held high through a register-port reset, which section
+8.3 forbids, is simulated in one trial of the bench only. The bench runs
+used the simulator with 1 or 2 threads and seed 1.
