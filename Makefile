@@ -503,9 +503,12 @@ RECORD     ?=
 # side by side. signoff-variant runs the steps for the VARIANT given, and
 # SIGNOFF_JOBS sets the sign-off command's parallel jobs. The ECO layouts
 # are the ones that ship, so their whole runs apply the release bars too
-# (nothing may be open); the pre-ECO layouts' runs are plain ones.
+# (nothing may be open, and the figures must match runs/signoff.csv);
+# the pre-ECO layouts' runs are plain ones. The command writes the record
+# only in a run without the release bars, so with RECORD=--record every
+# run is a plain one, and make release applies the bars afterwards.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_BARS  = $(if $(PRE_ECO),--release)
+SIGNOFF_BARS  = $(if $(PRE_ECO),$(if $(RECORD),,--release))
 
 .PHONY: signoff signoff-variant signoff-drop eco-compare release release-variant
 signoff:
