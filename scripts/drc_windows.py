@@ -21,13 +21,17 @@ otherwise overstate coverage.
 It prints, per folder, the clips, the distinct windows, the windows not seen
 in an earlier folder and the running total, then a map of the grid (north
 up; a digit gives how many folders covered the window, '.' none). With --csv
-it writes every covered window's column, row, bounds and folders.
+it writes every covered window's column, row, bounds and folders. With
+--changes, the summary that scripts/eco_compare.py writes of an ECO, it
+lists the windows that the ECO's changed shapes touch and which of them the
+folders checked.
 
 Run with the klayout Python module, for example $PYTHON_EXE.
 """
 
 import argparse
 import glob
+import json
 import os
 import re
 import sys
@@ -83,6 +87,7 @@ def main():
     parser.add_argument("--columns", type=int, default=25, help="columns of the window grid")
     parser.add_argument("--rows", type=int, default=16, help="rows of the window grid")
     parser.add_argument("--csv", help="write every covered window and its folders here")
+    parser.add_argument("--changes", help="an ECO's summary from scripts/eco_compare.py --json")
     args = parser.parse_args()
 
     windows = args.columns * args.rows
@@ -120,6 +125,33 @@ def main():
         line = "".join(str(min(len(covered[(column, row)]), 9)) if (column, row) in covered
                        else "." for column in range(args.columns))
         print(f"  {row:2d} {line}")
+    if args.changes:
+        if die is None:
+            print("drc_windows: no clip gives the die, so the changed shapes cannot be placed",
+                  file=sys.stderr)
+            return 1
+        shapes = json.load(open(args.changes)).get("changed_shapes_um")
+        if not shapes:
+            print(f"drc_windows: {args.changes} lists no changed shapes", file=sys.stderr)
+            return 1
+        width = die.width() / args.columns
+        height = die.height() / args.rows
+        touched = {}
+        for layer, left, bottom, right, top in shapes:
+            first_column = max(0, int((left - die.left) // width))
+            last_column = min(args.columns - 1, int((right - die.left) // width))
+            first_row = max(0, int((bottom - die.bottom) // height))
+            last_row = min(args.rows - 1, int((top - die.bottom) // height))
+            for column in range(first_column, last_column + 1):
+                for row in range(first_row, last_row + 1):
+                    touched[(column, row)] = touched.get((column, row), 0) + 1
+        checked = [cell for cell in touched if cell in covered]
+        print(f"changed shapes: {len(shapes)}, in {len(touched)} windows, "
+              f"{len(checked)} of them checked")
+        for column, row in sorted(touched, key=lambda cell: (cell[1], cell[0])):
+            print(f"  window column {column} row {row}: {touched[(column, row)]} changed shapes, "
+                  + ("checked by " + " ".join(covered[(column, row)]) if (column, row) in covered
+                     else "not checked"))
     if args.csv and die is not None:
         width = die.width() / args.columns
         height = die.height() / args.rows

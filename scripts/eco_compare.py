@@ -37,6 +37,10 @@ def lef_via_layers(paths):
 def read_def(path, via_layers):
     text = open(path).read()
     components, nets, vias = {}, {}, dict(via_layers)
+    units = re.search(r'^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;', text, re.M)
+    if not units:
+        raise SystemExit(f'{path}: no UNITS DISTANCE MICRONS')
+    read_def.units = int(units.group(1))
 
     section = re.search(r'^VIAS \d+ ;(.*?)^END VIAS', text, re.S | re.M)
     if section:
@@ -98,6 +102,41 @@ def shape_layers(shape, vias):
     return vias.get(shape[1], [shape[1]])
 
 
+def shape_extent(shape, units):
+    """Bounding box of a wire's or a via's points in microns, or None.
+
+    A '*' repeats the previous point's coordinate; a RECT patch or a
+    point's extension counts at the point that it follows.
+    """
+    if shape[0] == 'via':
+        points = [shape[2]] if shape[2] else []
+    else:
+        # The offsets that follow RECT are relative to the point before
+        points, after_rect = [], False
+        for point in shape[2]:
+            if point == 'RECT':
+                after_rect = True
+            elif isinstance(point, tuple):
+                if not after_rect:
+                    points.append(point)
+                after_rect = False
+    xs, ys = [], []
+    last_x = last_y = None
+    for point in points:
+        if len(point) < 2:
+            continue
+        x = last_x if point[0] == '*' else int(point[0])
+        y = last_y if point[1] == '*' else int(point[1])
+        if x is None or y is None:
+            continue
+        xs.append(x)
+        ys.append(y)
+        last_x, last_y = x, y
+    if not xs:
+        return None
+    return [min(xs) / units, min(ys) / units, max(xs) / units, max(ys) / units]
+
+
 def main():
     parser = argparse.ArgumentParser(description='Cells, nets and mask layers changed between two DEFs.')
     parser.add_argument('before')
@@ -117,7 +156,7 @@ def main():
     moved = sorted(name for name in set(cells_before) & set(cells_after)
                    if cells_before[name] != cells_after[name])
 
-    rerouted, reconnected, layers = [], [], {}
+    rerouted, reconnected, layers, extents = [], [], {}, []
     for name in sorted(set(nets_before) | set(nets_after)):
         pins_before, shapes_before = nets_before.get(name, ((), set()))
         pins_after, shapes_after = nets_after.get(name, ((), set()))
@@ -129,6 +168,10 @@ def main():
             for shape in difference:
                 for layer in shape_layers(shape, vias):
                     layers[layer] = layers.get(layer, 0) + 1
+                extent = shape_extent(shape, read_def.units)
+                if extent is None:
+                    raise SystemExit(f'{name}: a changed shape without a point')
+                extents.append([shape_layers(shape, vias)[0]] + extent)
 
     summary = {
         'cells_added': len(added),
@@ -142,6 +185,7 @@ def main():
         'cells_added_list': added,
         'cells_removed_list': removed,
         'cells_moved_list': moved,
+        'changed_shapes_um': extents,
     }
     print(f'cells added {len(added)}, removed {len(removed)}, moved {len(moved)}')
     print(f'nets reconnected {len(reconnected)}, rerouted {len(rerouted)}')
