@@ -33,6 +33,11 @@ base-eco  build/mdet/base-eco  base after the register-port ECO    E1   Yes
 drop-eco  build/mdet/drop-eco  drop after the register-port ECO    E2   Yes
 ========  ===================  ==================================  ===  =====
 
+One ``make signoff`` from a clean checkout (runs 33, D11, E3 and E4, run
+record of release 1.1, section 5) made the same four DEFs, byte for byte,
+and for both ECO layouts the same hand-off views but for the GDS's
+time stamps, and the same tables of this document.
+
 The block is delivered as the views in the table below. ``make handoff
 VARIANT=base-eco`` writes them for the base to
 ``build/mdet/base-eco/handoff``, and ``make handoff VARIANT=drop-eco`` for
