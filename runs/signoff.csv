@@ -1,19 +1,19 @@
 name,figure,value
 mdet-base,bench_cycles_per_subcarrier,32
 mdet-base,bench_latency_cycles,126
-mdet-base,cell_area_um2,12986.7
+mdet-base,cell_area_um2,13071
 mdet-base,core_area_um2,35026.4
 mdet-base,die_area_um2,36709.1
 mdet-base,excepted_endpoints,644
 mdet-base,exceptions,17
-mdet-base,hold_slack_ns,0.008931
+mdet-base,hold_slack_ns,0.008729
 mdet-base,max_delays_ns,5.943
 mdet-base,period_ns,0.943
-mdet-base,power_mw,130.393
-mdet-base,setup_slack_ns,0.028641
+mdet-base,power_mw,130.319
+mdet-base,setup_slack_ns,0.026232
 mdet-base,synth_cells,75336
 mdet-base,timed_endpoints,67008
-mdet-base,wire_length_um,670135
+mdet-base,wire_length_um,670015
 mdet-base-eco,bench_cycles_per_subcarrier,32
 mdet-base-eco,bench_latency_cycles,126
 mdet-base-eco,cell_area_um2,13071
@@ -31,19 +31,19 @@ mdet-base-eco,timed_endpoints,67022
 mdet-base-eco,wire_length_um,670272
 mdet-drop,bench_cycles_per_subcarrier,32
 mdet-drop,bench_latency_cycles,130
-mdet-drop,cell_area_um2,13370.9
+mdet-drop,cell_area_um2,13498
 mdet-drop,core_area_um2,35026.4
 mdet-drop,die_area_um2,36709.1
 mdet-drop,excepted_endpoints,644
 mdet-drop,exceptions,17
-mdet-drop,hold_slack_ns,0.008181
+mdet-drop,hold_slack_ns,0.008942
 mdet-drop,max_delays_ns,5.943
 mdet-drop,period_ns,0.943
-mdet-drop,power_mw,130.657
-mdet-drop,setup_slack_ns,0.020744
+mdet-drop,power_mw,131.094
+mdet-drop,setup_slack_ns,0.022464
 mdet-drop,synth_cells,76741
 mdet-drop,timed_endpoints,68456
-mdet-drop,wire_length_um,703479
+mdet-drop,wire_length_um,700654
 mdet-drop-eco,bench_cycles_per_subcarrier,32
 mdet-drop-eco,bench_latency_cycles,130
 mdet-drop-eco,cell_area_um2,13498
