@@ -165,7 +165,8 @@ def main():
         difference = shapes_before ^ shapes_after
         if difference:
             rerouted.append(name)
-            for shape in difference:
+            # In a fixed order, so that the summary repeats from run to run
+            for shape in sorted(difference, key=repr):
                 for layer in shape_layers(shape, vias):
                     layers[layer] = layers.get(layer, 0) + 1
                 extent = shape_extent(shape, read_def.units)
