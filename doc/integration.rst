@@ -33,10 +33,12 @@ base-eco  build/mdet/base-eco  base after the register-port ECO    E1   Yes
 drop-eco  build/mdet/drop-eco  drop after the register-port ECO    E2   Yes
 ========  ===================  ==================================  ===  =====
 
-One ``make signoff`` from a clean checkout (runs 33, D11, E3 and E4, run
-record of release 1.1, section 5) made the same four DEFs, byte for byte,
-and for both ECO layouts the same hand-off views but for the GDS's
-time stamps, and the same tables of this document.
+One ``make signoff`` from a clean checkout of the release commit (runs 34,
+D12, E5 and E6, run record of release 1.1, section 5.2) signed off the four
+layouts, and the working tree, built again on the same machine, made the
+same four DEFs, byte for byte, and for both ECO layouts the same hand-off
+views, with GDS files equal in geometry and different only in their time
+stamps, and the same tables of this document.
 
 The block is delivered as the views in the table below. ``make handoff
 VARIANT=base-eco`` writes them for the base to

@@ -1,11 +1,11 @@
 .. ==========================================================================
 .. release_1_1.rst
-.. Release 1.1: spare cells and the register-port ECO, runs 32, D10, E1, E2
+.. Release 1.1: spare cells and the register-port ECO, runs 32 to 34, D10 to D12, E1 to E6
 .. ==========================================================================
 
-==================================================
-Release 1.1, runs 32, D10, E1 and E2
-==================================================
+=========================================================
+Release 1.1, runs 32 to 34, D10 to D12 and E1 to E6
+=========================================================
 
 1 Runs
 ======
@@ -25,6 +25,11 @@ D10         drop        Final drop with spares, laid out in the base's
 E1          base-eco    Metal-only ECO of run 32 with the patched RTL
 E2          drop-eco    Metal-only ECO of run D10 with the patched RTL
 ==========  ==========  =====================================================
+
+Section 5 gives the runs of ``make signoff`` from clean checkouts, which
+built the same four layouts again: runs 33 and 34 (base), D11 and D12
+(drop), E3 and E5 (base-eco), E4 and E6 (drop-eco). Runs E5 and E6 sign
+off the shipping layouts of release 1.1.
 
 2 Pre-ECO layouts, runs 32 and D10
 ==================================
@@ -167,13 +172,167 @@ release 1.0. The figures of both runs of E1 are the same but for the
 mutants. The ECO variants' rows of runs/signoff.csv were written by the
 runs of E2 and of E1's rerun.
 
-5 Not run
+5 Clean make signoff, runs 33 to E6
+===================================
+
+5.1 First sequence, runs 33, D11, E3 and E4
+-------------------------------------------
+
+A clean checkout of commit 81d2adb, beside the locked limits, with an
+empty build folder, ran ``make signoff RECORD=--record SIGNOFF_JOBS=8``.
+It laid out the base (run 33) and the final drop (run D11) from synthesis,
+ran the project's own checks on each and signed each off whole; it then
+made the base's ECO layout (run E3) and ran its own checks, and stopped
+at E3's whole run after 123 minutes, because that commit gave the ECO
+layouts' runs the release bars and the record together::
+
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Commit a32b288 gives the release bars only to a run that writes no record.
+The same checkout was brought to that commit, and the rest of make
+signoff's sequence ran from it: ``make VARIANT=base-eco signoff-variant``
+(own checks again, then E3's whole run under the release bars), then
+``make VARIANT=drop-eco signoff-variant RECORD=--record``, which made the
+drop's ECO layout, ran its own checks and started E4's whole run. The
+machine was shut down during E4, which left no report, and its build
+folder was lost with the machine. The verdict lines of the three runs
+that ended were::
+
+  SIGNOFF PASS mdet-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mdet-drop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mdet-base-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Runs 33 and D11 wrote the pre-ECO layouts' rows of runs/signoff.csv, which
+until then held release 1.0's figures (runs 28 and D6); commit 91b2b0d
+holds them. E3 compared its figures with E1's row under the release bars
+and passed the record check, 17 of 17 items. Runs 33, D11 and E3 took 44,
+53 and 45 minutes. Their layouts were the same DEFs, byte for byte, as the
+working tree's runs 32, D10 and E1, and the drop's ECO layout of E4 the
+same as run E2's.
+
+5.2 One call, runs 34, D12, E5 and E6
+-------------------------------------
+
+A second clean checkout, of commit 91b2b0d, beside the locked limits and
+with an empty build folder, ran ``make signoff SIGNOFF_JOBS=8`` once, on a
+new machine, from 10:26 to 14:29. Without ``RECORD``, the ECO layouts'
+runs E5 and E6 apply the release bars, which compare their figures with
+the ECO rows of runs/signoff.csv (runs E1 and E2), and the pre-ECO runs 34
+and D12 are plain runs, which compare theirs with the rows of runs 33 and
+D11. The call laid out the four layouts in turn from synthesis, ran the
+project's own checks on each (section 2's, with the ECO's metal-only count,
+the full port sweeps and the crossing stress for an ECO layout) and signed
+each off whole, one run at a time, and then wrote the table of the four
+revisions. It ended with exit 0, and the verdict lines were::
+
+  SIGNOFF PASS mdet-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mdet-drop: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS mdet-base-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS mdet-drop-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+==========  ===========  ========  ==========================================
+Run         Whole run    Started   Longest groups, s
+==========  ===========  ========  ==========================================
+34          43 min       10:33     mutants 2,610, drc 2,473, ir 2,333
+D12         50 min       11:31     mutants 3,004, drc 2,911, ir 2,536
+E5          53 min       12:29     mutants 3,210, drc 3,030, ir 2,935
+E6          56 min       13:32     mutants 3,387, rtl 3,321, ir 3,287
+==========  ===========  ========  ==========================================
+
+The four whole runs took 202 minutes with 8 jobs, and the layouts, ECOs and
+own checks ahead of each 7 to 14 minutes: 4 hours 3 minutes in all. The
+record check passed in every run. The working tree built the four
+layouts again on the same machine with the same thread count, to the same
+DEFs, byte for byte, whose SHA-256 sums are::
+
+  b001038db11218aeabc5d9796f0b21aa85ffaeecfd5395dff91e35a1d5678cbf  base/final/mdet.def
+  bdacbf04e67457c22bc90edd37e3aba9c3462a044ceffbe29117a14c41b2fdd7  drop/final/mdet.def
+  f3c095424942f24331bf045c407531f3f5e841f9cce8dacaf69b90d963b310a5  base-eco/final/mdet.def
+  9506ad5e92d746ac2e3a498e8e48fc1179ce950ed9f66bbda73b4218e0b75af9  drop-eco/final/mdet.def
+
+The sign-off figures agree with those of runs 32, D10, E1 and E2 to the
+last digit given: setup, hold, IR drop, cell counts and utilization are
+those of sections 2 and 4. The mutant checks of E5 and E6,
+whose benches hold the flush's trial, caught its control mutant (control
+mutants 95.0% in both), where E2 had left it. Two whole runs side by side
+were not tried.
+
+6 DRC of the ECO's changes
+==========================
+
+The sign-off command's DRC group checks a sample of 80 of the die's 400
+windows (release 1.0 record, section 3). scripts/eco_compare.py lists the
+extent of every shape that an ECO changed, and ``scripts/drc_windows.py
+--changes`` places them in the grid. The base's ECO changed 1,118 shapes
+in 7 windows and the drop's 1,257 shapes in 6, all in the south-west
+corner beside the register port, between x = 4.0 and 21.6 um and y = 5.8
+and 22.6 um. The whole runs' own draws checked none of them: neither E3
+nor E5 in the base, nor D12 nor E6 in the drop.
+
+The DRC group was therefore run alone on the ECO layouts with other seeds,
+``signoff run signoff/mdet.toml -D variant=V --only drc --seed N -j 3``,
+on the files of the working tree's layouts, which are the same DEFs as
+those of runs E5 and E6. The seeds were chosen by their windows: a run of
+the group was started with a seed and stopped once it had drawn its
+windows (about four minutes), for seeds 2, 3, 5, 6, 8 to 27, 29 and 30 on
+the base's ECO layout and 2, 5, 12, 22, 24 and 26 on the drop's, and the
+seeds whose windows together hold every changed window ran to the end. The earlier machine
+had run seeds 4 and 7 on the base's ECO layout in the same way, both
+passing, which covered windows (1, 1), (0, 2) and (1, 2). Every run below
+passed, with no marker beyond the rules that stock blocks break (windows
+by column and row from the south-west corner; the group's seconds with 3
+jobs, two or three runs side by side with the whole runs).
+
+  ========  ====  ==============================  =========  =======
+  Layout    Seed  Changed windows checked         Group, s   Verdict
+  ========  ====  ==============================  =========  =======
+  base-eco  2     (0, 0)                          2,838      PASS
+  base-eco  12    (2, 0), (1, 1), (0, 2)          2,660      PASS
+  base-eco  22    (1, 0)                          2,130      PASS
+  base-eco  24    (0, 1), (1, 1)                  2,225      PASS
+  base-eco  5     (0, 2), (1, 2)                  2,431      PASS
+  drop-eco  2     (0, 0)                          2,464      PASS
+  drop-eco  24    (0, 1), (1, 1)                  2,434      PASS
+  drop-eco  22    (1, 0)                          2,433      PASS
+  drop-eco  5     (0, 2), (1, 2)                  2,432      PASS
+  ========  ====  ==============================  =========  =======
+
+``scripts/drc_windows.py`` over the whole run's folder and the seeds'
+folders gave, for the base (E5 and seeds 2, 12, 22, 24 and 5)::
+
+  distinct windows: 255 of 400
+  changed shapes: 1118, in 7 windows, 7 of them checked
+    window column 0 row 0: 167 changed shapes, checked by seed2
+    window column 1 row 0: 191 changed shapes, checked by seed22
+    window column 2 row 0: 39 changed shapes, checked by seed12
+    window column 0 row 1: 272 changed shapes, checked by seed24
+    window column 1 row 1: 297 changed shapes, checked by seed12 seed24
+    window column 0 row 2: 77 changed shapes, checked by seed12 seed5
+    window column 1 row 2: 110 changed shapes, checked by seed5
+
+and for the drop (E6 and seeds 2, 24, 22 and 5)::
+
+  distinct windows: 239 of 400
+  changed shapes: 1257, in 6 windows, 6 of them checked
+    window column 0 row 0: 166 changed shapes, checked by dseed2
+    window column 1 row 0: 216 changed shapes, checked by dseed22
+    window column 0 row 1: 334 changed shapes, checked by dseed24
+    window column 1 row 1: 327 changed shapes, checked by dseed24
+    window column 0 row 2: 81 changed shapes, checked by dseed5
+    window column 1 row 2: 165 changed shapes, checked by dseed5
+
+So the ECOs' changed shapes were all checked by the deck, and 255 and 239
+of the 400 windows of the two ECO layouts were checked over their runs.
+
+The runs of the group alone are not part of a whole run, and the windows
+of the die that no run drew are checked only by the router, which left no
+violation.
+
+7 Not run
 =========
 
-One ``make signoff`` from a clean checkout, which builds and signs off the
-four layouts in turn, was not run: the layouts were built stage by stage in
-one working tree, with each stage redone when its inputs changed, and
-signed off one whole run at a time. ``make release`` was not run. Two whole
+``make release`` was not run on its own: the ECO layouts' runs E5 and E6
+of the plain ``make signoff`` applied the same release bars. Two whole
 runs side by side were not tried. The DRC windows that the deck drew in
-each run were not counted.
-
+the pre-ECO runs were not counted over several seeds as those of release
+1.0 were.

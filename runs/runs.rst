@@ -15,11 +15,14 @@ From run 2 on, the flow's slacks are taken with both corners loaded, hold
 as the worst of the two, and the DRC column gives the router's markers
 after detailed routing, or the sign-off deck's where a run says so.
 runs/signoff.csv is written by the sign-off command (``make signoff
-RECORD=--record``) and holds the figures of runs 28 and D6, which runs 31
-and D9 wrote again unchanged, and those of runs E1 and E2 for the ECO
-variants. Runs 32 and D10 passed its record check against runs 28 and D6.
+RECORD=--record``) and holds the figures of runs 33 and D11 for the
+pre-ECO layouts and of runs E1 and E2 for the ECO layouts; runs 34 and
+D12 passed its record check against the first two, and runs E3, E5 and E6
+against the others under the release bars. Until runs 33 and D11 its
+pre-ECO rows held runs 28 and D6 of release 1.0, against which runs 32
+and D10 passed the record check.
 Runs of the final drop are numbered D1 on, and the metal-only ECO layouts
-of release 1.1 E1 (base) and E2 (final drop).
+of release 1.1 E1, E3 and E5 (base), E2, E4 and E6 (final drop).
 
 .. list-table::
    :header-rows: 1
@@ -493,6 +496,92 @@ of release 1.1 E1 (base) and E2 (final drop).
    * - E2
      - Metal-only ECO of run D10: the same flush on 25 spare cells, 39
        nets routed again
+     - Sign-off
+     - +22.5
+     - 0
+     - +8.9
+     - none (changed nets only)
+     - 0 (deck, sampled windows)
+     - 13,588 (floorplan check)
+     - release_1_1.rst
+   * - 33
+     - One make signoff from a clean checkout: the base with spares, the
+       same DEF as run 32
+     - Sign-off
+     - +26.2
+     - 0
+     - +8.7
+     - 1 at global route
+     - 0 (deck, sampled windows)
+     - 13,161 (floorplan check)
+     - release_1_1.rst
+   * - D11
+     - The same call: the final drop with spares, the same DEF as run D10
+     - Sign-off
+     - +22.5
+     - 0
+     - +8.9
+     - 6 at global route
+     - 0 (deck, sampled windows)
+     - 13,588 (floorplan check)
+     - release_1_1.rst
+   * - E3
+     - The same call: the base's ECO, the same DEF as run E1, signed off
+       under the release bars
+     - Sign-off
+     - +26.2
+     - 0
+     - +8.7
+     - none (changed nets only)
+     - 0 (deck, sampled windows)
+     - 13,161 (floorplan check)
+     - release_1_1.rst
+   * - E4
+     - The same sequence: the drop's ECO, the same DEF as run E2; its
+       whole run ended with the machine's shutdown and left no report
+     - Stopped
+     - none
+     - none
+     - none
+     - none (changed nets only)
+     - none
+     - 13,588 (floorplan check)
+     - release_1_1.rst
+   * - 34
+     - One make signoff from a clean checkout of the release commit, on
+       a new machine: the base with spares, the same DEF as run 32
+     - Sign-off
+     - +26.2
+     - 0
+     - +8.7
+     - 1 at global route
+     - 0 (deck, sampled windows)
+     - 13,161 (floorplan check)
+     - release_1_1.rst
+   * - D12
+     - The same call: the final drop with spares, the same DEF as run D10
+     - Sign-off
+     - +22.5
+     - 0
+     - +8.9
+     - 6 at global route
+     - 0 (deck, sampled windows)
+     - 13,588 (floorplan check)
+     - release_1_1.rst
+   * - E5
+     - The same call: the base's ECO, the same DEF as run E1, under the
+       release bars
+     - Sign-off
+     - +26.2
+     - 0
+     - +8.7
+     - none (changed nets only)
+     - 0 (deck, sampled windows)
+     - 13,161 (floorplan check)
+     - release_1_1.rst
+   * - E6
+     - The same call: the drop's ECO, the same DEF as run E2, under the
+       release bars
      - Sign-off
      - +22.5
      - 0

@@ -18,17 +18,18 @@ the register port after its own reset by a metal-only ECO.
 
 ## Targets and results
 
-Release 1.1 is commit f719c17. Each revision is laid out twice: the
+Release 1.1 is commit 91b2b0d. Each revision is laid out twice: the
 pre-ECO layout with spare cells from release 1.0's RTL, and the ECO layout,
 which changes only metal and via layers of it and ships. The table gives
 each target of the specification beside the figures of the shipping
-layouts, from the whole sign-off run named in the header (runs E1 and E2,
-runs/release_1_1.rst). Figures that rest on the macros' typical-only
-Liberty views, such as power, are estimates.
+layouts, from the whole sign-off runs of one `make signoff` from a clean
+checkout of that commit, named in the header (runs E5 and E6,
+runs/release_1_1.rst, section 5.2). Figures that rest on the macros'
+typical-only Liberty views, such as power, are estimates.
 
-| Target (the specification's) | Limit | Base, ECO layout (run E1) | Final drop, ECO layout (run E2) |
+| Target (the specification's) | Limit | Base, ECO layout (run E5) | Final drop, ECO layout (run E6) |
 |---|---|---|---|
-| Verdict of the sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
+| Verdict of the sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 passed, under the release bars | SIGNOFF PASS, 30 passed, under the release bars |
 | Setup at 943 ps, func SS / TT / FF | >= 0 | +26.2 / +199.6 / +261.5 ps | +22.5 / +206.8 / +265.4 ps |
 | Setup in shift, SS / TT / FF | >= 0 | +470.3 / +612.9 / +690.3 ps | +442.2 / +593.7 / +676.1 ps |
 | Hold, func SS / TT / FF | >= 0 | +27.2 / +16.3 / +8.7 ps | +30.0 / +17.4 / +8.9 ps |
@@ -41,12 +42,12 @@ Liberty views, such as power, are estimates.
 | Static IR drop per rail | at most 3% | 1.71% VDD, 1.90% VSS | 1.71% VDD, 1.90% VSS |
 | SLVT share | at most 32% of cells | 11.6% (10,114 cells) | 18.6% (16,692 cells) |
 | DRC and LVS | no marker beyond a stock block's | 0 markers beyond a stock block's (sampled windows); LVS pass | 0 markers beyond a stock block's (sampled windows); LVS pass |
-| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100.0% / 99.6%; 93.3% / 95.0% | 100.0% / 99.6%; 93.3% / 90.0% |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100.0% / 99.6%; 93.3% / 95.0% | 100.0% / 99.6%; 93.3% / 95.0% |
 
 The pre-ECO layouts, whose base layers the ECO layouts keep, are in the
 table below.
 
-| Figure | Base, pre-ECO (run 32) | Final drop, pre-ECO (run D10) |
+| Figure | Base, pre-ECO (run 34) | Final drop, pre-ECO (run D12) |
 |---|---|---|
 | Verdict | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
 | Setup func SS / TT / FF | +26.2 / +199.6 / +261.7 ps | +22.5 / +206.7 / +265.7 ps |
@@ -60,7 +61,7 @@ The metal-only ECOs changed what the table below gives, counted against the
 pre-ECO DEF by scripts/eco_compare.py and by the sign-off command's frozen
 check.
 
-| ECO figure | Base (run E1) | Final drop (run E2) |
+| ECO figure | Base (run E5) | Final drop (run E6) |
 |---|---|---|
 | Cells added, removed, moved | 0, 0, 0 | 0, 0, 0 |
 | Nets rerouted | 40 (40 by the frozen check) | 39 (39 by the frozen check) |
@@ -87,31 +88,43 @@ weakness fails on release 1.0's RTL and passes on the patched RTL
 unchanged: the fix is a pair of patches in eco/, which make applies to a
 copy, on top of the drop's own patches for the drop.
 
-Run 32 laid out the base with spares and run D10 the final drop with
-spares, and each passed the whole sign-off run: SIGNOFF PASS mdet-base, 29
-passed, and SIGNOFF PASS mdet-drop, 30 passed, with the lock check beside
-the locked limits (runs/release_1_1.rst, section 2). Run E1 made the base's
-ECO layout from run 32 and run E2 the drop's from run D10, each changing
-only metal and via layers (section 3), and each passed the whole sign-off
-run with its figures recorded: SIGNOFF PASS mdet-base-eco, 29 passed, and
-SIGNOFF PASS mdet-drop-eco, 29 passed (section 4). The project's own checks
-passed on all four layouts: the flow and floorplan checks, the ECO's
-metal-only count, the equivalence proofs of the routed netlists against
-their RTL, scan shift through all eight chains, the four-state reset
-simulations, the bench, the full port sweeps on the patched RTL, the long
-counter run and the hand-off views.
+One `make signoff` from a clean checkout of commit 91b2b0d beside the
+locked limits built the four layouts from synthesis and signed off each
+whole, one run at a time, in 4 hours 3 minutes (runs/release_1_1.rst,
+section 5.2): SIGNOFF PASS mdet-base, 29 passed (run 34); SIGNOFF PASS
+mdet-drop, 30 passed (run D12); SIGNOFF PASS mdet-base-eco, 30 passed, and
+SIGNOFF PASS mdet-drop-eco, 30 passed, both under the release bars (runs
+E5 and E6). The working tree, built again on the same machine, made the same four DEFs, byte for byte, and the
+sign-off figures are those of its runs 32, D10, E1 and E2 (sections 2 to
+4); each ECO layout changes its pre-ECO layout by metal and via layers
+only. The project's own checks passed on all four layouts: the flow
+and floorplan checks, the ECO's metal-only count, the equivalence proofs
+of the routed netlists against their RTL, scan shift through all eight
+chains, the four-state reset simulations, the bench, the full port sweeps
+and the crossing stress on the patched RTL, the long counter run and the
+hand-off views. An earlier clean call stopped once on a clash of the
+release bars with the record, and its last run, E4, ended with the
+machine's shutdown (section 5.1).
+
+The crossing stress (`make crossing-sim`) runs the patched register port
+alone under random traffic from random power-up states, also with a
+synchronizer model whose first stage resolves late; it passes on the
+patched port and fails on release 1.0's port and on a power-up order that
+the interface specification forbids (runs/port_flush.rst, section 3). It
+showed that the interface specification's latency bounds left out a
+synchronizer that resolves late; section 7.1 now adds one edge a
+synchronizer (design review R31).
 
 Records of the runs are in runs/release_1_1.rst, runs/spare_cells.rst and
 runs/port_flush.rst, and the table of runs in runs/runs.rst.
 
 | Open item | Reason |
 |---|---|
-| One clean `make signoff` | The four layouts were built stage by stage in one working tree and signed off one whole run at a time. One `make signoff` from a clean checkout, which builds and signs off all four in turn, was not run: at the measured 47 to 59 minutes a sign-off run and about 20 minutes of layout, it takes about four hours |
-| `make release` | The release bars were not run on the ECO layouts |
-| Bench of run E2 | Run E2 ran with the bench before the trial that kills the flush's mutant (runs/port_flush.rst), and left that mutant alive; run E1's second run had the trial and caught it |
+| DRC of the ECO's changes | The whole runs' sampled DRC windows held none of the windows that the ECOs changed (seven in the base, six in the drop). Runs of the DRC group alone with other seeds, chosen for their windows, checked all of them and passed (runs/release_1_1.rst, section 6); these are not part of a whole run |
+| DRC coverage of the pre-ECO layouts | Each sign-off run checks the windows that the deck draws; the windows of the release 1.1 layouts were not counted over several seeds as those of release 1.0 were |
+| `make release` alone | Not run: the ECO layouts' runs of `make signoff` (E5 and E6) applied the same release bars |
 | Masks of the ECO | The ECO changes eleven masks, M1 to M6 and V1 to V5; a lower top layer for the changed nets alone cannot be set in the router (runs/release_1_1.rst, section 3) |
-| Power-up states of the crossing | Arbitrary power-up states of the register port's unreset crossing flops are not simulated, and the fault of the flush's first form that needs a synchronizer stage resolving late cannot be shown in a zero-delay simulation (design review R20 and R29) |
-| DRC coverage | Each sign-off run checks the windows that the deck draws; the windows of the release 1.1 layouts were not counted as those of release 1.0 were |
+| The flush's second form | The double write of design review R29 was not reproduced by the bench or by the crossing stress with late-resolving synchronizers, so the patch's wait for an earlier flush's return rests on the review's case; a synchronizer that settles to an undefined level is not modelled (runs/port_flush.rst, sections 3 and 4) |
 | Surviving mutants | The three survivors of release 1.0 (design specification, section 10) remain on the patched RTL |
 | RTL against the synthesized netlist | The sign-off command's rtl check decides 61 compare points of the base by 20,000 random cycles, not by proof; the project's equivalence proofs of the routed netlists are complete |
 | Size against the estimate | The base is about 70% above the requirements' estimate of 50,000 instances (design specification, section 7); the limits' ceiling of 100,000 holds |
@@ -154,9 +167,10 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model test and case check of both revisions, the hand-off checks against bad constraints, the bench of both patched revisions and the register port's full sweeps, the sign-off command's source checks with coverage and mutants, the reset simulation, the long counter run, the search unit against the model, the flow through placement with the spares and its checks, the scan shift simulation and the equivalence proof, and the early sign-off run (26 minutes for a clean clone of commit 19aa127 with an empty HOME, beside a whole sign-off run) |
-| `make signoff` | The four layouts in turn (base, drop, base-eco, drop-eco): each layout to GDS, the own checks on it, the ECO's count of changes for an ECO layout, the bench and the full port sweeps, the long counter run, the hand-off views, the whole sign-off run, and the threshold mix and IR drop of all four; `RECORD=--record` renews runs/signoff.csv. The whole sign-off runs of release 1.1 took 47 to 59 minutes each with 6 or 8 jobs, one at a time, and each layout about 5 minutes, so one call takes about four hours; it was not run as one command in this release (runs/release_1_1.rst) |
-| `make release` | The sign-off command with its release bars on both ECO layouts, after `make signoff`, into `build/signoff/release-base-eco` and `release-drop-eco` |
+| `make ci` | The test command, run by `.ci/run`: model test and case check of both revisions, the hand-off checks against bad constraints, the bench of both patched revisions and the register port's full sweeps, the sign-off command's source checks with coverage and mutants, the reset simulation, the long counter run, the search unit against the model, the register port's crossing stress, the flow through placement with the spares and its checks, the scan shift simulation and the equivalence proof, and the early sign-off run (26 minutes for a clean clone of commit 91b2b0d with an empty environment, beside a whole sign-off run and runs of the DRC group; the clone of commit 099776f took 30) |
+| `make signoff` | The four layouts in turn (base, drop, base-eco, drop-eco): each layout to GDS, the own checks on it, the ECO's count of changes for an ECO layout, the bench, the full port sweeps and the crossing stress, the long counter run, the hand-off views, the whole sign-off run, and the threshold mix and IR drop of all four. The ECO layouts' runs apply the release bars, unless `RECORD=--record` renews runs/signoff.csv, which the sign-off command does only without them. From a clean checkout of commit 91b2b0d with 8 jobs (`SIGNOFF_JOBS=8`) it took 4 hours 3 minutes, the four whole runs one at a time 43 to 56 minutes each (runs/release_1_1.rst, section 5.2) |
+| `make release` | The sign-off command with its release bars on both ECO layouts, into `build/signoff/release-base-eco` and `release-drop-eco`: for use after `make signoff RECORD=--record`, whose runs apply no bars (not run for release 1.1, whose plain `make signoff` applied them) |
+| `make crossing-sim VARIANT=base-eco` | The register port's crossing stress on the patched RTL: sixteen random runs, two bad inputs that must fail and the flush mutant's runs (runs/port_flush.rst, section 3) |
 | `make ... VARIANT=V` | The targets below for one variant: `base` (default), `drop`, `base-eco` or `drop-eco`, built under `build/mdet/V`; a variant other than base is a patched copy under `build/mdet/V/src` |
 | `make place`, `make final` | Synthesis and placement, or the whole layout to DEF, netlist and GDS; for an ECO variant, the ECO on its pre-ECO layout |
 | `make spare-eco VARIANT=base-eco` | The metal-only ECO alone, into `build/mdet/base-eco/eco` and the routed database (same for `drop-eco`) |
