@@ -257,6 +257,49 @@ whose benches hold the flush's trial, caught its control mutant (control
 mutants 95.0% in both), where E2 had left it. Two whole runs side by side
 were not tried.
 
+The check lines of E6's log, with the seconds from the run's start at
+which each ended, were::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 123 s
+  PASS  size         2 of 2 items passed, 145 s
+  PASS  grid         7 of 7 items passed, 164 s
+  PASS  structure    7 of 7 items passed, 186 s
+  PASS  design       14 of 14 items passed, 373 s
+  PASS  frozen       4 of 4 items passed, 552 s
+  PASS  electrical   13 of 13 items passed, 671 s
+  PASS  parasitics   3 of 3 items passed, 678 s
+  PASS  slack        36 of 36 items passed, 687 s
+  PASS  corners      11 of 11 items passed, 688 s
+  PASS  lvs          7 of 7 items passed, 743 s
+  PASS  crossings    8 of 8 items passed, 755 s
+  PASS  macros       11 of 11 items passed, 2190 s
+  PASS  equiv        6 of 6 items passed, 2197 s
+  PASS  exceptions   3 of 3 items passed, 2217 s
+  PASS  constrained  19 of 19 items passed, 2218 s
+  PASS  clocks       16 of 16 items passed, 2219 s
+  PASS  sdc          21 of 21 items passed, 2219 s
+  PASS  bench        16 of 16 items passed, 2355 s
+  PASS  coverage     3 of 3 items passed, 2422 s
+  PASS  routing      6 of 6 items passed, 2510 s
+  PASS  gatesim      24 of 24 items passed, 2800 s
+  PASS  power        4 of 4 items passed, 3001 s
+  PASS  drc          3 of 3 items passed, 3236 s
+  PASS  ir           2 of 2 items passed, 3287 s
+  PASS  rtl          7 of 7 items passed, 3321 s
+  PASS  mutants      2 of 2 items passed, 3387 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS mdet-drop-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its rtl check noted that 785 of 50,657 compare points rest on 20,000
+random cycles, not on proof (61 of 49,577 in E5, 60 of 49,556 in run 34
+and 771 of 50,636 in D12).
+
 6 DRC of the ECO's changes
 ==========================
 

@@ -126,7 +126,7 @@ runs/port_flush.rst, and the table of runs in runs/runs.rst.
 | Masks of the ECO | The ECO changes eleven masks, M1 to M6 and V1 to V5; a lower top layer for the changed nets alone cannot be set in the router (runs/release_1_1.rst, section 3) |
 | The flush's second form | The double write of design review R29 was not reproduced by the bench or by the crossing stress with late-resolving synchronizers, so the patch's wait for an earlier flush's return rests on the review's case; a synchronizer that settles to an undefined level is not modelled (runs/port_flush.rst, sections 3 and 4) |
 | Surviving mutants | The three survivors of release 1.0 (design specification, section 10) remain on the patched RTL |
-| RTL against the synthesized netlist | The sign-off command's rtl check decides 61 compare points of the base by 20,000 random cycles, not by proof; the project's equivalence proofs of the routed netlists are complete |
+| RTL against the synthesized netlist | The sign-off command's rtl check decides 61 of 49,577 compare points of the base's ECO layout and 785 of 50,657 of the drop's by 20,000 random cycles, not by proof (runs E5 and E6); the project's equivalence proofs of the routed netlists are complete |
 | Size against the estimate | The base is about 70% above the requirements' estimate of 50,000 instances (design specification, section 7); the limits' ceiling of 100,000 holds |
 | LLR format of the drop | The decoder team's approval of the drop's fixed-point format is not on record (interface specification, section 10) |
 
