@@ -37,8 +37,9 @@ One ``make signoff`` from a clean checkout of the release commit (runs 34,
 D12, E5 and E6, run record of release 1.1, section 5.2) signed off the four
 layouts, and the working tree, built again on the same machine, made the
 same four DEFs, byte for byte, and for both ECO layouts the same hand-off
-views, with GDS files equal in geometry and different only in their time
-stamps, and the same tables of this document.
+views, byte for byte but for the GDS files, which a layout comparison of
+their cells, layers and shapes finds equal, and the same tables of this
+document.
 
 The block is delivered as the views in the table below. ``make handoff
 VARIANT=base-eco`` writes them for the base to
