@@ -167,7 +167,7 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model test and case check of both revisions, the hand-off checks against bad constraints, the bench of both patched revisions and the register port's full sweeps, the sign-off command's source checks with coverage and mutants, the reset simulation, the long counter run, the search unit against the model, the register port's crossing stress, the flow through placement with the spares and its checks, the scan shift simulation and the equivalence proof, and the early sign-off run (26 minutes for a clean clone of commit 91b2b0d with an empty environment, beside a whole sign-off run and runs of the DRC group; the clone of commit 099776f took 30) |
+| `make ci` | The test command, run by `.ci/run`: model test and case check of both revisions, the hand-off checks against bad constraints, the bench of both patched revisions and the register port's full sweeps, the sign-off command's source checks with coverage and mutants, the reset simulation, the long counter run, the search unit against the model, the register port's crossing stress, the flow through placement with the spares and its checks, the scan shift simulation and the equivalence proof, and the early sign-off run (25 minutes for a clean clone of commit 620717e with an empty environment on an otherwise idle machine, and 26 for one of commit 91b2b0d beside a whole sign-off run and runs of the DRC group) |
 | `make signoff` | The four layouts in turn (base, drop, base-eco, drop-eco): each layout to GDS, the own checks on it, the ECO's count of changes for an ECO layout, the bench, the full port sweeps and the crossing stress, the long counter run, the hand-off views, the whole sign-off run, and the threshold mix and IR drop of all four. The ECO layouts' runs apply the release bars, unless `RECORD=--record` renews runs/signoff.csv, which the sign-off command does only without them. From a clean checkout of commit 91b2b0d with 8 jobs (`SIGNOFF_JOBS=8`) it took 4 hours 3 minutes, the four whole runs one at a time 43 to 56 minutes each (runs/release_1_1.rst, section 5.2) |
 | `make release` | The sign-off command with its release bars on both ECO layouts, into `build/signoff/release-base-eco` and `release-drop-eco`: for use after `make signoff RECORD=--record`, whose runs apply no bars (not run for release 1.1, whose plain `make signoff` applied them) |
 | `make crossing-sim VARIANT=base-eco` | The register port's crossing stress on the patched RTL: sixteen random runs, two bad inputs that must fail and the flush mutant's runs (runs/port_flush.rst, section 3) |
