@@ -12,7 +12,8 @@ EQCHECK ?= eqcheck
 # Tool versions and tool files count as inputs of the stages that use them.
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version 2>&1 | head -1; \
                    $(EQCHECK) --version 2>&1 | head -1)
-SYNTH_TOOL_FILES = tools/synth.tcl
+SYNTH_TOOL_FILES = tools/synth.tcl $(if $(GRADE),tools/synth_mdet1200.tcl)
+SYNTH_SCRIPT     = $(if $(GRADE),tools/synth_mdet1200.tcl,tools/synth.tcl)
 PLACE_TOOL_FILES = tools/placed_views.tcl
 EQUIV_TOOL_FILES = tools/eqcheck.yaml
 ROUTED_TOOL_FILES = tools/routed_netlist.tcl
@@ -32,11 +33,11 @@ PLACED         = $(LAYOUT_RESULTS)/3_place.odb
 LAYOUT_LOGS    = $(LAYOUT_HOME)/logs/asap7/mdet/base
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(abspath flow/config.mk) \
+       DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
        OPENROAD_EXE=$(LAYPNR) \
        WORK_HOME=$(LAYOUT_HOME) \
        SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
-       NUM_CORES=$(THREADS)
+       NUM_CORES=$(THREADS) $(if $(GRADE),MDET_REVISION=$(SIGNOFF_VARIANT))
 
 # Runs a command with its output in a log, and prints the log's end if it fails.
 logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
@@ -48,8 +49,8 @@ define run_synthesis
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(call logged,PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$(abspath $(RTL_FILES))" \
-	  SDC_FILE=$(abspath constraints/func.sdc) SYNTH_DIR=$(abspath $(SYNTH_DIR)) \
-	  THREADS=$(THREADS) $(GATESYN) tools/synth.tcl,$(SYNTH_DIR)/synth.log)
+	  SDC_FILE=$(abspath $(SYNTH_SDC)) SYNTH_DIR=$(abspath $(SYNTH_DIR)) \
+	  THREADS=$(THREADS) $(GATESYN) $(SYNTH_SCRIPT),$(SYNTH_DIR)/synth.log)
 endef
 
 # ============================================================================
@@ -61,7 +62,7 @@ endef
 define run_floorplan
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(call logged,$(ORFS) do-1_synth do-floorplan,$(BUILD_DIR)/floorplan.log)
 endef
 
@@ -71,9 +72,9 @@ endef
 define run_drop_floorplan
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(call logged,DROP_MODE=replace BASE_DEF=$(BASE_DEF) NETLIST=$(SYNTH_NETLIST) \
-	  SDC_FILE=constraints/func.sdc LEF_FILES="$(SC_LEFS)" LIB_FILES="$(SLOW_LIBS)" \
+	  SDC_FILE=$(FUNC_SDC) LEF_FILES="$(SC_LEFS)" LIB_FILES="$(SLOW_LIBS)" \
 	  TAP_CELL_NAME=TAPCELL_ASAP7_75t_L TIE_CELLS="TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H" \
 	  RESULT=$(LAYOUT_RESULTS)/2_floorplan.odb RESULT_SDC=$(LAYOUT_RESULTS)/2_floorplan.sdc \
 	  $(LAYPNR) -exit -threads $(THREADS) flow/drop_layout.tcl,$(BUILD_DIR)/floorplan.log)
@@ -90,9 +91,9 @@ FILL_CELLS = $(foreach vt,L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASA
 define run_drop_eco
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(call logged,DROP_MODE=eco BASE_DEF=$(BASE_DEF) NETLIST=$(SYNTH_NETLIST) \
-	  BASE_NETLIST=$(BASE_NETLIST) SDC_FILE=constraints/func.sdc LEF_FILES="$(SC_LEFS)" \
+	  BASE_NETLIST=$(BASE_NETLIST) SDC_FILE=$(FUNC_SDC) LEF_FILES="$(SC_LEFS)" \
 	  LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS="$(FILL_CELLS)" \
 	  RESULT=$(LAYOUT_RESULTS)/5_route.odb RESULT_SDC=$(LAYOUT_RESULTS)/5_route.sdc \
 	  $(LAYPNR) -exit -threads $(THREADS) flow/drop_layout.tcl,$(BUILD_DIR)/eco.log)
@@ -115,10 +116,10 @@ endef
 
 # $(1) design and $(2) stage name, with estimated wires
 define run_clock_report
-	$(call logged,LIB_FILES="$(SLOW_LIBS)" DESIGN=$(1) SDC_FILE=constraints/func.sdc \
+	$(call logged,LIB_FILES="$(SLOW_LIBS)" DESIGN=$(1) SDC_FILE=$(FUNC_SDC) \
 	  RC_FILE=flow/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(BUILD_DIR)/clock_$(2)_slow.txt \
 	  $(LAYPNR) -exit -threads $(THREADS) scripts/clock_report.tcl,$(BUILD_DIR)/clock_$(2)_slow.log)
-	$(call logged,LIB_FILES="$(FAST_LIBS)" DESIGN=$(1) SDC_FILE=constraints/func.sdc \
+	$(call logged,LIB_FILES="$(FAST_LIBS)" DESIGN=$(1) SDC_FILE=$(FUNC_SDC) \
 	  RC_FILE=flow/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(BUILD_DIR)/clock_$(2)_fast.txt \
 	  $(LAYPNR) -exit -threads $(THREADS) scripts/clock_report.tcl,$(BUILD_DIR)/clock_$(2)_fast.log)
 	head -4 $(BUILD_DIR)/clock_$(2)_slow.txt
@@ -173,8 +174,8 @@ endef
 # $(1) mode, $(2) corner, $(3) its Liberty: clock arrival under the project's
 # SDC, the hand-off SDC with plain port delays, and its port slack again
 define run_handoff_sdc
-	$(call run_clock_latency,$(3),constraints/$(1).sdc,$(HANDOFF_FIGURES)/project_$(1)_$(2).txt)
-	python3 scripts/handoff_sdc.py --sdc constraints/$(1).sdc --mode $(1) --corner $(2) \
+	$(call run_clock_latency,$(3),$(CONSTRAINTS)/$(1).sdc,$(HANDOFF_FIGURES)/project_$(1)_$(2).txt)
+	python3 scripts/handoff_sdc.py --sdc $(CONSTRAINTS)/$(1).sdc --mode $(1) --corner $(2) \
 	  --arrival $(HANDOFF_FIGURES)/project_$(1)_$(2).txt --out $(HANDOFF_DIR)/mdet_$(1)_$(2).sdc
 	$(call run_clock_latency,$(3),$(HANDOFF_DIR)/mdet_$(1)_$(2).sdc,$(HANDOFF_FIGURES)/handoff_$(1)_$(2).txt)
 endef
@@ -233,7 +234,7 @@ endef
 define run_flow_check
 	mkdir -p $(BUILD_DIR)/checks
 	@status=0; \
-	LIB_FILES="$(SLOW_LIBS)" DESIGN=$(CHECK_DESIGN) SDC_FILE=constraints/func.sdc \
+	LIB_FILES="$(SLOW_LIBS)" DESIGN=$(CHECK_DESIGN) SDC_FILE=$(FUNC_SDC) \
 	  RC_FILE=$(PLATFORM_DIR)/setRC.tcl REPORT=$(BUILD_DIR)/checks/flow.txt USED_SPARES=$(USED_SPARES) \
 	  $(LAYPNR) -exit -threads $(THREADS) scripts/check_flow.tcl \
 	  > $(BUILD_DIR)/checks/flow.log 2>&1 || status=1; \
@@ -250,10 +251,18 @@ endef
 # Timing
 # ============================================================================
 define run_timing
-	$(call logged,LIB_FILES="$(SLOW_LIBS)" DESIGN=$(PLACED) SDC_FILE=constraints/func.sdc \
+	$(call logged,LIB_FILES="$(SLOW_LIBS)" DESIGN=$(PLACED) SDC_FILE=$(FUNC_SDC) \
 	  RC_FILE=$(PLATFORM_DIR)/setRC.tcl REPORT=$(BUILD_DIR)/timing.txt \
 	  $(LAYPNR) -exit -threads $(THREADS) scripts/report_timing.tcl,$(BUILD_DIR)/timing.log)
 	sed -n '1,/^worst paths/p' $(BUILD_DIR)/timing.txt
+endef
+
+# $(1) design, $(2) 1 where its clock tree is built, $(3) report: slack by
+# path group, with the project's wire values
+define run_path_groups
+	$(call logged,LIB_FILES="$(SLOW_LIBS)" DESIGN=$(1) SDC_FILE=$(FUNC_SDC) RC_FILE=flow/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TREE=$(2) REPORT=$(3) $(LAYPNR) -exit -threads $(THREADS) scripts/path_groups.tcl,$(basename $(3)).log)
+	cat $(3)
 endef
 
 # ============================================================================
@@ -360,12 +369,12 @@ define run_fault_checks
 	    || { tail -5 $(FAULT_DIR)/$$fault.make.log; exit 1; }; \
 	done
 	sed -e 's/^\(export MAX_ROUTING_LAYER *= *\).*/\1M8/' flow/config.mk > $(FAULT_DIR)/layers.mk
-	echo 'set_false_path -to [get_ports no_such_port]' | cat constraints/func.sdc - > $(FAULT_DIR)/nothing.sdc
-	grep -v 'llr_out$$' constraints/func.sdc > $(FAULT_DIR)/unconstrained.sdc
+	echo 'set_false_path -to [get_ports no_such_port]' | cat $(FUNC_SDC) - > $(FAULT_DIR)/nothing.sdc
+	grep -v 'llr_out$$' $(FUNC_SDC) > $(FAULT_DIR)/unconstrained.sdc
 	@status=0; \
 	$(foreach fault,$(FLOORPLAN_FAULTS),$(call expect_fault,check_floorplan,$(fault),$(FAULT_DIR)/$(fault).def,FLOW_CONFIG=flow/config.mk)) \
 	$(call expect_fault,check_floorplan,layers,$(BUILD_DIR)/placed.def,FLOW_CONFIG=$(FAULT_DIR)/layers.mk) \
-	$(foreach fault,$(FLOW_FAULTS),$(call expect_fault,check_flow,$(fault),$(FAULT_DIR)/$(fault).def,SDC_FILE=constraints/func.sdc)) \
+	$(foreach fault,$(FLOW_FAULTS),$(call expect_fault,check_flow,$(fault),$(FAULT_DIR)/$(fault).def,SDC_FILE=$(FUNC_SDC))) \
 	$(call expect_fault,check_flow,sdc_nothing,$(BUILD_DIR)/placed.def,SDC_FILE=$(FAULT_DIR)/nothing.sdc) \
 	$(call expect_fault,check_flow,sdc_unconstrained,$(BUILD_DIR)/placed.def,SDC_FILE=$(FAULT_DIR)/unconstrained.sdc) \
 	exit $$status
