@@ -29,9 +29,32 @@ RUNS_base-eco    = $(PORT_RUNS)
 RUNS_drop-eco    = $(PORT_RUNS)
 PRE_ECO_base-eco = base
 PRE_ECO_drop-eco = drop
+# The 1.2 GHz grade (configuration mdet1200): each shipping revision of
+# release 1.1, its register-port fix in the RTL, laid out anew at a clk
+# period of 833 ps with the spare fabric, in release 1.1's outline.
+# grade-base  base with the register-port fix
+# grade-drop  drop with the register-port fix
+# Its constraints and flow settings apply to the grade alone.
+GRADE_PATCHES      =
+PATCHES_grade-base = $(PORT_PATCHES) $(GRADE_PATCHES)
+PATCHES_grade-drop = $(DROP_PATCHES) $(PORT_PATCHES) $(GRADE_PATCHES)
+RUNS_grade-base    = $(PORT_RUNS)
+RUNS_grade-drop    = $(PORT_RUNS)
+GRADE_VARIANTS     = grade-base grade-drop
+GRADE              = $(filter $(GRADE_VARIANTS),$(VARIANT))
+GRADE_CONFIG       = $(if $(GRADE),flow/mdet1200.mk)
+GRADE_FLOW         = $(if $(GRADE),$(GRADE_CONFIG) flow/mdet1200_scan_swap.tcl)
+CONSTRAINTS        = $(if $(GRADE),constraints/mdet1200,constraints)
+FUNC_SDC           = $(CONSTRAINTS)/func.sdc
+FLOW_CONFIG        = $(if $(GRADE),$(GRADE_CONFIG),flow/config.mk)
+FLOW_CONFIGS       = flow/config.mk $(GRADE_CONFIG)
+GRADE_PERIOD_NS    = 0.833
+SYNTH_SDC         ?= $(FUNC_SDC)
+
 PATCHES      = $(PATCHES_$(VARIANT))
+PORT_FIX     = $(PRE_ECO)$(GRADE)
 PRE_ECO      = $(PRE_ECO_$(VARIANT))
-VARIANT_DIR  = build/mdet/$(VARIANT)
+VARIANT_DIR ?= build/mdet/$(VARIANT)
 VARIANT_SRC  = $(VARIANT_DIR)/src
 DROP_DIR     = build/mdet/drop
 DROP_SRC     = $(DROP_DIR)/src
@@ -93,8 +116,8 @@ endef
 
 SOURCE_INPUTS    = design.json signoff/pending scripts/variant_design.py $(PATCHES) \
                    $(wildcard rtl/*.sv model/*.py model/*.rst tb/*.sv tb/models/*.sv tests/cases/*)
-SYNTH_INPUTS     = $(RTL_FILES) $(DESIGN_JSON) constraints/func.sdc $(SYNTH_TOOL_FILES)
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk \
+SYNTH_INPUTS     = $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SDC) $(SYNTH_TOOL_FILES)
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_CONFIGS) $(GRADE_FLOW) \
                    flow/floorplan_settings.tcl flow/floorplan.tcl flow/pins.tcl \
                    flow/scan_common.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
 # The drop's floorplan check: its own utilization ceiling, no room left to
@@ -103,6 +126,14 @@ ifeq ($(VARIANT),drop)
 FLOORPLAN_INPUTS  += $(BASE_DEF) flow/drop_layout.tcl
 endif
 ifneq ($(filter drop drop-eco,$(VARIANT)),)
+FLOORPLAN_TARGETS  = MOST_UTILIZATION=55.5 LLR_MORE_CELLS=0 BASE_DEF=$(BASE_DEF)
+endif
+# The grade keeps release 1.1's macro places, those of its routed base, and
+# each revision its ceilings
+ifeq ($(VARIANT),grade-base)
+FLOORPLAN_TARGETS  = BASE_DEF=$(BASE_DEF)
+endif
+ifeq ($(VARIANT),grade-drop)
 FLOORPLAN_TARGETS  = MOST_UTILIZATION=55.5 LLR_MORE_CELLS=0 BASE_DEF=$(BASE_DEF)
 endif
 ECO_INPUTS       = $(SYNTH_NETLIST) $(BASE_NETLIST) $(BASE_DEF) constraints/func.sdc flow/config.mk \
@@ -119,19 +150,19 @@ SPARE_ECO_INPUTS = $(SYNTH_NETLIST) $(PRE_DIR)/final/mdet.v $(PRE_DIR)/final/mde
                    scripts/eco_patch.py flow/eco_route.tcl
 PLACE_INPUTS     = $(LAYOUT_RESULTS)/2_floorplan.odb flow/scan_common.tcl \
                    flow/scan_stitch.tcl flow/place_settings.tcl flow/regions.tcl flow/spares.tcl \
-                   $(PLACE_TOOL_FILES)
-CTS_INPUTS       = $(PLACED) constraints/func.sdc flow/config.mk flow/parasitics.tcl \
+                   $(PLACE_TOOL_FILES) $(GRADE_FLOW)
+CTS_INPUTS       = $(PLACED) $(FUNC_SDC) $(FLOW_CONFIGS) flow/parasitics.tcl \
                    flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_common.tcl \
                    flow/scan_restitch.tcl scripts/clock_report.tcl
-GRT_INPUTS       = $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc flow/config.mk \
+GRT_INPUTS       = $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc $(FLOW_CONFIGS) \
                    flow/parasitics.tcl
-ROUTE_INPUTS     = $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_RESULTS)/5_1_grt.sdc flow/config.mk
-FINAL_INPUTS     = $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/config.mk \
+ROUTE_INPUTS     = $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_RESULTS)/5_1_grt.sdc $(FLOW_CONFIGS)
+FINAL_INPUTS     = $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc $(FLOW_CONFIGS) \
                    flow/parasitics.tcl
 PICTURE_INPUTS   = $(FINAL_DIR)/mdet.def scripts/layout_picture.tcl
 HOLD_INPUTS      = $(LAYOUT_RESULTS)/6_final.odb scripts/hold_report.tcl
-HANDOFF_INPUTS   = $(LAYOUT_RESULTS)/6_final.odb $(FINAL_DIR)/mdet.gds constraints/func.sdc \
-                   constraints/shift.sdc flow/handoff_views.tcl scripts/clock_latency.tcl \
+HANDOFF_INPUTS   = $(LAYOUT_RESULTS)/6_final.odb $(FINAL_DIR)/mdet.gds $(FUNC_SDC) \
+                   $(CONSTRAINTS)/shift.sdc flow/handoff_views.tcl scripts/clock_latency.tcl \
                    scripts/handoff_sdc.py scripts/check_handoff_sdc.py scripts/compare_port_slack.py \
                    scripts/integration_tables.py
 EQUIV_INPUTS     = $(RTL_FILES) $(BUILD_DIR)/placed.v $(EQUIV_TOOL_FILES)
@@ -196,6 +227,7 @@ $(STAMPS)/source.done: $(STAMPS)/source.sum
 	  patch -p1 -s -N --batch --no-backup-if-mismatch -r - -d $(VARIANT_SRC) < $$patch || exit 1; \
 	done
 	python3 scripts/variant_design.py design.json $(VARIANT_SRC) $(addprefix --run ,$(RUNS_$(VARIANT))) \
+	  $(if $(GRADE),--period clk=$(GRADE_PERIOD_NS)) \
 	  > $(DESIGN_JSON)
 	touch $@
 
@@ -315,6 +347,14 @@ flow-check: $(if $(filter $(PLACED),$(CHECK_DESIGN)),place)
 timing: place
 	$(run_timing)
 
+# Slow-corner functional slack by path group of the layout stage that
+# PATH_STAGE names (3_place, 4_cts or 5_1_grt), from its database alone.
+PATH_STAGE ?= 3_place
+
+.PHONY: path-groups
+path-groups:
+	$(call run_path_groups,$(LAYOUT_RESULTS)/$(PATH_STAGE).odb,$(if $(filter 3_place,$(PATH_STAGE)),0,1),$(BUILD_DIR)/path_groups_$(PATH_STAGE).txt)
+
 # Each check must reject a layout or setting broken on purpose.
 flow-check-faults: place
 	$(run_fault_checks)
@@ -369,7 +409,7 @@ reset-sim: $(if $(filter $(BUILD_DIR)/placed.v,$(RESET_NETLIST)),place)
 
 # The testbench's counter run of about 4.3 million cycles, kept out of the
 # sign-off command's runs, which gate-level runs and mutants repeat.
-BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD := $(if $(GRADE),$(GRADE_PERIOD_NS),$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'))
 LONG_SIM_DIR ?= $(BUILD_DIR)/long_count
 
 long-count: $(SOURCE_READY)
@@ -409,7 +449,7 @@ crossing_verdict = $$(if grep -q '^CROSSING PASS$$' $(1); then echo pass; \
 
 .PHONY: crossing-sim
 crossing-sim: $(SOURCE_READY)
-	$(if $(PRE_ECO),,$(error crossing-sim runs on a patched variant: base-eco or drop-eco))
+	$(if $(PORT_FIX),,$(error crossing-sim runs on a variant with the register-port fix: base-eco, drop-eco, grade-base or grade-drop))
 	rm -rf $(CROSSING_DIR)
 	mkdir -p $(CROSSING_DIR)
 	patch -s -o - $(CROSSING_PORT) tests/crossing/flush_no_wait.patch > $(CROSSING_DIR)/flush_no_wait.sv
@@ -508,15 +548,53 @@ RECORD     ?=
 # only in a run without the release bars, so with RECORD=--record every
 # run is a plain one, and make release applies the bars afterwards.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_BARS  = $(if $(PRE_ECO),$(if $(RECORD),,--release))
+SIGNOFF_BARS  = $(if $(PRE_ECO)$(GRADE),$(if $(RECORD),,--release))
 
-.PHONY: signoff signoff-variant signoff-drop eco-compare release release-variant
+# The sign-off configuration of VARIANT: the grade's layouts are the
+# variants base and drop of signoff/mdet1200.toml
+SIGNOFF_CONFIG  = $(if $(GRADE),signoff/mdet1200.toml,signoff/mdet.toml)
+SIGNOFF_VARIANT = $(if $(GRADE),$(patsubst grade-%,%,$(VARIANT)),$(VARIANT))
+SIGNOFF_NAME    = $(if $(GRADE),mdet1200,mdet)-$(SIGNOFF_VARIANT)
+
+# SIGNOFF_SET selects the layouts: all of them, release-1.1's four, or the
+# grade's two. The grade's two are signed off side by side unless
+# GRADE_SIDE_BY_SIDE is 0; each whole run then takes GRADE_JOBS jobs.
+SIGNOFF_SET        ?= all
+GRADE_SIDE_BY_SIDE ?= 1
+GRADE_JOBS         ?= 7
+RELEASE_1_1        = base drop base-eco drop-eco
+
+.PHONY: signoff signoff-variant signoff-drop signoff-grade eco-compare release release-variant
 signoff:
+ifneq ($(SIGNOFF_SET),grade)
 	$(MAKE) VARIANT=base signoff-variant
 	$(MAKE) VARIANT=drop signoff-variant
 	$(MAKE) VARIANT=base-eco signoff-variant
 	$(MAKE) VARIANT=drop-eco signoff-variant
-	$(MAKE) revision-table
+endif
+ifneq ($(SIGNOFF_SET),release-1.1)
+	$(MAKE) signoff-grade
+endif
+	$(MAKE) revision-table REVISIONS="$(if $(filter grade,$(SIGNOFF_SET)),,$(RELEASE_1_1)) \
+	  $(if $(filter release-1.1,$(SIGNOFF_SET)),,$(GRADE_VARIANTS))"
+
+# The grade is frozen against release 1.1's pre-ECO layouts, which are made
+# or found current first and must equal those of release 1.1 byte for byte
+signoff-grade:
+	$(MAKE) VARIANT=base final
+	$(MAKE) VARIANT=drop final
+	$(MAKE) release-1.1-check
+	$(MAKE) $(if $(filter 1,$(GRADE_SIDE_BY_SIDE)),-j 2) SIGNOFF_JOBS=$(GRADE_JOBS) \
+	  signoff-grade-base signoff-grade-drop
+
+signoff-grade-%:
+	$(MAKE) VARIANT=grade-$* signoff-variant
+
+# Release 1.1's pre-ECO DEFs, as built here, against their SHA-256 sums of
+# release 1.1's record; a DEF not built fails
+.PHONY: release-1.1-check
+release-1.1-check:
+	sha256sum --check --strict runs/release_1_1_def.sha256
 
 signoff-drop:
 	$(MAKE) VARIANT=drop signoff-variant
@@ -529,12 +607,13 @@ signoff-variant: final
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim RESET_NETLIST=$(FINAL_DIR)/mdet.v RESET_SIM_DIR=$(BUILD_DIR)/reset_sim_final
 	$(MAKE) bench
-	$(if $(PRE_ECO),$(MAKE) port-sweep)
-	$(if $(PRE_ECO),$(MAKE) crossing-sim)
+	$(if $(PORT_FIX),$(MAKE) port-sweep)
+	$(if $(PORT_FIX),$(MAKE) crossing-sim)
 	$(MAKE) long-count
 	$(MAKE) hold-report
 	$(MAKE) handoff
-	signoff run signoff/mdet.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) $(RECORD) --out $(SIGNOFF_OUT)/mdet-$(VARIANT)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) $(RECORD) \
+	  --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 	$(MAKE) revision-table REVISIONS=$(VARIANT) REVISION_TABLE=$(BUILD_DIR)/revision.rst
 
 # What the ECO changed against its pre-ECO layout: it fails if a cell was
@@ -549,9 +628,12 @@ eco-compare: final
 release:
 	$(MAKE) VARIANT=base-eco release-variant
 	$(MAKE) VARIANT=drop-eco release-variant
+	$(MAKE) VARIANT=grade-base release-variant
+	$(MAKE) VARIANT=grade-drop release-variant
 
 release-variant: final
-	signoff run signoff/mdet.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release-$(VARIANT)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) --release \
+	  --out $(SIGNOFF_OUT)/release-$(SIGNOFF_NAME)
 
 # ============================================================================
 # Revisions
@@ -559,13 +641,14 @@ release-variant: final
 # Threshold mix and IR drop of each revision, from its final DEF and the
 # report of its whole sign-off run. A revision that has either missing
 # fails the table.
-REVISIONS      ?= base drop base-eco drop-eco
+REVISIONS      ?= base drop base-eco drop-eco grade-base grade-drop
+signoff_name    = $(if $(filter grade-%,$(1)),$(patsubst grade-%,mdet1200-%,$(1)),mdet-$(1))
 REVISION_TABLE ?= build/revisions.rst
 
 .PHONY: revision-table
 revision-table:
 	python3 scripts/revision_table.py $(addprefix --lef ,$(SC_LEFS)) \
 	  $(foreach revision,$(REVISIONS),--revision \
-	    $(revision)=build/mdet/$(revision)/final/mdet.def,$(SIGNOFF_OUT)/mdet-$(revision)/report.json) \
+	    $(revision)=build/mdet/$(revision)/final/mdet.def,$(SIGNOFF_OUT)/$(call signoff_name,$(revision))/report.json) \
 	  --out $(REVISION_TABLE)
 	cat $(REVISION_TABLE)

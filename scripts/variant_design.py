@@ -17,6 +17,9 @@ def main():
     parser.add_argument("source", help="folder of the copy, from the repository root")
     parser.add_argument("--run", action="append", default=[],
                         help="plusargs of a bench run that the variant adds")
+    parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
+                        help="a clock's period in ns, for a grade of the design at "
+                             "another frequency")
     arguments = parser.parse_args()
 
     with open(arguments.design) as stream:
@@ -30,6 +33,15 @@ def main():
     bench["files"] = [prefix + path for path in bench["files"]]
     bench["data"] = [prefix + path for path in bench["data"]]
     bench["plusargs"] = bench["plusargs"] + arguments.run
+
+    # A grade at another frequency gives its clocks' periods and targets
+    for entry in arguments.period:
+        port, _, value = entry.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not value:
+            parser.error(f"--period {entry}: no single clock on port {port!r}, or no period")
+        clocks[0]["period_ns"] = float(value)
+        clocks[0]["target_ns"] = float(value)
 
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write("\n")
