@@ -505,9 +505,20 @@ bench: $(SOURCE_READY)
 # mutants, the reset and long counter runs, the search unit against the
 # model, the flow through placement with its checks and equivalence proof,
 # and the sign-off command's early run on the placed layout.
+# The 1.2 GHz grade's lock, design and bench checks run beside the rest.
 SIGNOFF_OUT = build/signoff
 
+.PHONY: ci-release ci-grade
 ci:
+	$(MAKE) -j 2 ci-release ci-grade
+
+ci-grade:
+	$(MAKE) -j 1 VARIANT=grade-base source
+	$(MAKE) -j 1 VARIANT=grade-drop source
+	signoff run signoff/mdet1200.toml -D variant=base --only lock,design,bench -j 3 --out $(SIGNOFF_OUT)/ci-mdet1200-base
+	signoff run signoff/mdet1200.toml -D variant=drop --only lock,design,bench -j 3 --out $(SIGNOFF_OUT)/ci-mdet1200-drop
+
+ci-release:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 	$(MAKE) VARIANT=drop model-check
@@ -600,6 +611,8 @@ signoff-drop:
 	$(MAKE) VARIANT=drop signoff-variant
 
 signoff-variant: final
+	$(if $(GRADE),signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) --early $(BUILD_DIR)/placed.def \
+	  --out $(SIGNOFF_OUT)/early-$(SIGNOFF_NAME))
 	$(MAKE) flow-check CHECK_DESIGN=$(FINAL_ODB)
 	$(if $(PRE_ECO),$(MAKE) eco-compare)
 	$(MAKE) equivalence-final
