@@ -227,7 +227,7 @@ $(STAMPS)/source.done: $(STAMPS)/source.sum
 	  patch -p1 -s -N --batch --no-backup-if-mismatch -r - -d $(VARIANT_SRC) < $$patch || exit 1; \
 	done
 	python3 scripts/variant_design.py design.json $(VARIANT_SRC) $(addprefix --run ,$(RUNS_$(VARIANT))) \
-	  $(if $(GRADE),--period clk=$(GRADE_PERIOD_NS)) \
+	  $(if $(GRADE),--period clk=$(GRADE_PERIOD_NS) --flow-config $(GRADE_CONFIG) --sdc $(FUNC_SDC)) \
 	  > $(DESIGN_JSON)
 	touch $@
 
@@ -568,11 +568,12 @@ SIGNOFF_VARIANT = $(if $(GRADE),$(patsubst grade-%,%,$(VARIANT)),$(VARIANT))
 SIGNOFF_NAME    = $(if $(GRADE),mdet1200,mdet)-$(SIGNOFF_VARIANT)
 
 # SIGNOFF_SET selects the layouts: all of them, release-1.1's four, or the
-# grade's two. The grade's two are signed off side by side unless
-# GRADE_SIDE_BY_SIDE is 0; each whole run then takes GRADE_JOBS jobs.
+# grade's two. The grade's two are signed off one at a time, each whole run
+# with GRADE_JOBS jobs; GRADE_SIDE_BY_SIDE=1 runs them side by side, which
+# at 7 jobs each ran out of the machine's 47 GB (runs/grade_1200.rst).
 SIGNOFF_SET        ?= all
-GRADE_SIDE_BY_SIDE ?= 1
-GRADE_JOBS         ?= 7
+GRADE_SIDE_BY_SIDE ?= 0
+GRADE_JOBS         ?= 8
 RELEASE_1_1        = base drop base-eco drop-eco
 
 .PHONY: signoff signoff-variant signoff-drop signoff-grade eco-compare release release-variant

@@ -20,6 +20,9 @@ def main():
     parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
                         help="a clock's period in ns, for a grade of the design at "
                              "another frequency")
+    parser.add_argument("--flow-config", help="the flow settings of a grade, in place of the base's")
+    parser.add_argument("--sdc", action="append", default=[],
+                        help="the functional SDC of a grade, in place of the base's")
     arguments = parser.parse_args()
 
     with open(arguments.design) as stream:
@@ -42,6 +45,10 @@ def main():
             parser.error(f"--period {entry}: no single clock on port {port!r}, or no period")
         clocks[0]["period_ns"] = float(value)
         clocks[0]["target_ns"] = float(value)
+    if arguments.flow_config:
+        design["flow"]["config"] = arguments.flow_config
+    if arguments.sdc:
+        design["flow"]["sdc"] = arguments.sdc
 
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write("\n")
