@@ -443,3 +443,61 @@ findings.
 The reviews also confirmed, edge by edge, each reset alone and both
 together at the stated period, a single clk stop at any point, both clocks
 stopped, a fast clk, and back-to-back requests after a flush.
+
+6 Review of the 1.2 GHz grade
+=============================
+
+The plan of the 1.2 GHz grade (design specification, section 14) was
+reviewed for faults of its budgets against the requirements and release
+1.1. The four findings, their fixes and what covers each are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - One stage added to the base gives 127 cycles: within the goal of
+       130, but the bench expects exactly 126 in the base and 130 in the
+       drop, and the integration notes give the modem those edges.
+     - High
+     - Each revision's latency stays exactly as released: the grade
+       changes no RTL, so no stage is added.
+     - The bench of the sign-off runs of both grade revisions
+       (bench_latency_cycles 126 and 130, runs G9 to G12).
+   * - G2
+     - At 1.2 GHz the block's IR drop rises by about 943/833, and a top
+       built to release 1.1's share of the limit sums to over 3% per
+       rail, though the block alone passes.
+     - High
+     - The block keeps the specification's 3%. The integration notes
+       give the grade's own figures, the top's remainder at the grade's
+       power, and say that a top built to release 1.1's notes must be
+       checked again.
+     - The ir check of the grade's sign-off runs, and the integration
+       notes' table of the grade.
+   * - G3
+     - The routed base stands at 51.1% of its placeable area against the
+       floorplan check's 51.5%; a denser spare lattice over the whole
+       south strip would take about 65 um2 of the 100 um2 left.
+     - Medium
+     - The grade keeps release 1.1's lattice, dense only in the
+       register-port corner under the west memory columns (design
+       specification, section 8.5), and spends area-free measures and a
+       smaller hold margin before area (section 14.2).
+     - The floorplan check on the grade's routed base (51.4%, run G6).
+   * - G4
+     - 833 - 420 - 28 = 385 ps are left inside for out_ready, which
+       release 1.1 takes 412.6 ps (base) and 399.1 ps (drop) for, so the
+       grade would start at about -28 ps and -14 ps.
+     - Medium
+     - The port paths are timed first among the groups of each deciding
+       run (runs/grade_1200.rst). Synthesis at the grade's period and the
+       repairs closed out_ready with no RTL change; the restructuring of
+       the output queue's clock-gate enable was not needed.
+     - The port figures of runs G1 to G8 and the sign-off runs' slack
+       check; the bench of both grade revisions.

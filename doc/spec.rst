@@ -631,9 +631,19 @@ TIELOx1     1      Ties all inputs low
 The clusters stand on a lattice of 8.1 um (30 rows, 150 sites) counted from
 the core's lower-left corner. Column k lies at x = 2.16 + (k + 0.5) x 8.1 um
 and row j at y = 2.16 + (j + 0.5) x 8.1 um. Over most of the core the grid
-takes the points of even k and j, a pitch of 16.2 um. In the south strip
-under the west columns, which holds the register port and the input
-registers, it takes every point, a pitch of 8.1 um. The strip and the
+takes the points of even k and j, a pitch of 16.2 um. Only the part of the
+south strip that lies under the west memory columns takes every point, a
+pitch of 8.1 um: the register-port corner, which holds the register port,
+the registers and the input registers, from the core's west edge to the
+east edge of the west columns' keep-outs (x up to about 40 um, y up to the
+keep-outs' lower edge at about 31 um). The rest of the south strip, east
+of the west columns, has the 16.2 um lattice of the rest of the core, and
+its farthest placeable point is 15 um from a cluster, as everywhere else.
+The corner is dense because it is where a fix of the register port lands,
+on the only spare flops on cfg_clk, and its fences leave the least room to
+move cells; a lattice of 8.1 um over the whole strip would take about
+65 um2 more, which the base's utilization ceiling of 51.5% cannot spare
+(design review, finding G3 of the 1.2 GHz grade). The dense part and the
 register-port corner are found from the memory columns' keep-outs and from
 the fence of u_reg_port and u_regs.
 
@@ -1056,3 +1066,79 @@ that those may drive logic. scripts/eco_compare.py counts the cells and
 nets that changed and the mask layers that hold changed shapes, from the
 two DEFs.
 
+
+14 The 1.2 GHz grade
+====================
+
+14.1 What it is
+---------------
+
+The grade is a faster bin of both shipping revisions, for modems that run
+the baseband spine at 1.2 GHz: the base and the final drop of release 1.1,
+each with the register-port fix of section 13 in its RTL, laid out anew
+from synthesis at a clk period of 833 ps at the slow corner, with the spare
+fabric of section 8.5. Its sign-off configuration is signoff/mdet1200.toml
+with the variants base and drop, beside the specification's limits of the
+grade (mdet1200.limits.toml); make builds it as ``VARIANT=grade-base`` and
+``VARIANT=grade-drop``. Its RTL is the patched copy of each ECO variant:
+the grade changes no RTL, no bench and no case, so each revision keeps its
+latency of 126 or 130 cycles and its throughput of 32 cycles a subcarrier.
+
+Everything else is as released: uncertainty of 28 ps for setup and 8 ps for
+hold, 5% on-chip variation (10% on the memories), the three corners, the
+register port at 200 MHz, scan shift at 100 MHz, the port budgets of
+380 ps in and 420 ps out on the record and LLR ports, 2.0 ns on the register
+port and 3 ns in shift. The outline, the pins and their order, and the
+macro places are those of release 1.1, so that the grade takes the same
+site on the chip: the sign-off frozen check holds pins, pin order and
+outline against release 1.1's routed layout of the same revision, and the
+floorplan check holds the macro places against release 1.1's base.
+
+14.2 Constraints and flow
+-------------------------
+
+constraints/mdet1200/func.sdc and shift.sdc are those of release 1.1 with
+833 ps in place of 943 ps in the clock and in the bounds of one clk period
+(the reset input and the register port's crossings). flow/mdet1200.mk reads
+release 1.1's flow settings and changes three things, each for the grade
+alone; release 1.1's layouts do not read it, and their stages' inputs are
+unchanged, so that ``make`` builds release 1.1's DEFs byte for byte as
+released (``make release-1.1-check``).
+
+====================================  =========================================================
+Setting                               Reason
+====================================  =========================================================
+Synthesis at high effort              At 833 ps it gave the base 181 um2 less than medium
+                                      effort and more slack after global route (runs G2, G5)
+Flush synchronizers off the chains    Release 1.1's scan swap lists release 1.0's
+                                      synchronizers; release 1.1 built the flush's two on spare
+                                      flops. The grade's hook puts their four flops back to
+                                      plain flops after the swap (run G2)
+Hold margin of 5 ps in the base       The base has about 100 um2 below its ceiling of 51.5%;
+                                      the margin of 10 ps took 2,553 hold buffers (run G5),
+                                      5 ps took 2,293 and left the base at 51.4% (run G6)
+====================================  =========================================================
+
+Settings that were tried and not kept, with their runs, are in
+runs/grade_1200.rst: repair limited to cells of no larger area (G3), an
+area recovery step after global route (G4) and a setup margin for the
+drop (G7).
+
+14.3 Where the time goes
+------------------------
+
+Release 1.1's netlists at 833 ps (run G1) missed most on the two sorter
+loops of each search unit (the list update of u_level2's engines), the
+drop's scale lanes (u_sequencer's stream order and noise scales into the
+multiplication of u_llr), the LLR unit's per-bit minimum, the combiner and
+out_ready. Synthesis at the grade's period, at high effort, and the
+repairs of the flow closed them without an RTL change: the threshold mix
+goes to the repairs, which take SLVT cells where a path needs them, up to
+the floorplan check's 32%. The loops stay one cycle.
+
+out_ready ends at the output queue's clock-gate enables (pop, which
+out_ready and out_valid form), and the gates' clock arrives well ahead of
+the mean arrival that the port budget counts from. The review of the grade
+expected it to miss (design review, finding G4); in the grade it met, and
+the restructuring that the review proposed (a clock-gate enable that does
+not wait for the pop) was not needed and was not made.
