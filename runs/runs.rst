@@ -590,10 +590,113 @@ of release 1.1 E1, E3 and E5 (base), E2, E4 and E6 (final drop).
      - 0 (deck, sampled windows)
      - 13,588 (floorplan check)
      - release_1_1.rst
+   * - G1
+     - Grade at 833 ps: release 1.1's base netlist (synthesized at 943 ps), no RTL change
+     - Global route
+     - +1.4
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - 13,338 (floorplan check, 51.8%)
+     - grade_1200.rst
+   * - G1
+     - The same for the drop
+     - Global route
+     - -38.1
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - 13,814 (53.7%)
+     - grade_1200.rst
+   * - G2
+     - Base synthesized at 833 ps, medium effort
+     - Global route
+     - +11.1
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - 13,490 (52.4%)
+     - grade_1200.rst
+   * - G2
+     - Drop synthesized at 833 ps, medium effort
+     - Global route
+     - +3.5
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - 13,915 (54.0%)
+     - grade_1200.rst
+   * - G3
+     - G1's base with sizing limited to cells of no larger area (dropped)
+     - Global route
+     - -2.5
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - 13,467 (52.3%)
+     - grade_1200.rst
+   * - G4
+     - G1's base with the flush's synchronizers off the chains, and an area recovery step (dropped)
+     - Global route
+     - -12.3
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - 13,351 (51.9%)
+     - grade_1200.rst
+   * - G5
+     - Synthesis at high effort at 833 ps, base (kept)
+     - Global route
+     - +15.3
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - 13,301 (51.7%)
+     - grade_1200.rst
+   * - G5
+     - The same for the drop (kept)
+     - Sign-off slack check
+     - +9.4
+     - 0
+     - +9.9
+     - n/a
+     - not run
+     - 13,792 (53.6%)
+     - grade_1200.rst
+   * - G6
+     - G5's base with a hold margin of 5 ps (kept)
+     - Sign-off slack check
+     - +12.1
+     - 0
+     - +7.5
+     - n/a
+     - not run
+     - 13,241 (51.4%)
+     - grade_1200.rst
+   * - G7
+     - G5's drop with a setup margin of 15 ps (dropped)
+     - Global route
+     - -5.5
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - 13,838 (53.7%)
+     - grade_1200.rst
 
 The synthesis trial of the exact level-2 children made no layout. Its
 record is exact_children.rst, and runs 25 to 27 lay that RTL out. Runs D1
 to D9 are the final drop's. Runs 29 and D7 read the same files as runs 28
 and D6, runs 30 and D8 rebuilt them to the same files, and runs 31 and D9
 built them again on a replaced machine and signed them off with the same
-figures (release_1_0.rst).
+figures (release_1_0.rst). Runs G1 to G7 are the 1.2 GHz grade's deciding
+runs (grade_1200.rst), whose areas are the floorplan check's after global
+route; where two rows share a number they are the base and the drop of
+the same change.
