@@ -400,6 +400,26 @@ define gate_models
 	  --skip tb/models --out $(1)/cells.v
 endef
 
+# The bench's regmap run on the RTL from the random two-state start
+# REGMAP_SEED, dumped to depth 3, then each swept access's latency read from
+# the dump by scripts/regmap_trace.py; the bench's own verdict is printed,
+# and the target fails if the latencies differ or if the script misses the
+# dropped synchronized request of its bad input.
+define run_regmap_trace
+	rm -rf $(REGMAP_DIR)
+	mkdir -p $(REGMAP_DIR)
+	timeout -k 10 $(SIM_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS) --seed $(REGMAP_SEED) --timescale 1ns/1ps \
+	  --two-state=random:$(REGMAP_SEED) $(RTL_FILES) $(OWN_MODELS) $(BENCH_TB) --top mdet_tb +test=regmap \
+	  +period_ns=$(BENCH_PERIOD) -vcd $(REGMAP_DIR)/regmap.vcd --public-depth 3 > $(REGMAP_DIR)/run.log 2>&1 || true
+	grep -E '^bench: a beat at|^BENCH (PASS|FAIL)' $(REGMAP_DIR)/run.log
+	python3 scripts/regmap_trace.py $(REGMAP_DIR)/regmap.vcd > $(REGMAP_DIR)/trace.txt
+	tail -1 $(REGMAP_DIR)/trace.txt
+	@if python3 scripts/regmap_trace.py $(REGMAP_DIR)/regmap.vcd --drop-seen -5 > $(REGMAP_DIR)/bad.txt; then \
+	  echo "regmap_trace passed a dropped request: MISSED"; exit 1; fi; \
+	echo "regmap_trace rejected a dropped request: $$(tail -1 $(REGMAP_DIR)/bad.txt)"
+	rm -f $(REGMAP_DIR)/regmap.vcd
+endef
+
 # $(1) log, $(2) name on the bench's closing line, $(3) simulator arguments.
 # A run passes only if it exits 0 in time and its closing line counts no
 # failure, so a crash, a time-out or a bench cut short fails.
