@@ -418,6 +418,15 @@ long-count: $(SOURCE_READY)
 search-sim:
 	$(run_search_sim)
 
+# The bench's regmap run from one random start, dumped, and the latency of
+# each of its swept register accesses (runs/grade_1200.rst, section 4.3)
+REGMAP_SEED ?= 3
+REGMAP_DIR  ?= $(BUILD_DIR)/regmap_trace
+
+.PHONY: regmap-trace
+regmap-trace: $(SOURCE_READY)
+	$(run_regmap_trace)
+
 # The register port's full sweeps of a patched variant, which the bench's
 # runs take in a short form so that the gate-level runs stay short
 PORT_SWEEP_DIR ?= $(BUILD_DIR)/port_sweep
@@ -575,7 +584,8 @@ SIGNOFF_NAME    = $(if $(GRADE),mdet1200,mdet)-$(SIGNOFF_VARIANT)
 # SIGNOFF_SET selects the layouts: all of them, release-1.1's four, or the
 # grade's two. The grade's two are signed off one at a time, each whole run
 # with GRADE_JOBS jobs; GRADE_SIDE_BY_SIDE=1 runs them side by side, which
-# at 7 jobs each ran out of the machine's 47 GB (runs/grade_1200.rst).
+# at 7 jobs each, beside the writing of hand-off views, ran out of the
+# machine's 47 GB (runs/grade_1200.rst, section 4.2).
 SIGNOFF_SET        ?= all
 GRADE_SIDE_BY_SIDE ?= 0
 GRADE_JOBS         ?= 8

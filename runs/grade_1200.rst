@@ -309,3 +309,98 @@ the design review expected to miss, kept +13.4 ps in G5's base and
 budgets at sign-off are in the sign-off runs' records. The settings of G6
 (base) and G5 (drop) are those committed, and ``make VARIANT=grade-base
 final`` built G6's DEF again byte for byte (SHA-256 52657afd3e45...).
+
+4 Sign-off runs G9 to G12
+=========================
+
+4.1 Record runs, G9 and G10
+---------------------------
+
+The layouts of G6 (base) and G5 (drop), built again by ``make
+VARIANT=grade-base final`` and ``VARIANT=grade-drop final`` in the working
+tree to the same DEFs, byte for byte, were signed off with ``--record``,
+which writes their figures into runs/signoff.csv for the record check of
+later runs.
+
+* The two whole runs started side by side at 7 jobs each. 12 minutes in,
+  with the hand-off views of both grade revisions being written beside
+  them, the machine's 47 GB ran out and the base's run was killed (its
+  main process held 8.8 GB). Every check that it had finished passed: lock,
+  design, size, structure, grid, frozen, equiv, crossings and lvs.
+* G10, the drop's whole run, went on and ended, after 71 minutes,
+  ``SIGNOFF FAIL mdet1200-drop (not signed off): 28 passed; failed:
+  gatesim``: the bench's regmap run failed on the synthesized netlist from
+  seed 1 and from all ones, and on the routed netlist from seed 2 (section
+  4.3). Every other check passed; it wrote the drop's record.
+* G9, the base, then ran the checks whose figures the record holds
+  (``--only bench,placement,exceptions,slack,power,size,constrained,
+  routing,sdc --record``, 4 jobs, beside the end of G10): 9 passed, record
+  written; and gatesim alone (``--only gatesim``), which failed as the
+  drop's did, on the same runs, starts and boundaries.
+
+======================  ============================  ============================
+Figure                  Base (G9)                     Drop (G10)
+======================  ============================  ============================
+Setup func SS/TT/FF     +12.1 / +136.8 / +186.8 ps    +9.4 / +129.2 / +180.3 ps
+Setup shift SS/TT/FF    +305.6 / +464.5 / +553.0 ps   +404.4 / +525.2 / +589.9 ps
+Hold func SS/TT/FF      +25.3 / +15.1 / +7.5 ps       +28.3 / +15.6 / +9.9 ps
+Power (workload, TT)    147.6 mW                      148.6 mW
+IR drop VDD / VSS       not run in G9                 1.93% / 2.14%
+Synthesized cells       75,344                        77,184
+Cell area (sign-off)    13,151 um2                    13,701 um2
+Latency; throughput     126; 32 cycles                130; 32 cycles
+======================  ============================  ============================
+
+In shift mode the worst path is the register port's crossing, whose bound
+is one functional clk period, 833 ps in the grade.
+
+4.2 Two whole runs side by side
+-------------------------------
+
+Two whole runs at 7 jobs each, beside the writing of the hand-off views,
+took more than the machine's 47 GB (section 4.1); a whole run at 7 jobs
+beside a partial one at 4 jobs did not. ``make
+signoff`` therefore runs the grade's two one at a time unless
+``GRADE_SIDE_BY_SIDE=1``, and ``GRADE_JOBS`` sets their jobs.
+
+4.3 The bench's regmap run on the grade
+---------------------------------------
+
+The regmap run of the locked bench measures, for a register read and then
+for a clearing write of SUBCARRIERS_OUT, the first clk cycle after the
+access at which a beat no longer counts in the read, or survives the
+clear, and fails if the clear's boundary lies after the read's. On the
+grade's RTL in the simulator, from random two-state starts, it gave:
+
+==========  ============  =================================================
+Period      Starts        Read and clear boundaries
+==========  ============  =================================================
+943 ps      seeds 1 to 6  +9 and +9 in all six
+833 ps      seeds 1 to 6  +11 and +11 in four; +10 and +11 (fail) in seeds
+                          3 and 4
+840 ps      seeds 3, 4    +10 and +10
+880 ps      seeds 3, 4    +10 and +10
+==========  ============  =================================================
+
+and the sign-off command's gate-level runs gave the same failure on both
+revisions' netlists. So at 833 ps the boundary that the bench measures
+moves by one cycle between the two sweeps of one run, which at 943 ps it
+does not. The bench aligns each access to a cfg_clk falling edge at a set
+phase against clk, which at 833 ps and cfg_clk's 5 ns lies within 60 ps of
+a clk falling edge, the edge on which it counts the beat's cycle, and
+drifts by only 2 ps a cfg_clk cycle. ``make regmap-trace
+VARIANT=grade-drop REGMAP_SEED=3`` runs the failing start again with a dump
+and reads each swept access from it (scripts/regmap_trace.py): every one
+of the 65 accesses took the same 11 clk rising edges from the rise of
+reg_req to the core's synchronized request, while reg_req rose 0 to 9 ps
+before a clk falling edge in 14 trials, 3 to 8 ps after one in 7, and 17
+to 60 ps from one in the other 44. The bench counts the beat's offset from the first clk falling edge
+after reg_req, and the access's clk rising edges are the same in both
+cases, so a beat at one offset lands one clk cycle earlier against the
+access when reg_req rose just before the falling edge. The two sweeps of
+one run meet these cases at different offsets, and their boundaries then
+differ by one cycle. The access does not move; the bench's count does.
+The script fails on a bad input, the dump with one synchronized request
+removed (latencies of 11 and 149 edges). The bench is the specification's and
+is locked, so the run stays in and is listed as open (signoff/pending),
+and neither grade revision is signed off while it is.
