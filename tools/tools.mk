@@ -32,7 +32,9 @@ LAYOUT_RESULTS = $(LAYOUT_HOME)/results/asap7/mdet/base
 PLACED         = $(LAYOUT_RESULTS)/3_place.odb
 LAYOUT_LOGS    = $(LAYOUT_HOME)/logs/asap7/mdet/base
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps are given as goals in their order, so its make runs one
+# job at a time even under a parallel caller.
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
        OPENROAD_EXE=$(LAYPNR) \
        WORK_HOME=$(LAYOUT_HOME) \
