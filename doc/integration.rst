@@ -869,3 +869,139 @@ The following were not run or not read for these notes:
 - The views and hand-off SDC exist at SS and FF only. There is no typical
   view.
 - The decoder team's approval of the drop's LLR format is not on record.
+
+14 The 1.2 GHz grade
+====================
+
+14.1 Views and site
+-------------------
+
+The grade (design specification, section 14) ships both revisions at a
+clk period of 833 ps: ``make handoff VARIANT=grade-base`` and
+``VARIANT=grade-drop`` write the same set of views as section 1 under
+build/mdet/grade-base/handoff and grade-drop/handoff, from the
+grade's constraints (constraints/mdet1200). The LEF abstracts of both grade
+revisions are the same file, byte for byte, as those of release 1.1's
+revisions, so the grade takes release 1.1's site on the chip: outline,
+pins, pin order, supply straps and obstructions are unchanged. The
+figures below are from the working tree's layouts of runs G6 (base) and
+G5 (drop) of runs/grade_1200.rst, which the sign-off runs named with them
+judged.
+
+14.2 What differs from release 1.1
+----------------------------------
+
+====================================  ==========================================  ==========================================
+Item                                  Base, grade (release 1.1 base-eco)          Drop, grade (release 1.1 drop-eco)
+====================================  ==========================================  ==========================================
+clk period at SS                      833 ps (943 ps)                             833 ps (943 ps)
+Port budgets                          unchanged: 380 ps in and out of the record  unchanged
+                                      ports, 420 ps on the LLR ports
+clk insertion delay, mean, SS / FF    278.3 / 158.7 ps (265.3 / 151.6 ps)         279.1 / 158.9 ps (275.3 / 154.3 ps)
+cfg_clk insertion delay, mean, SS     104.8 ps (102.6 ps)                         127.4 ps (104.7 ps)
+Scan chain 7 (cfg_clk)                66 flops (63)                               66 flops (63)
+Hold buffers                          2,293 (2,083)                               2,342 (2,495)
+SLVT cells                            14,819, 16.9% (10,114, 11.6%)               16,533, 18.1% (16,692, 18.6%)
+Placeable utilization (floorplan      51.4% (51.1%)                               53.6% (52.8%)
+check)
+====================================  ==========================================  ==========================================
+
+Scan chain 7 is longer because the grade's RTL holds the register port's
+flush (section 11) in three cfg_clk registers of its own, which go on the
+chain like every other register; release 1.1 built them as a metal-only
+ECO on spare flops, which stay off the chains. The flush's two
+synchronizers stay off the chains in both. Test patterns of release 1.1
+therefore do not fit the grade's chain 7; chains 0 to 6 keep their lengths.
+
+14.3 Timing at the ports
+------------------------
+
+The port budgets do not change with the period, so the block's inside
+has 110 ps less on each port path. The slack at the pins, from the
+hand-off sessions of each corner on the routed layout and its SPEF (the
+project's SDC, and the hand-off SDC with plain port delays), is given
+below beside release 1.1's, in ps; setup at SS, hold at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 17 17
+
+   * - Ports
+     - Setup, base grade (1.1)
+     - Setup, drop grade (1.1)
+     - Hold, base grade (1.1)
+     - Hold, drop grade (1.1)
+   * - in_data, in_valid, in_last
+     - 111.7 (235.2)
+     - 136.7 (240.8)
+     - 11.1 (21.9)
+     - 14.9 (25.3)
+   * - in_ready
+     - 77.9 (144.4)
+     - 183.1 (117.3)
+     - 83.9 (72.7)
+     - 54.9 (41.9)
+   * - out_ready
+     - 30.4 (82.4)
+     - 28.3 (95.9)
+     - 39.8 (29.4)
+     - 36.5 (36.5)
+   * - out_data, out_valid
+     - 104.1 (156.3)
+     - 165.1 (174.0)
+     - 24.9 (38.5)
+     - 22.0 (22.4)
+   * - reg_req, reg_we, reg_addr, reg_wdata
+     - 2840.5 (2834.9)
+     - 2835.5 (2834.6)
+     - 7.1 (11.4)
+     - 10.3 (11.0)
+   * - reg_rdata, reg_ack
+     - 2793.0 (2754.6)
+     - 2752.0 (2789.3)
+     - 40.2 (36.1)
+     - 33.6 (34.4)
+
+out_ready keeps the least: it ends at the output queue's clock-gate
+enables, whose clock arrives ahead of the mean arrival that the budget
+counts from. A top that takes more than the budget of 420 ps on out_ready
+has 30 ps (base) or 28 ps (drop) to give, against 82 ps and 96 ps in
+release 1.1. The Liberty views carry the arcs that give these figures; the
+views of release 1.1 do not hold for the grade.
+
+14.4 Power and the IR drop
+--------------------------
+
+The power and the static IR drop of each grade revision are given below
+from the whole sign-off runs of the clean call, runs G11 (base) and G12
+(drop), beside release 1.1's (runs E5 and E6). The power is that of the
+workload at the typical corner and the grade's period, with 1.7 mW taken
+for every macro (1.5 mW at 1.06 GHz, scaled by frequency), and rests on the
+macros' typical-only views, so it is an estimate. The top's share is 3% of
+the supply less the block's drop, at the block's power.
+
+=================  ==============  ===============  ===============  ===============
+Figure             Base, grade     Drop, grade      Base, 1.1        Drop, 1.1
+=================  ==============  ===============  ===============  ===============
+Power              147.6 mW        148.6 mW         130.3 mW         131.1 mW
+IR drop, VDD       1.93%           1.93%            1.71%            1.71%
+IR drop, VSS       2.14%           2.14%            1.90%            1.90%
+Top's share, VDD   1.07%           1.07%            1.29%            1.29%
+Top's share, VSS   0.86%           0.86%            1.10%            1.10%
+=================  ==============  ===============  ===============  ===============
+
+The worst places are those of release 1.1: a buffer memory of the west
+columns on VDD and the memory of word 7 in the north-east corner on VSS.
+
+A top built to release 1.1's notes (section 9.2) gave its grid 1.29% on
+VDD and 1.10% on VSS at release 1.1's power. At 1.2 GHz the block's own
+drop is higher and the top's current rises too, so such a top must be
+checked again against the grade's figures above.
+
+14.5 Not checked for the grade
+------------------------------
+
+- The views were not used at a top, and no top grid was built for the
+  grade.
+- Chain 7's patterns were not written for the grade; the scan shift
+  simulation shifts every chain of the routed netlist, chain 7 included.

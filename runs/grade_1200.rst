@@ -404,3 +404,50 @@ The script fails on a bad input, the dump with one synchronized request
 removed (latencies of 11 and 149 edges). The bench is the specification's and
 is locked, so the run stays in and is listed as open (signoff/pending),
 and neither grade revision is signed off while it is.
+
+4.4 The clean call, G11 and G12
+-------------------------------
+
+``make signoff SIGNOFF_SET=grade GRADE_SIDE_BY_SIDE=1 GRADE_JOBS=4`` ran
+from a clean clone of commit fac44c7 beside the locked limits, with an
+empty build folder. It built release 1.1's pre-ECO base and drop from
+synthesis and checked their DEFs against release 1.1's sums (``make
+release-1.1-check``), then built both grade revisions side by side from
+synthesis, ran the project's own checks on each, and signed each off in a
+whole run of 4 jobs beside the other's.
+
+Two earlier calls stopped before their whole runs. In the first, from
+commit a2f2954, the flow's make ran its step goals at once under the
+parallel call, so the base's floorplan step started before its netlist
+was read and the drop's fill step before its routing had ended; since
+commit fac44c7 the flow's make runs one job at a time. The second, from
+fac44c7, stopped when the machine's disk filled with the files of earlier
+trials, which were then removed. Both had passed the check of release
+1.1's DEFs.
+
+The clean call exited 0 after 1 hour 52 minutes (19:24 to 21:16). Its
+release 1.1 DEFs matched release 1.1's sums, and it built the same grade
+DEFs, byte for byte, as the working tree's of runs G6 and G5 (SHA-256
+52657afd3e45... and a6b9b93afb08...). The project's own checks passed on
+both: the flow and floorplan checks (51.4% and 53.6%), the routed
+netlists' equivalence proofs against the RTL (EQUIVALENT), scan shift
+through all eight chains, the four-state reset runs on RTL and routed
+netlist, every run of the bench in the simulator, the full port sweeps,
+the crossing stress with its two bad inputs failing, the long counter run,
+the hold report, the hand-off views and the early check. The two whole
+runs took 85 and 86 minutes side by side:
+
+* G11: ``SIGNOFF OPEN mdet1200-base (not signed off): 29 passed; open:
+  gatesim; not applicable: antenna, rebuilt, levels, faults``
+* G12: ``SIGNOFF OPEN mdet1200-drop (not signed off): 29 passed; open:
+  gatesim; not applicable: antenna, rebuilt, levels, faults``
+
+The open item is the regmap run of section 4.3, on the same starts as in
+G9 and G10; the record check passed on both against the figures of G9 and
+G10. Their figures are in the README's table of release 1.2. The rtl check
+proved 15,871 of 15,930 registers' next states of the base and 15,578 of
+16,290 of the drop, and found no difference on the rest in 64 random runs
+of 20,000 cycles; the outputs, clocks, resets and macro inputs were proved
+in full. The same three mutants survive as on release 1.1's RTL (the
+register port's request hold, the counter clear and the search unit's
+start).
