@@ -649,25 +649,24 @@ Access cut by the reset         Not acknowledged. Whether it     Not acknowledge
                                 takes effect is free.            at E1 or E2. It can still take effect,
                                                                  with its own address and data, also
                                                                  once a stopped clk runs again.
-reg_rdata after the reset       Held until the next read         Cleared
+reg_rdata after the reset       Held until the next read         Cleared at E3, then as the interface
+                                                                 specification, section 7.1, gives.
 ==============================  ===============================  ======================================
 
 While clk is stopped the flush cannot pass, so a request raised after the
 reset waits until clk runs again, as does any request raised while clk is
-stopped. The Fermoy-MDET interface specification, section 7.1, bounds the
-wait in cycles of both clocks, counted from clk's first rising edge after
-it starts again, and for the first request after a reset from the later of
-the request's rise and the reset's R2. The bounds take clk at its stated
-period while it runs. At a lower clk frequency only the wait grows, and an
-acknowledge still belongs to the request that it answers.
+stopped. The Fermoy-MDET interface specification, section 7.1, bounds these
+waits, also where a core reset delays the same request. At a lower clk
+frequency only the wait grows, and an acknowledge still belongs to the
+request that it answers.
 
-The requester must be reset with the port, so that reg_req is low for as
-long as cfg_rst_n is low. Both resets must be applied after power-up and
-after scan shift, with both clocks running, and rst_n may rise only once
-cfg_rst_n has been low for at least four rising edges of cfg_clk
-(Fermoy-MDET interface specification, section 8.1). The flops of the
-crossing in the clk domain are outside the core reset, and only the flush
-that follows a register-port reset clears them.
+The requester must be reset with the port, and its reg_req must keep to
+the Fermoy-MDET interface specification, section 8.3. Both resets must be
+applied after power-up and after scan shift, with both clocks running, and
+rst_n may rise only once cfg_rst_n has been low for at least four rising
+edges of cfg_clk (Fermoy-MDET interface specification, section 8.1). The
+flops of the crossing in the clk domain are outside the core reset, and
+only the flush that follows a register-port reset clears them.
 
 Release 1.0's behaviour was the weakness that the Fermoy-MDET design
 specification, section 10, lists. With clk stopped, a request in the first

@@ -50,6 +50,9 @@ scan_in        in     8                 west    Scan chain inputs
 scan_out       out    8                 west    Scan chain outputs
 =============  =====  =====  =========  ======  ===========================================
 
+clk may stop, or run slower than its stated period, at any time, and the
+block resumes where it stopped.
+
 Chains 0 to 6 are clocked by clk and chain 7 by cfg_clk. The south pins run
 west to east in this order: in_data[0] to in_data[127], in_valid, in_last,
 in_ready, rst_n, clk, out_ready, out_valid, out_data[0] to out_data[127].
@@ -123,7 +126,9 @@ Every transfer with in_last high ends a record. A record is kept only if it
 ends on its fifth beat. A record that ends on another beat, or that runs past
 five beats before its in_last, is dropped whole when its in_last transfers,
 the RECORDS_DROPPED counter counts it once, and the next beat starts a new
-record. A dropped record is never detected and produces no LLR beat.
+record. A record that ends with the beat held in the input port register
+(section 6) is dropped and counted when the half passes. A dropped record
+is never detected and produces no LLR beat.
 
 4 LLR beat
 ==========
@@ -175,7 +180,8 @@ out_valid hold. out_valid does not depend on out_ready in the same cycle.
 ========================
 
 At most one subcarrier is started every 32 cycles. With records available
-and out_ready held high, LLR beats leave exactly 32 cycles apart.
+to the reader (section 6) and out_ready held high, LLR beats leave exactly
+32 cycles apart.
 
 Cycle 0 of a subcarrier is the clk edge at which its record's read address
 is captured by the buffer macros. Its LLR beat is loaded into the output
@@ -192,17 +198,25 @@ the beat waits in the output FIFO and the latency grows by the wait.
 
 The input buffer holds two halves of 128 records. The writer fills one half
 while the reader takes records from the other. A half passes to the reader
-when it holds 128 records, or when the reader has taken every record of its
-own half and the writer's half holds at least one complete record and no
-partly received record. The writer then continues in the half that the
-reader released. in_ready is low while the writer has no free record place,
-which is the case when its half holds 128 records and the reader still owns
-the other.
+once the reader has taken every record of its own half, if the writer's
+half then holds 128 records, or at least one complete record and no partly
+received record. The writer then continues in the half that the reader
+released. A complete record therefore waits while a record after it in the
+writer's half is partly received, until that record's last beat transfers.
+
+The reader has taken a record at its cycle 0 (section 5), so a half can pass
+at that edge of the reader's last record. A record of a half that passes at
+edge P starts at edge P + 4 at the earliest.
+
+in_ready is low from the edge after the one at which the last beat of the
+writer's 128th record transfers until the reader releases its half. A beat
+that transfers at that edge waits in the input port register until the half
+passes.
 
 A subcarrier starts only when a record is waiting, at least 32 cycles have
 passed since the last start, CTRL.run is 1, and the output FIFO has an entry
 free for it that no started subcarrier has reserved. The output FIFO holds
-128 beats. Once started, a subcarrier is never stalled. Back-pressure on
+128 beats, the one at out_data included. Once started, a subcarrier is never stalled. Back-pressure on
 out_data therefore stops new starts once 128 beats are held or reserved, then
 fills the input buffer, and finally lowers in_ready.
 
@@ -217,9 +231,11 @@ reg_addr and reg_wdata, then raises reg_req, and holds all four until it sees
 reg_ack high. The block performs the access in the clk domain, then raises
 reg_ack, with reg_rdata valid for a read. The requester then lowers reg_req,
 after which the block lowers reg_ack. A new request may be raised once reg_ack
-is low. reg_rdata holds its value from the rise of reg_ack until the next
-read's acknowledge or a register-port reset, which clears it. For a write,
-reg_rdata is unspecified.
+is low. reg_rdata changes only when reg_ack rises, and at E2 and E3 of a
+register-port reset (section 8.1), which clears it at E3. It holds a read's
+data until the next read's acknowledge or a register-port reset. Before the
+first read after a register-port reset, a write's acknowledge may load any
+value.
 
 The round trip spans both clocks. With clk running at its stated period,
 from the rising edge of cfg_clk that first samples reg_req high to the rise
@@ -233,7 +249,8 @@ reg_ack low, and once clk runs again it is performed and acknowledged within
 16 cfg_clk cycles plus 14 clk cycles of clk's first rising edge. The first
 request after a register-port reset is acknowledged within 14 cfg_clk
 cycles plus 12 clk cycles of the later of its rise and the reset's R2
-(section 8.3). These bounds take clk at its stated period while it runs,
+(section 8.3). Where a core reset also delays that request, the later of
+the two bounds holds. These bounds take clk at its stated period while it runs,
 and each synchronizer at its two edges. A synchronizer's first stage can
 resolve a change one edge late, which adds one edge of that
 synchronizer's clock: at most 1 cfg_clk plus 1 clk cycle to the round
@@ -267,10 +284,10 @@ IEEE 802.11 and 1 for 3GPP TS 36.211. The values in CTRL when a subcarrier's
 LLRs are formed are the ones used, so a change while subcarriers are in
 flight can apply to any of them.
 
-STATUS.busy is 1 while a record is held in the buffer, a subcarrier is in
-flight or the output FIFO holds a beat. STATUS.buffer_full is 1 while in_ready
-is low outside reset. STATUS.fifo_level counts the beats held in the output
-FIFO (0 to 128).
+STATUS.busy is 1 while a complete record is held in the buffer, a
+subcarrier is in flight or the output FIFO holds a beat. STATUS.buffer_full
+is 1 while in_ready is low outside reset. STATUS.fifo_level counts the beats
+held in the output FIFO, the one at out_data included (0 to 128).
 
 A counter of access RC reads its value and is cleared by a write of any data.
 When an event that it counts comes in the cycle of the clearing write, the
@@ -344,8 +361,8 @@ for as long as reg_ack is high. The reset lowers reg_ack after E2 even
 though reg_req is high.
 
 It returns the port's handshake to idle and leaves the registers and the
-datapath running. The requester is reset with the port, so reg_req must be
-low while cfg_rst_n is low. The reset then flushes the crossing to the
+datapath running. The requester is reset with the port: reg_req may stay
+high until E3 and must be low from then until R2. The reset then flushes the crossing to the
 core after R2, by a four-phase handshake of its own. The flush is raised
 once the return of any earlier flush is low, and while the core sees it,
 its acknowledge falls and no access starts. The port takes a new request
