@@ -160,6 +160,7 @@ before it laid out the grade.
 | Surviving mutants on the grade | Three mutants survive on the grade's RTL, as on release 1.1's: the register port's request hold (mdet_reg_port.sv), the counter clear (mdet_event_counter.sv) and the search unit's start (mdet_search_unit.sv), from the drop's run G10 |
 | Top for the grade | No top was built at the grade's period; a top built to release 1.1's notes must be checked again against the grade's IR figures (integration notes, section 14.4) |
 | Test patterns of chain 7 | The grade's chain 7 holds 66 flops against release 1.1's 63, since the flush's three cfg_clk registers are in the RTL; release 1.1's patterns do not fit it |
+| reg_ack at E2 of a register-port reset | In every revision reg_ack is the port's acknowledge register masked by the synchronized port reset, which asserts after E2 (mdet_reg_port.sv). An acknowledge loaded at E2 therefore never shows at reg_ack, though the interface specification, section 8.3, allows a rise at E2, which asks more of a requester than the block needs. Where the register's output rises before the reset's, reg_ack can pulse for a moment just after E2; a requester that samples reg_ack on cfg_clk does not see it. Found by reading the RTL; not simulated at gate level |
 
 Release 1.1 adds a spare-cell fabric to both revisions (design
 specification, section 8.5) and fixes the register port after its own
